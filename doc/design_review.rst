@@ -1,0 +1,115 @@
+========================
+Unimak-PCS design review
+========================
+
+Before design work began, the plan was worked through with concrete cases and its budgets were recomputed. The fixed
+plan was then checked again in the same way. DR-1 to DR-11 come from the first pass and DR-12 and DR-13 from the
+second. The fixes are part of *Unimak-PCS specification*. The runs named below are the testbench runs listed in its
+section "Verification".
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - A 480 x 80 um die with eight 56 x 56 um partitions leaves 13,312 um2 for the top. Its cells (about 1,550 um2)
+       and macros (2,247 um2) fill 29% of that, not 52%, and a resize that keeps 6:1 at eight 60 um pitches cannot
+       fix it.
+     - serious
+     - The outline is derived from the areas at 58%, 52% and 6:1, and the SerDes pitch is one eighth of the width. A
+       conflict that the measured areas leave is recorded with its figures.
+     - floorplan check in CI (utilization of each level, aspect ratio, channel widths), from the first placed run
+   * - DR-2
+     - After an idle gap, a group brings control codewords on lanes 0 to 5, an SOP on lane 6 and the first data
+       codeword on lane 7. That codeword waits 6.6 to 9.9 core cycles for its partner, and with a 12-cycle path the
+       beat leaves at cycle 19 to 22. A full last beat whose EOP comes in the next group waits in the same way.
+     - serious
+     - A full beat leaves as soon as it is compacted, and an EOP that comes later closes the packet with a zero-byte
+       end beat. The bound is counted from the group that completes each beat.
+     - ``latency`` run, ``FIGURE first_beat_cycles``
+   * - DR-3
+     - Lane 3 is reset for 1 us in mid-traffic. The other seven lanes hold their next ALIGN, fill and overflow. When
+       lane 3 relocks on a later ALIGN, all eight heads hold one, and lockstep reads deliver seven stale lanes beside
+       lane 3's current data. Lanes that lock more than one alignment interval apart at start-up do the same.
+     - serious
+     - A lane drops a held ALIGN once more than ``EB_DEPTH``/3 + 2 entries queue behind it, overflow is counted only
+       while aligned, and ALIGN codewords are more than 2 x ``EB_DEPTH``/3 codewords apart.
+     - ``skew`` run, with lanes locking one interval apart and a lane reset longer than a buffer fill
+   * - DR-4
+     - Lane 3 has seen an odd number of CRC-24 errors, so its event toggle is 1. ``core_rst_n`` alone clears the
+       core-side synchronizer and history to 0 while the toggle stays 1, and one error is counted that never
+       happened. A lane reset alone gives the mirror case.
+     - serious
+     - Event synchronizers are never reset. While either side's reset is asserted, the history register follows the
+       toggle and nothing is counted.
+     - ``reset_lane`` and ``reset_core`` runs, counters checked against the model
+   * - DR-5
+     - A master starts a NONSEQ write in the first cycle after the AHB reset rises. A two-flop release synchronizer
+       holds the bridge in reset for two more edges with ``ahb_hreadyout`` at 1, so the write is dropped with OKAY and
+       a read returns 0.
+     - serious
+     - The reset port is ``ahb_hresetn``, released synchronously to ``ahb_clk`` and timed with the AHB input budget,
+       so the bridge leaves reset on the first edge. A core reset gives a defined ERROR response.
+     - ``reset_ahb`` run, and the ``reset_core`` run for the ERROR response
+   * - DR-6
+     - M7 runs north-south in ASAP7, so the cut west of the centre (four lanes' codewords, 128-bit macro write and
+       read data, addresses, scan and status) needs 660 to 790 M6 tracks against about 800 usable.
+     - serious
+     - The west macros hold bits 63:0 and the east ones bits 127:64, each side's read multiplexer sits beside its
+       macros, and scan ports sit above the partitions they serve. The cut then carries about 460 nets. More than 70% use
+       at the first global route moves the macro paths into the band.
+     - first global route of the top, congestion read cut by cut in runs/
+   * - DR-7
+     - ``fakeregfile_128x64`` has all its pins on its left edge on M4, and R270 turns them north against the die edge.
+     - minor
+     - R90 only, with MXR90 where a mirrored pin order is wanted.
+     - orientation check in the CI floorplan script
+   * - DR-8
+     - The top's slot, decode, queue, compaction, CRC and output registers exceed 4,000 flops, so at 300 flops a chain
+       it needs at least 14 chains, not about 10.
+     - minor
+     - Each domain's chain count is its flop count over 300, rounded up, after the first synthesis, and the scan ports
+       are sized from it.
+     - chain report and the scan shift simulation through all chains
+   * - DR-9
+     - The macro's Liberty charges 1.345 pJ on each clock edge, 5.7 mW per macro with free-running read and write
+       clocks, before the assumed 1.5 mW is added.
+     - minor
+     - The SRAM wrapper gates each macro's clocks with its bank's enables, and the top's limits add 1.5 mW to each
+       macro.
+     - power and IR-drop checks of the top
+   * - DR-10
+     - A read pointer bit launched 600 ps after the core pin's edge meets ``set_max_delay -ignore_clock_latency 900``
+       with a 900 ps path but arrives at 1,500 ps.
+     - minor
+     - Each bus is bounded at 900 ps less its launch clock's insertion budget.
+     - Gray-bus report at SS and FF
+   * - DR-11
+     - ``csym_valid`` and ``csym_data`` carry no status bit, so a symbol that fails CRC-24 reaches the link layer as
+       valid. Seven symbols per group already exceed one per cycle.
+     - minor
+     - Symbols that fail CRC-24 are dropped and counted at the lane, and symbols that do not fit the queue are dropped
+       from the highest lane down and counted.
+     - ``errors`` and ``csym`` runs
+   * - DR-12
+     - ``pkt_ready`` stays low past the packet buffer's fill time while a packet is being written. The plan defines no
+       outcome for its next beat, so it could overwrite a buffered beat, stall the group reads until the elastic
+       buffers overflow, or vanish without a mark that the fabric can see.
+     - serious
+     - The last data and descriptor entries are kept free. A refused beat discards the rest of its packet, counts one
+       PKT_DISCARD and writes an errored end beat into the kept entries, and a packet whose first beat is refused is
+       dropped whole. Group reads and control symbols go on.
+     - ``stalls`` run
+   * - DR-13
+     - ``core_rst_n`` falls just before a ``core_clk`` edge. The synchronizer output asserts at once and reaches the
+       synchronous reset inputs of some flops inside their setup window, so the read pointer can reset while the
+       ``eb_avail`` register does not, or a flop goes metastable.
+     - serious
+     - Every reset synchronizer is followed by two plain retiming flops, and event toggles pass two more stages after
+       their synchronizer, so a reset arrives before any toggle change that it caused.
+     - crossing check of the sign-off command, ``reset_lane`` and ``reset_core`` runs

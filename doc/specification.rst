@@ -1,0 +1,760 @@
+========================
+Unimak-PCS specification
+========================
+
+Unimak-PCS is the receive PCS and packet delimiter of one x8 RapidIO 10xN port in a base-station switch, built in
+ASAP7 for a 1.0625 GHz core clock. Eight lane partitions take 32 bits per recovered clock from their SerDes, find the
+64b/67b codeword boundary, descramble, check control symbols and write the codewords into elastic buffers. The top reads
+the eight buffers in lockstep, sends control symbols to the link layer, packs packet data into 128-bit beats, checks
+CRC-32 and holds the packets in eight SRAM macros ahead of the switch fabric. An AHB-Lite slave gives you lane status
+and error counts.
+
+Ports, bit orders and registers are specified in *Unimak-PCS interface*. What your chip must supply is described in
+*Unimak-PCS integration notes*. Figures marked "est." are planning estimates. Where a figure is also marked "set at
+first synthesis", the measured value from the first synthesis replaces it.
+
+
+Levels and names
+================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 12 30 23 23
+
+   * - Level
+     - RTL module
+     - Instances
+     - Cells
+     - Cell area
+   * - Lane partition
+     - ``unimak_lane``
+     - ``u_lane_0`` to ``u_lane_7``, one hardened block placed eight times, all in R0
+     - 20,000 each (est., set at first synthesis)
+     - 1,800 um2 each (est., set at first synthesis)
+   * - Top
+     - ``unimak_pcs``
+     - one
+     - 17,000 outside the partitions (est., set at first synthesis)
+     - 1,530 um2 of cells outside the partitions and 2,247 um2 of macros (est., set at first synthesis)
+
+The cell areas assume a planning density of 0.09 um2 per cell. The eight macros are ``fakeregfile_128x64``
+(8.36 x 33.6 um each). Each level is signed off under its module name in the modes ``func`` and ``shift``. At most 25%
+of the cells of either level may be SLVT.
+
+The one sizing parameter is ``EB_DEPTH`` in ``unimak_pkg``, the elastic buffer depth. It is 24, and any even value
+from 16 to 28 is accepted. Division by 3 in the rules below rounds down.
+
+
+Clocks and resets
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 16 22 14 22
+
+   * - SDC clock
+     - Port
+     - Period
+     - Uncertainty, setup / hold
+     - Domain
+   * - ``core_clk``
+     - ``core_clk``
+     - 941.17 ps (1.0625 GHz)
+     - 30 / 8 ps
+     - the top and the read side of each partition
+   * - ``lane_clk0`` to ``lane_clk7`` (top), ``lane_clk`` (partition)
+     - ``lane_clk[k]``, ``lane_clk``
+     - 3102.7 ps (322.27 MHz + 100 ppm)
+     - 90 / 8 ps
+     - the write side of lane partition k
+   * - ``ahb_clk``
+     - ``ahb_clk``
+     - 4000 ps (250 MHz)
+     - 100 / 8 ps
+     - AHB bridge at the east end of the top
+   * - scan clocks (shift mode only, names starting with ``scan_clk``)
+     - all clock ports
+     - 10 ns (100 MHz)
+     - 100 / 8 ps
+     - all registers
+
+The functional clocks are asynchronous to each other. The eight lanes carry the data of one transmitter, so their
+recovered clocks differ in phase but not in mean frequency, and the elastic buffers absorb only the phase difference
+(the skew). There are no divided or generated clocks. In shift mode your chip drives the scan clock onto all clock
+ports, so the block has no clock multiplexer and each clock tree serves both modes.
+
+Setup is timed at SS (0.63 V, 100 C), hold at SS and FF (0.77 V), and power is taken at TT (0.70 V). The SRAM macro has
+a typical Liberty view only, so its arcs at SS and FF, and the figures that rest on them, are estimates.
+
+Reset synchronization
+---------------------
+
+The resets are ``core_rst_n``, ``lane_rst_n[7:0]`` and ``ahb_hresetn``, all active low. ``core_rst_n`` and
+``lane_rst_n`` are asynchronous at the ports and reach the partitions unsynchronized. Each domain that uses one of them
+has a reset synchronizer of its clock, which asserts asynchronously and releases on its second edge, followed by two plain
+flops of the same clock. The running logic resets synchronously, because the ASAP7 scan flops have no asynchronous
+reset, and the two flops keep the asynchronous assertion away from its D inputs in mid-cycle. A domain's logic is
+therefore in reset from the third rising edge of its clock after the port falls. Its first normal edge is the fifth
+rising edge after the port rises, or the sixth when the synchronizer's first stage goes metastable. ``test_mode``
+bypasses the synchronizer and the two flops.
+
+``ahb_hresetn`` is released synchronously to ``ahb_clk``, as AHB requires, and is used without a synchronizer. It is
+timed with the AHB input budget, so the bridge accepts a transfer in the first cycle after release.
+
+Hold ``core_rst_n`` and each ``lane_rst_n[k]`` low for at least eight cycles of the slowest clock that it reaches, with
+those clocks running. That is 32 ns for ``core_rst_n``, which reaches ``ahb_clk``, and 25 ns for ``lane_rst_n``. A
+shorter pulse can release one side of an elastic buffer or of an event crossing before the other side has seen it. If a
+SerDes stops its recovered clock, keep that lane's reset asserted until the clock has run again for eight cycles,
+because a stopped lane clock freezes the lane's state.
+
+Lane error events cross to the core as toggles. Each toggle passes a synchronizer that is never reset and then two more
+flops, so a reset of either side reaches the counting logic before any toggle change that the reset caused. While either
+side's reset is asserted, as seen in the core domain, the history register follows the delayed toggle and nothing is
+counted. A reset of one side alone therefore never adds a count (DR-4).
+
+What one reset alone does
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Reset
+     - Outcome
+   * - ``lane_rst_n[k]``
+     - * The lane-clock logic of lane k resets, so the lane loses block lock and its seed. No lock-loss event is counted.
+       * The read side of lane k is emptied through the lane reset synchronized into the core domain, and ``lane_up``
+         of lane k is 0.
+       * If the port was aligned, the top loses alignment (ALIGN_LOSS counts one), stops the lockstep reads and closes
+         an open packet with an errored end beat. Beats already in the packet buffer and symbols already queued still
+         leave.
+       * The other lanes keep their lock and search for alignment under the stale rule.
+       * After release, lane k needs block lock and a seed before ``lane_up`` returns, and the port realigns on the
+         next alignment codeword.
+       * Counters keep their values. An event of lane k in the last 32 core cycles before the reset may be lost.
+   * - ``core_rst_n``
+     - * The core logic of the top and of all partitions resets: reader, decoder, control-symbol queue, compaction,
+         CRC-32, packet buffer pointers, descriptor queue, output registers, counters and status. The macro contents
+         are not cleared and are not read again.
+       * ``pkt_valid`` and ``csym_valid`` are 0 while the core logic is in reset. A packet being delivered is cut
+         without an end beat, and queued beats and symbols are lost.
+       * The write side of each elastic buffer is emptied, and held empty, through the core reset synchronized into
+         its lane domain. Lanes keep their lock and seed.
+       * The AHB bridge answers ERROR, as *Unimak-PCS interface* states for core reset.
+       * After release, the counters and status bits read 0 until events arrive, ``lane_up`` returns within a few
+         cycles, and the port aligns on the first alignment codeword found at the head of all eight buffers.
+   * - ``ahb_hresetn``
+     - * The AHB bridge resets. A transfer in flight is abandoned, and the core side completes its four-phase
+         handshake alone, so a write in flight may or may not have cleared its counter.
+       * Counters, status and the data path are not affected.
+       * After release the bridge accepts a transfer in the first cycle. It adds wait states until the acknowledge of
+         an abandoned request has fallen.
+
+
+Lane partition
+==============
+
+Codeword format
+---------------
+
+A codeword has 67 bits: a two-bit sync header, an inversion flag and a 64-bit payload. The data header marks a codeword
+that carries eight packet bytes, and the control header one whose type field, ``payload[63:60]``, says what it is. The
+two other header values are invalid. When the inversion flag is 1, the transmitter inverted the 64 payload bits after
+scrambling, and the lane inverts them back before anything else. Bit positions and header values are given in
+*Unimak-PCS interface*, section "Lane input".
+
+Block lock
+----------
+
+While a lane is unlocked, each invalid header slips the codeword boundary by one bit and restarts the count, and 64
+consecutive valid headers give lock. While locked, the lane keeps a sliding window over the headers of the last 64
+codewords since lock. The sixteenth invalid header within that window loses lock, raises a lock-loss event and restarts
+the search with a slip. Each invalid header seen while locked is a sync error event, the one that loses lock included.
+
+A codeword with an invalid header while locked is treated as a data codeword. It is descrambled and written into the
+elastic buffer, so that the lane keeps its place in the groups. Inside a packet its bytes then show as a CRC-32 error,
+and outside a packet it counts as a decode error.
+
+Descrambler and seeding
+-----------------------
+
+The transmitter uses a side-stream scrambler with the polynomial x^58 + x^39 + 1, whose keystream follows
+k[n] = k[n-39] XOR k[n-58]. Codeword j uses keystream bits k[64j] to k[64j+63], and payload bit i of a data codeword is
+XORed with k[64j+i]. Control payloads are sent plain, but the keystream advances 64 bits for each codeword, whatever its
+header. The descrambler state is the last 58 keystream bits, with state bit m = k[N-58+m], where N is the first
+keystream index of the next codeword.
+
+A SEED codeword in slot j carries in ``payload[57:0]`` the state for the codeword that follows it, in the same order
+(payload bit m = k[64(j+1)-58+m]). ``payload[59:58]`` are sent as 0 and ignored. The lane loads each seed. The first
+seed after lock sets the lane's seeded flag, which lock loss and lane reset clear. When a seeded lane receives a seed
+that differs from its running state, it raises a seed error event and loads the seed anyway.
+
+Classification and CRC-24
+-------------------------
+
+All codewords after lock are written into the elastic buffer, control codewords of all types included. An entry has 68
+bits: the payload in bits 63:0, ``ctrl`` (control codeword) in bit 64, ``align`` (exact alignment codeword) in bit 65,
+``csym`` (control symbol with a good CRC-24) in bit 66 and ``csym_err`` (control symbol with a bad CRC-24) in bit 67. A
+bad CRC-24 also raises a CRC-24 error event, whether or not the port is aligned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 14 36 30
+
+   * - Type, ``payload[63:60]``
+     - Name
+     - Rest of the payload
+     - Handling in the top
+   * - 0x0
+     - IDLE
+     - sent as 0, ignored
+     - discarded
+   * - 0x1
+     - SEED
+     - descrambler state (see above)
+     - discarded
+   * - 0x2
+     - ALIGN
+     - the whole payload is ``64'h26A3_5C9E_17B4_D082``
+     - checked for lockstep, then discarded
+   * - 0x4
+     - SOP
+     - sent as 0, ignored
+     - opens a packet
+   * - 0x5
+     - EOP
+     - sent as 0, ignored
+     - closes a packet
+   * - 0xC to 0xF
+     - control symbol
+     - the whole payload is the symbol, with its CRC-24 in bits 23:0
+     - good CRC to the control-symbol queue, bad CRC dropped
+   * - 0x3, 0x6 to 0xB, and 0x2 with any other payload
+     - reserved
+     -
+     - discarded, counted as a decode error of its lane
+
+The CRC-24 in ``payload[23:0]`` covers ``payload[63:24]``. It uses the polynomial 0x5D6DCB (x^24 + x^22 + x^20 + x^19 +
+x^18 + x^16 + x^14 + x^13 + x^11 + x^10 + x^8 + x^7 + x^6 + x^3 + x + 1), starts at 0xFFFFFF and takes the 40 bits most
+significant first, starting with bit 63. It is neither reflected nor inverted, and CRC bit 23 is payload bit 23. For
+example, ``payload[63:24]`` = 40'hC0_0000_0000 gives 0x182901, so the symbol is ``64'hC000_0000_0018_2901``.
+
+Alignment codeword spacing
+--------------------------
+
+The link sends the ALIGN codeword on all eight lanes in the same slot, once every ALIGN_SPACING codewords on each lane,
+where ALIGN_SPACING is at least 32 and at most 65,536. The alignment rule below needs more than 2 x ``EB_DEPTH``/3
+codewords between alignment codewords (DR-3). An early lane holds an ALIGN for at most ``EB_DEPTH``/3 + 2 entries and
+its true partner arrives at most ``EB_DEPTH``/3 later, so a closer spacing would let a lane pair with the next
+period's codeword. The bound is 16 at the planned depth and 18 at the largest accepted depth, so the link's minimum of
+32 holds for every accepted depth.
+
+Elastic buffer
+--------------
+
+The elastic buffer holds ``EB_DEPTH`` entries in lane-clock flops, with one clock gate per entry that opens only for that
+entry's write. It is the dual-clock FIFO of the reference thesis *Power Management Scheme for FPGA-Based Customizable
+Internet of Things (IoT) Sensor Nodes*, section 3.2.2, "Clock Domain Crossing in RISC32-LP", with Gray pointers and
+two-flop synchronizers.
+
+Both pointers are 6-bit reflected Gray codes of a binary count that runs from 32 - ``EB_DEPTH`` to 32 + ``EB_DEPTH`` - 1
+(8 to 55 at the planned depth) and then wraps. The window is centred on the code space, so the wrap changes one bit like
+the other steps. Both pointers reset to the code of 32 - ``EB_DEPTH``. The write pointer reaches the core clock and the
+read pointer the lane clock through two-flop synchronizers. The core side reads the storage through an ``EB_DEPTH``:1
+multiplexer, and only entries that the synchronized write pointer shows as written, so each bit it reads has been
+stable for at least two core cycles.
+
+A write to a full buffer is dropped and raises an overflow event. Overflow is counted only while the port is aligned,
+and it then also ends the alignment.
+
+Alignment
+---------
+
+Each lane's read side has two modes, which the top selects with ``rd_aligned``.
+
+In search mode a lane pops its head on its own while the head is not an ALIGN codeword. These codewords are discarded
+without being decoded, control symbols included. When the head is an ALIGN codeword, the lane holds it and reports
+``eb_head_align``. If more than ``EB_DEPTH``/3 + 2 entries (10 at the planned depth) queue behind the held codeword, it
+is stale, because a partner within the skew limit would have arrived by then. ``eb_head_align`` then falls at once. The
+lane pops the stale codeword four core cycles later, so that a start decision already in flight still finds it, and
+searches again. Because of this rule a buffer does not fill while the port searches.
+
+When all eight lanes report ``lane_up`` and ``eb_head_align``, the top raises ``rd_aligned`` and starts the first
+lockstep read, which pops the eight ALIGN codewords. In lockstep mode a lane pops one entry for each ``rd_en`` and never
+on its own.
+
+The port loses alignment, counts one ALIGN_LOSS and returns to search mode when a lane's ``lane_up`` falls, a lane
+overflows, or a group holds ALIGN codewords on some lanes but not on all. A group with a partial ALIGN is discarded
+whole. From the cycle in which the loss is detected, the top decodes no further group and closes an open packet with an
+errored end beat. Groups decoded before that are delivered as usual.
+
+
+Top
+===
+
+Reader and decoder
+------------------
+
+A single register, ``rd_en``, near the centre of the band drives the lockstep read. It reaches the ``rd_en`` port
+register of all eight partitions in one core cycle, across about 450 um. The top raises ``rd_en`` when all eight
+``eb_avail`` are 1, and at most once in four core cycles, because ``eb_avail`` takes that long to show the previous
+pop (see Latency_).
+
+The decoder takes the eight codewords of a group in lane order, lane 0 first, and the groups in the order read. A packet
+is made of the data codewords between an SOP and the next EOP, on any lanes and across any number of groups. Control
+codewords between them are taken out of the packet and handled by their type.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 24
+
+   * - Case
+     - Outcome
+     - Counted in
+   * - SOP while a packet with data is open
+     - the open packet is closed with an errored end beat, and a new packet opens
+     - DELIM_ERR
+   * - SOP while a packet without data is open
+     - nothing is output for the open packet, and a new packet opens
+     - DELIM_ERR
+   * - EOP with no data codeword since the SOP
+     - nothing is output
+     - DELIM_ERR
+   * - EOP with no packet open
+     - ignored
+     - DELIM_ERR
+   * - data codeword with no packet open
+     - discarded
+     - DECODE_ERR of its lane
+   * - reserved control type
+     - discarded
+     - DECODE_ERR of its lane
+   * - control symbol with a bad CRC-24
+     - dropped
+     - CRC24_ERR of its lane, counted at the lane
+   * - alignment loss with a packet open
+     - an errored end beat if the packet has data
+     - ALIGN_LOSS
+
+After a realignment, the first data codewords often belong to a packet whose SOP was lost. They count as decode errors,
+and that packet's EOP as a delimiter error.
+
+Control-symbol queue
+--------------------
+
+Control symbols with a good CRC-24 go into a queue of 16 entries of 64 bits, which sends one symbol per cycle on
+``csym_valid`` and ``csym_data`` without back-pressure. A group can bring up to eight symbols at once. The entries
+counted as free for a group are those free before the same cycle's send. Symbols that do not fit are dropped from
+lane 7 downwards and counted in CSYM_DROP (DR-11). Any sustained rate above one symbol per core cycle overflows the
+queue, which at line rate means seven or more symbols per group.
+
+Compaction and beat format
+--------------------------
+
+Compaction packs the data codewords of each packet, in order, into 128-bit beats, and each packet starts at byte 0 of
+a beat. The first codeword of a beat goes to ``pkt_data[63:0]`` and the second to ``pkt_data[127:64]``. A full beat
+leaves as soon as it is compacted, and a leftover codeword waits for the next group. The end of a packet is marked in
+one of three ways (DR-2):
+
+* If the EOP is in the same group as the codeword that completes the last full beat, that beat carries ``pkt_eop`` and
+  ``pkt_bytes`` = 16.
+* If a half beat is pending at the EOP, it leaves with ``pkt_eop`` and ``pkt_bytes`` = 8, and ``pkt_data[127:64]`` is 0.
+* If the EOP comes in a later group than the last full beat, a zero-byte end beat closes the packet, with ``pkt_eop`` = 1,
+  ``pkt_bytes`` = 0 and ``pkt_data`` = 0.
+
+A beat without ``pkt_eop`` has ``pkt_bytes`` = 16. ``pkt_sop`` marks the first beat of a packet, and a one-codeword
+packet is a single beat with ``pkt_sop``, ``pkt_eop`` and ``pkt_bytes`` = 8. A group yields at most four beats (an end
+beat for a packet that the group's first codeword closes, and one beat for each further two codewords), so one buffer
+write per cycle keeps up with one group every four cycles.
+
+An errored end closes a packet that cannot complete because of an SOP inside it, an alignment loss, or a discard in the
+packet buffer. It is a beat with ``pkt_eop`` = 1, ``pkt_crc_err`` = 1, ``pkt_bytes`` = 0 and ``pkt_data`` = 0. A pending
+half beat is dropped, and the errored end carries ``pkt_sop`` when no beat of the packet has left yet. It counts in
+PKT_ERR_END and not in CRC32_ERR.
+
+CRC-32
+------
+
+The last four bytes of a packet hold the inverted CRC-32 of all the bytes before them. The CRC uses the polynomial
+0x04C11DB7, starts at 0xFFFFFFFF, takes the bytes in order with bit 7 of each byte first, and is not reflected. The
+inverted CRC is sent most significant byte first, so byte n-4 of an n-byte packet holds its bits 31:24. The check runs
+the same CRC over the whole packet, the field included, and expects the residue 0xC704DD7B. For example, the 8-byte
+packet 00 01 02 03 94 92 36 D5 passes, and one data codeword carries it as payload ``64'hD536_9294_0302_0100``.
+
+The CRC runs in two stages beside the beats, so the end beat carries the result in ``pkt_crc_err`` without holding the
+packet back. A failing end beat counts in CRC32_ERR. Packets are 1 to 35 codewords long (8 to 280 bytes, the RapidIO
+maximum of 276 bytes padded to whole codewords). The block does not check the length.
+
+Packet buffer
+-------------
+
+The packet buffer holds 512 beats of 128 bits in eight ``fakeregfile_128x64`` macros, arranged as four banks of 128
+entries. Each bank is a west macro for bits 63:0 and an east macro for bits 127:64. The buffer is written once per beat,
+read once per cycle while the output can take a beat, and bypassed when empty. A descriptor queue of 32 entries beside
+the macros holds the address, byte count and CRC result of each end beat. The SRAM wrapper gates each macro's read and
+write clocks with its bank's enables, because the macro's Liberty charges each clock edge (DR-9).
+
+Full rule (DR-12). A beat needs at least two free data entries, and a packet's first beat and its end beat each
+also need at least two free descriptor entries, so the last entry of each stays free for an errored end. When a beat is
+refused, an errored end beat is written at once into the kept entries, the rest of the packet up to its EOP is
+discarded without a CRC check, and PKT_DISCARD counts one. If the packet's first beat is refused, the packet is dropped
+whole, nothing of it appears, and PKT_DISCARD counts one. The errored end of a packet that already has a beat in the
+buffer is always written, into the kept entries when needed. An errored end that would be a packet's first beat
+follows the first-beat rule. Group reads, decoding and control symbols go on meanwhile, and new packets are accepted as
+soon as entries are free again.
+
+The ``pkt_*`` outputs come from flops, and ``pkt_valid`` does not depend on ``pkt_ready`` within a cycle.
+
+
+Latency
+=======
+
+Call E0 the ``lane_clk`` rising edge that loads into the capture register the 32-bit word holding a codeword's last
+bit. The RTL has exactly the following lane write latency, which the testbench relies on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Lane edge
+     - Register
+   * - E0
+     - capture of ``lane_rxd``
+   * - E0 + 1
+     - gearbox
+   * - E0 + 2
+     - block lock and descrambler
+   * - E0 + 3
+     - classification and CRC-24
+   * - E0 + 4
+     - buffer entry and Gray write pointer
+
+A group is readable at the second ``core_clk`` rising edge after the last of its eight write pointers changed, when the
+pointer leaves the second synchronizer stage. That edge is cycle 0 of the latency bound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Core cycle
+     - Step
+   * - 0
+     - the group is readable in all eight buffers
+   * - 1
+     - partition ``eb_avail`` register
+   * - 2
+     - ``rd_en`` at the top
+   * - 3
+     - partition ``rd_en`` port register
+   * - 4
+     - pop and read multiplexer into the partition's codeword port register
+   * - 5
+     - top lane slot register
+   * - 6 to 8
+     - decode, then compaction in two stages
+   * - 9 to 12
+     - packet buffer write or bypass, read, ``pkt_*`` output register (est.)
+   * - 13 to 16
+     - margin for wire stages found at placement
+
+With the packet buffer empty and ``pkt_ready`` held at 1, ``pkt_valid`` for a beat is 1 after core edge 16 at the
+latest, counted from cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last
+codeword or, for an end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its
+partner in the next group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive
+(DR-2). Cycles 0 to 12 are used, so 4 cycles (est.) are left for wire stages.
+
+
+Throughput
+==========
+
+Each lane runs at 10.3125 Gbaud, 32 bits per ``lane_clk`` cycle, and so delivers 10.3125e9 / 67 = 153.92 M codewords
+per second, one every 67/32 = 2.094 lane cycles. The eight lanes deliver a group every 1.0625e9 / 153.92e6 = 6.903 core
+cycles, and its 64 bytes leave as four beats. The top takes one group every four core cycles, which the 128-bit port
+sets at one beat per cycle, so at line rate it runs at 58% of its capacity and the packet port carries 0.58 beats per
+core cycle. The bar is one group every 6.9 core cycles, sustained.
+
+
+Sizes and margins
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Item
+     - Derivation
+   * - Elastic buffer depth
+     - The buffer absorbs lane-to-lane skew of ``EB_DEPTH``/3 = 8 codewords, 52 ns at line rate. While searching, the
+       earliest lane holds its ALIGN, at most ``EB_DEPTH``/3 + 2 = 10 entries behind it and about one more in the
+       synchronizer, 12 entries in all. In lockstep it holds the skew and about one codeword in flight. Either case uses
+       half of 24 entries or less. At 16 the figures are 5, 7 and 9 entries, and at 28 they are 9, 11 and 13. The 6-bit
+       Gray window still fits at 28, with counts 4 to 59.
+   * - Elastic buffer storage
+     - 24 entries of 68 bits, 1,632 flops and 24 clock gates per lane.
+   * - Packet buffer
+     - 512 x 128 bits. A maximum packet of 35 codewords takes 17 full beats and a half end beat, 18 entries, so the
+       buffer holds 28 maximum-length packets.
+   * - Fill time, data
+     - With ``pkt_ready`` low at line rate, the 511 entries that normal beats can use fill at 0.58 beats per core cycle
+       in 882 core cycles (0.83 us).
+   * - Fill time, descriptors
+     - 31 descriptor entries serve normal end beats, so packets shorter than 16 beats fill the descriptor queue before
+       the data. One-codeword packets (SOP, data, EOP) at line rate fill it in 80 core cycles (75 ns).
+   * - Control-symbol queue
+     - 16 entries hold two full groups of symbols, and the queue drains one per core cycle, 6.9 per group at line rate.
+
+
+Floorplan
+=========
+
+The outline is derived from area. Each partition is its cell area over 58% utilization, and the top's region, which is
+the die less the eight partitions, is its cell area plus the macros over 52%. The die has an aspect ratio of 6:1, and
+the SerDes pitch is one eighth of its width.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 46 30
+
+   * - Item
+     - Derivation
+     - Value (est., set at first synthesis)
+   * - partition
+     - 1,800 um2 / 0.58
+     - 3,100 um2
+   * - top region
+     - (1,530 + 2,247) um2 / 0.52
+     - 7,260 um2
+   * - die
+     - 8 x 3,100 + 7,260 um2
+     - 32,100 um2
+   * - outline at 6:1
+     - width sqrt(6 x 32,100), height one sixth of it
+     - 439 x 73 um
+   * - SerDes pitch
+     - 439 / 8
+     - 54.9 um
+   * - partition outline
+     - 73 um less the south strip (2 um) and the band (14 um) in height
+     - 54 x 57 um
+   * - channels between partitions
+     - pitch less partition width
+     - about 1 um
+   * - final outline in um
+     - from the measured areas
+     - set at first synthesis
+
+Channels may be at most 12 um wide. If the measured areas cannot meet 6:1, 58% and 52% together, the conflict is
+recorded as an open item with its figures (DR-1).
+
+From south to north the die holds the strip with the lane input and clock buffers, the row of eight partitions at the
+SerDes pitch (lanes 0 to 7 west to east, lane k in pitch segment k), and the top's band. The band holds the lane
+slot registers above each partition, the reader, decoder and compaction at the centre under the core clock pin and the
+``pkt_*`` and ``csym_*`` ports, and the AHB bridge and counters at the east end. The eight macros lie along the band's
+north side in R90, or MXR90 where the pin order needs it, four west and four east of the central port region, so that
+their left-edge M4 pins face south toward the logic. The west macros hold bits 63:0 and the east ones bits 127:64, and
+each side's bank read multiplexer sits beside its macros. R270 is never used, because it turns the pins against the die
+edge (DR-7). The short ends of the die carry no pins, because neighbouring ports abut there.
+
+Inside each partition the lane logic sits south near ``lane_clk``, the storage in the middle, and the read multiplexer
+and core logic north near ``core_clk``. The Gray pointer registers and their synchronizers sit together on the line
+between the lane and core regions.
+
+Partitions route on M1 to M5 and the top on M1 to M7. In ASAP7, M2, M4 and M6 run east-west and M3, M5 and M7
+north-south, so the only east-west layer over the partitions is M6. At its 64 nm pitch a 57 um partition gives about 890
+M6 tracks, about 800 of them usable after the straps (est.). East-west wiring is budgeted cut by cut (DR-6). The cut
+beside the centre carries the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Nets across the cut beside the centre
+     - Count (est.)
+   * - codewords of lanes 0 to 3, with their four flags and valid
+     - 276
+   * - west macros: write data, read data, addresses and enables
+     - 150
+   * - status and event lines of lanes 0 to 3, going east to the counters
+     - 32
+   * - ``rd_en`` and ``rd_aligned``
+     - 2
+   * - total, 58% of the usable tracks
+     - 460
+
+Scan never runs east-west, because each chain's ports sit above the partition it serves, and M7 carries north-south drops
+only. If the first global route shows more than 70% use on a cut, the macro paths move to the band's M4 and M6 and only
+the codewords stay over the partitions.
+
+
+Clock trees
+===========
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 36 28 22
+
+   * - Tree
+     - Structure
+     - Insertion delay
+     - Skew
+   * - core
+     - enters at the north centre, balanced binary trunk on M6 and M7 to the eight partition ``core_clk`` pins and the
+       top's own leaf clusters
+     - about 300 ps to each partition pin and about 200 ps inside, within 600 ps from the block pin. The top's
+       registers are balanced to the same total.
+     - 80 ps within a partition, 100 ps across the hierarchy, measured flat
+   * - lane k
+     - enters at the partition's south edge, after a buffer at the block port
+     - at most 350 ps from the partition pin, and about 50 ps for the port buffer (est.)
+     - 80 ps
+   * - AHB
+     - small tree at the east end
+     - about 300 ps (est.)
+     -
+
+Clock nets use a double-width, double-spacing rule. The ``lane_rxd`` inputs have a minimum input delay of 0 ns against
+the pin, so each capture register needs hold delay equal to its clock insertion at FF, on 32 bits per lane. The capture
+registers therefore sit on the first, shortest branch of each lane tree.
+
+
+Power
+=====
+
+Each partition has M1 and M2 rails with M5 straps, and its supply pins on M5. The top adds M6 and M7 straps that join the
+partitions' M5 and the macros' M4 pins, and its supply pins are on M7. The static IR-drop limit of 2.5% per rail is
+divided into 1.0% inside a partition and 1.5% in the top, because the drops add. Each SRAM macro is assumed to draw
+1.5 mW, which the top's limits add to each macro instance on top of its Liberty power.
+
+
+Test
+====
+
+Scan chains hold at most 300 flops each, and a chain stays within one functional domain, so no lockup latches are
+needed. The chain count of each domain is its flop count over 300, rounded up. Scan flops are swapped in after the
+floorplan, and the chains are stitched by location after global placement. No chain ends on a synchronizer's first
+stage. Clock gates have their test enable tied to ``scan_en``, and ``test_mode`` bypasses the reset synchronizers, so
+resets come from the ports in shift mode. The macros are not on the chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 28 20 20
+
+   * - Domain
+     - Flops
+     - Chains
+     - Port bits in ``unimak_pkg``
+   * - lane domain of one partition
+     - about 2,300 (est., set at first synthesis)
+     - 8 (est., set at first synthesis)
+     - ``LANE_SCAN_CHAINS`` = 10 per partition
+   * - core domain of one partition
+     - about 200 (est., set at first synthesis)
+     - 1 (est., set at first synthesis)
+     -
+   * - core domain of the top
+     - over 4,000 (est., set at first synthesis)
+     - at least 14 (est., set at first synthesis)
+     - ``TOP_SCAN_CHAINS`` = 16
+   * - AHB domain of the top
+     - about 250 (est., set at first synthesis)
+     - 1 (est., set at first synthesis)
+     -
+
+The port widths in ``unimak_pkg`` are set to the measured chain counts at the first synthesis.
+
+
+Crossings
+=========
+
+Each Gray bus bit and each AHB crossing must reach its first synchronizer stage within 900 ps of the launch edge at the
+block's clock port, clock latency included, and the arrival spread across the bits of one bus must be within 150 ps.
+The constraints use ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``, which leaves the latency out,
+so each bus is bounded at 900 ps less its launch clock's insertion budget (DR-10). The budgets are 400 ps for a lane
+clock (350 ps in the partition and the port buffer), 600 ps for the core clock and 300 ps for the AHB clock. The launch
+registers of one bus have at most 80 ps of skew, which leaves 70 ps of the spread to the data paths, so the pointer
+registers and first synchronizer stages are placed as one group.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 34 26
+
+   * - Crossing
+     - Scheme
+     - Max delay, latency ignored
+   * - write pointer, lane to core, one per partition
+     - 6-bit Gray, two-flop synchronizer
+     - 500 ps
+   * - read pointer, core to lane, one per partition
+     - 6-bit Gray, two-flop synchronizer
+     - 300 ps
+   * - buffer storage read by the core multiplexer
+     - qualified by the synchronized write pointer
+     - 900 ps
+   * - lane status level and event toggles, lane to core
+     - two-flop synchronizer, toggles two more stages
+     - 900 ps
+   * - AHB request with held address and write data, AHB to core
+     - request synchronized, address and data qualified
+     - 600 ps
+   * - acknowledge and read data, core to AHB
+     - acknowledge synchronized, data qualified
+     - 300 ps
+   * - reset ports, and each reset into the domains that use it
+     - reset synchronizer and two retiming flops
+     - 900 ps
+
+A project script reports, at SS and FF, the delay and spread of all 16 lane Gray buses and of the AHB crossings with
+clock latency included, against the 900 ps and 150 ps targets.
+
+
+Verification
+============
+
+A Python reference model and this specification come before the RTL. The self-checking top-level testbench is written
+from the specification, separately from the RTL, and checks the ports and counters against the model. Its runs are
+listed below. Each run also checks that no codeword is duplicated, lost without a count, or mixed between lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Run
+     - Traffic
+     - Checks and figures
+   * - ``workload``
+     - random packets of 1 to 35 codewords with control symbols and idles, ALIGN_SPACING from 64 to 200, lane data
+       offered faster than line rate for at least 64 groups
+     - ``FIGURE cycles_per_group`` against the throughput bar, activity for power
+   * - ``latency``
+     - a packet opening on lane 7 after idle, an EOP in the group after the last full beat, one-codeword packets
+     - ``FIGURE first_beat_cycles`` against the latency bound, and the worst latency from the first contributing group
+       for information
+   * - ``skew``
+     - lane skew up to ``EB_DEPTH``/3 codewords, lanes locking one alignment interval apart, a lane reset longer than a
+       buffer fill
+     - alignment and lockstep (DR-3)
+   * - ``errors``
+     - invalid headers, lock loss, seed errors, CRC-24 and CRC-32 errors, reserved types, all delimiter errors, data
+       outside packets
+     - all counters, clears colliding with events
+   * - ``csym``
+     - bursts of seven and eight control symbols per group, bad CRC-24 symbols
+     - queue drop rule and CSYM_DROP (DR-11)
+   * - ``stalls``
+     - ``pkt_ready`` low long enough to fill the descriptor queue and the data entries, with packets open
+     - discard rule, errored end beats, group reads and symbols continuing (DR-12)
+   * - ``reset_lane``
+     - ``lane_rst_n`` of one lane alone in mid-traffic after an odd number of errors, AHB access in the first cycle after
+       release
+     - reset outcome, counters (DR-4)
+   * - ``reset_core``
+     - ``core_rst_n`` alone in mid-traffic after an odd number of errors, AHB accesses during reset and in the first
+       cycle after release
+     - reset outcome, ERROR responses (DR-4, DR-5)
+   * - ``reset_ahb``
+     - ``ahb_hresetn`` alone during a transfer, then a write and a read in the first cycle after release
+     - transfer accepted (DR-5)
+
+Beside the sign-off command, the project's scripts run a scan shift simulation through all chains, a short
+four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy, and the
+Gray-bus report.
