@@ -403,6 +403,12 @@ buffer is always written, into the kept entries when needed. An errored end that
 follows the first-beat rule. Group reads, decoding and control symbols go on meanwhile, and new packets are accepted as
 soon as entries are free again.
 
+A beat leaves the buffer for a four-entry output queue and the ``pkt_*`` output register, which frees its entry. While
+``pkt_ready`` is held low the block therefore holds at most 516 beats of packet data (511 in the buffer, four in the
+queue and one at the port) before the first beat is refused, and the 512th buffer entry is kept for the errored end.
+With short packets the descriptor queue limits first: at most 31 end beats wait in the buffer, and the 32nd descriptor
+is kept for an errored end.
+
 The ``pkt_*`` outputs come from flops, and ``pkt_valid`` does not depend on ``pkt_ready`` within a cycle.
 
 

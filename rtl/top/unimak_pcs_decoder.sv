@@ -165,7 +165,7 @@ module unimak_pcs_decoder
       beat_full[k] = packet_data[k] & parity_before[k];
       beat_half[k] = normal_close[k] & parity_before[k];
       beat_zero[k] = normal_close[k] & ~parity_before[k] & ~beat_before[k];
-      beat_error[k] = is_sop[k] & open_before[k];
+      beat_error[k] = is_sop[k] & open_before[k] & data_before[k];
       beat_first[k] = ~beat_before[k] & ~(first_segment[k] & packet_beat_sent);
       beat_last[k] = beat_full[k] & next_is_eop[k];
       beat_data[k] = beat_full[k] | beat_half[k];
@@ -223,7 +223,7 @@ module unimak_pcs_decoder
       plan_full <= '0;
       plan_half <= '0;
       plan_zero <= '0;
-      plan_error <= {{(LANES - 1){1'b0}}, packet_open};
+      plan_error <= {{(LANES - 1){1'b0}}, packet_open & packet_has_data};
       plan_first <= {{(LANES - 1){1'b0}}, ~packet_beat_sent};
       plan_last <= '0;
       plan_low_source <= '0;
