@@ -4,7 +4,7 @@ package unimak_pkg;
 
   // sizing
   localparam int LANES = 8;
-  localparam int EB_DEPTH = 24;
+  localparam int EB_DEPTH = 28;
   localparam int EB_PTR_BITS = 6;
   localparam int EB_ENTRY_BITS = 68;
 
