@@ -10,7 +10,7 @@ package unimak_pkg;
 
   // scan chains per level
   localparam int LANE_SCAN_CHAINS = 10;
-  localparam int TOP_SCAN_CHAINS = 16;
+  localparam int TOP_SCAN_CHAINS = 18;
   localparam int SCAN_CHAINS = LANES * LANE_SCAN_CHAINS + TOP_SCAN_CHAINS;
 
   // control codeword types, payload[63:60]
