@@ -1,0 +1,780 @@
+# Floorplan and scan check
+
+set failures {}
+set notes {}
+
+proc fail {message} {
+  global failures
+  lappend failures $message
+  puts "  FAIL $message"
+}
+
+proc pass {message} {
+  puts "  ok   $message"
+}
+
+proc note {message} {
+  global notes
+  lappend notes $message
+  puts "  note $message"
+}
+
+proc finish {} {
+  global failures
+  if {[llength $failures] == 0} {
+    puts "check_floorplan: PASS"
+    exit 0
+  }
+  puts "check_floorplan: FAIL ([llength $failures] failed)"
+  foreach failure $failures {
+    puts "  $failure"
+  }
+  exit 1
+}
+
+proc um {dbu} {
+  return [expr {double($dbu) / [[ord::get_db_block] getDefUnits]}]
+}
+
+# Targets from the specification, per level
+set targets {
+  lane {utilization 58.0 max_layer M5 partition_master {}}
+  pcs  {utilization 52.0 max_layer M7 partition_master unimak_lane}
+}
+set utilization_tolerance 2.0
+set aspect_target 6.0
+set aspect_tolerance_pct 2.0
+set channel_max_um 12.0
+set chain_max_flops 300
+set macro_orients {R90 MXR90}
+
+proc sequential_master {master} {
+  return [expr {[$master isSequential] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
+}
+
+proc scan_master {master} {
+  return [expr {[$master findMTerm SI] ne "NULL" && [$master findMTerm QN] ne "NULL"}]
+}
+
+proc clock_gate_master {master} {
+  return [regexp {^ICG} [$master getName]]
+}
+
+# single-input buffers and inverters, which scan and clock paths may pass through
+proc repeater_kind {master} {
+  set name [$master getName]
+  if {[regexp {^(BUF|HB|CKBUF)} $name]} { return buffer }
+  if {[regexp {^(INV|CKINV)} $name]} { return inverter }
+  return {}
+}
+
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} { return $bterm }
+  }
+  return {}
+}
+
+proc output_iterms {inst} {
+  set outputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} { lappend outputs $iterm }
+  }
+  return $outputs
+}
+
+# Follow a register clock pin back through the tree to its clock port
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 64} {incr depth} {
+    if {$net eq "NULL"} { return "unconnected" }
+    set driver [net_driver $net]
+    if {$driver eq ""} { return "undriven:[$net getName]" }
+    if {[string match "*dbBTerm*" $driver]} { return [$driver getName] }
+    set inst [$driver getInst]
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} { return "[$inst getName]/[[$driver getMTerm] getName]" }
+    if {[clock_gate_master $master]} {
+      set net [[$inst findITerm CLK] getNet]
+    } elseif {[repeater_kind $master] ne ""} {
+      set inputs {}
+      foreach it [$inst getITerms] {
+        if {[$it isInputSignal]} { lappend inputs $it }
+      }
+      set net [[lindex $inputs 0] getNet]
+    } else {
+      return "logic:[$inst getName]"
+    }
+  }
+  return "too deep"
+}
+
+# Scan path sinks of a net, looking through buffers and inverters
+proc scan_sinks {net inversions} {
+  set sinks {}
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT" && [string match scan_out* [$bterm getName]]} {
+      lappend sinks [list port $bterm $inversions]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} { continue }
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    set pin [[$iterm getMTerm] getName]
+    if {[$master getType] eq "BLOCK"} {
+      if {[string match scan_in* $pin]} { lappend sinks [list block $iterm $inversions] }
+      continue
+    }
+    if {[scan_master $master]} {
+      if {$pin eq "SI"} { lappend sinks [list flop $inst $inversions] }
+      continue
+    }
+    set kind [repeater_kind $master]
+    if {$kind eq ""} { continue }
+    set next [expr {$kind eq "inverter" ? $inversions + 1 : $inversions}]
+    foreach output [output_iterms $inst] {
+      if {[$output getNet] ne "NULL"} {
+        lappend sinks {*}[scan_sinks [$output getNet] $next]
+      }
+    }
+  }
+  return $sinks
+}
+
+# Pin side from its boxes against the die
+proc pin_side {bterm die} {
+  set sides {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      if {[$box yMin] <= [$die yMin]} { lappend sides south }
+      if {[$box yMax] >= [$die yMax]} { lappend sides north }
+      if {[$box xMin] <= [$die xMin]} { lappend sides west }
+      if {[$box xMax] >= [$die xMax]} { lappend sides east }
+    }
+  }
+  set sides [lsort -unique $sides]
+  if {[llength $sides] == 0} { return none }
+  if {[llength $sides] > 1} { return [join $sides +] }
+  return $sides
+}
+
+proc pin_center_x {bterm} {
+  set sum 0.0
+  set count 0
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      set sum [expr {$sum + ([$box xMin] + [$box xMax]) / 2.0}]
+      incr count
+    }
+  }
+  return [expr {$count ? $sum / $count : -1}]
+}
+
+proc pin_layers {bterm} {
+  set layers {}
+  foreach bpin [$bterm getBPins] {
+    foreach box [$bpin getBoxes] {
+      lappend layers [$box getTechLayer]
+    }
+  }
+  return $layers
+}
+
+# Flow settings: make-style assignments, following includes
+proc read_settings {path settings_var} {
+  upvar $settings_var settings
+  if {![file readable $path]} {
+    fail "flow settings $path cannot be read"
+    return
+  }
+  set dir [file dirname [file normalize $path]]
+  set handle [open $path]
+  set text [read $handle]
+  close $handle
+  foreach line [split $text "\n"] {
+    set line [string trim [regsub {#.*$} $line {}]]
+    if {$line eq ""} { continue }
+    set line [string map [list {$(dir $(lastword $(MAKEFILE_LIST)))} "$dir/"] $line]
+    if {[regexp {^-?include\s+(.+)$} $line -> included]} {
+      set included [string trim $included]
+      if {[file pathtype $included] ne "absolute"} { set included [file join $dir $included] }
+      read_settings $included settings
+      continue
+    }
+    if {[regexp {^(?:export\s+|override\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(\?|:|\+)?=\s*(.*)$} $line -> name kind value]} {
+      foreach {match ref} [regexp -all -inline {\$\(([A-Za-z_][A-Za-z0-9_]*)\)} $value] {
+        if {[dict exists $settings $ref]} {
+          set value [string map [list $match [dict get $settings $ref]] $value]
+        }
+      }
+      if {$kind eq "?" && [dict exists $settings $name]} { continue }
+      if {$kind eq "+" && [dict exists $settings $name]} {
+        set value "[dict get $settings $name] $value"
+      }
+      dict set settings $name [string trim $value]
+      continue
+    }
+    if {[regexp {set_routing_layers.*-signal\s+\S+-(\S+)} $line -> top]} {
+      dict set settings MAX_ROUTING_LAYER $top
+    }
+  }
+}
+
+# Synthesized cell area of a module, hierarchical netlists included
+proc netlist_area {modules module db partition_master depth} {
+  if {$depth > 32} { error "netlist hierarchy deeper than 32 at $module" }
+  set area 0.0
+  foreach {cell count} [dict get $modules $module] {
+    if {$cell eq $partition_master} { continue }
+    set master [$db findMaster $cell]
+    if {$master ne "NULL"} {
+      set area [expr {$area + $count * [um [$master getWidth]] * [um [$master getHeight]]}]
+    } elseif {[dict exists $modules $cell]} {
+      set area [expr {$area + $count * [netlist_area $modules $cell $db $partition_master [expr {$depth + 1}]]}]
+    } else {
+      error "netlist cell $cell is neither a library cell nor a module of the netlist"
+    }
+  }
+  return $area
+}
+
+proc read_netlist_cells {path} {
+  set modules [dict create]
+  set module {}
+  set handle [open $path]
+  set statement {}
+  while {[gets $handle line] >= 0} {
+    set line [regsub {//.*$} $line {}]
+    if {[regexp {^\s*module\s+(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)} $line -> name]} {
+      set module $name
+      dict set modules $module {}
+      continue
+    }
+    if {[regexp {^\s*endmodule} $line]} {
+      set module {}
+      continue
+    }
+    if {$module eq ""} { continue }
+    if {[regexp {^\s*(input|output|inout|wire|reg|assign|supply0|supply1|tri|parameter|localparam|\.|\)|\(|`|$)} $line]} { continue }
+    if {[regexp {^\s*(\\\S+|[A-Za-z_][A-Za-z0-9_$]*)\s+(#\s*\(.*\)\s*)?(\\\S+|[A-Za-z_][A-Za-z0-9_$\[\]]*)\s*\(} $line -> cell params inst]} {
+      set cells [dict get $modules $module]
+      dict incr cells $cell
+      dict set modules $module $cells
+    }
+  }
+  close $handle
+  return $modules
+}
+
+if {[catch {
+
+  # Read the arguments
+  foreach name {LEVEL ODB SETTINGS} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+      fail "$name is not set (LEVEL=lane|pcs ODB=placed.odb SETTINGS=flow settings file, optional NETLIST=synthesized netlist)"
+      finish
+    }
+  }
+  set level $::env(LEVEL)
+  if {![dict exists $targets $level]} {
+    fail "unknown level $level"
+    finish
+  }
+  set target [dict get $targets $level]
+  set partition_master [dict get $target partition_master]
+  if {![file readable $::env(ODB)]} {
+    fail "database $::env(ODB) cannot be read"
+    finish
+  }
+
+  puts "check_floorplan: level $level, database $::env(ODB)"
+  read_db $::env(ODB)
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set die [$block getDieArea]
+  set core [$block getCoreArea]
+  set die_width [um [$die dx]]
+  set die_height [um [$die dy]]
+  set settings [dict create]
+  read_settings $::env(SETTINGS) settings
+  puts [format "  die %.3f x %.3f um, core %.3f x %.3f um" $die_width $die_height [um [$core dx]] [um [$core dy]]]
+
+  # Sort the instances
+  set partitions {}
+  set macros {}
+  set cells {}
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] eq "BLOCK"} {
+      if {[$master getName] eq $partition_master} {
+        lappend partitions $inst
+      } else {
+        lappend macros $inst
+      }
+    } elseif {![$inst isPhysicalOnly] && [$master getType] eq "CORE"} {
+      lappend cells $inst
+    }
+  }
+  puts "  [llength $cells] standard cells, [llength $macros] macros, [llength $partitions] partitions"
+
+  # Utilization as the specification defines it
+  puts "utilization"
+  set region_area [expr {[um [$core dx]] * [um [$core dy]]}]
+  foreach inst $partitions {
+    set box [$inst getBBox]
+    set region_area [expr {$region_area - [um [$box getDX]] * [um [$box getDY]]}]
+  }
+  set macro_area 0.0
+  foreach inst $macros {
+    set master [$inst getMaster]
+    set macro_area [expr {$macro_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set placed_area $macro_area
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set placed_area [expr {$placed_area + [um [$master getWidth]] * [um [$master getHeight]]}]
+  }
+  set netlist {}
+  if {[info exists ::env(NETLIST)] && $::env(NETLIST) ne ""} {
+    set netlist $::env(NETLIST)
+  } else {
+    foreach candidate {1_synth.v 1_2_yosys.v 1_synth.v.gz} {
+      set path [file join [file dirname $::env(ODB)] $candidate]
+      if {[file readable $path]} {
+        set netlist $path
+        break
+      }
+    }
+  }
+  if {$netlist eq "" || ![file readable $netlist]} {
+    fail "no synthesized netlist beside the database and NETLIST not set"
+  } else {
+    set modules [read_netlist_cells $netlist]
+    set top [$block getName]
+    if {![dict exists $modules $top]} {
+      fail "module $top is not in $netlist"
+    } else {
+      set synth_area [expr {[netlist_area $modules $top $db $partition_master 0] + 0.0}]
+      set starting [expr {100.0 * $synth_area / $region_area}]
+      set target_pct [dict get $target utilization]
+      set message [format "starting utilization %.1f%% (synthesized cells and macros %.1f um2 over %.1f um2 of %s), target %.0f%% +/- %.0f" \
+        $starting $synth_area $region_area [expr {$level eq "pcs" ? "core less the partition outlines" : "core"}] $target_pct $utilization_tolerance]
+      if {abs($starting - $target_pct) <= $utilization_tolerance} { pass $message } else { fail $message }
+    }
+  }
+  puts [format "  placed utilization %.1f%% (cells as placed and macros, %.1f um2)" [expr {100.0 * $placed_area / $region_area}] $placed_area]
+  foreach name {CORE_UTILIZATION LANE_UTILIZATION TOP_UTILIZATION} {
+    if {[dict exists $settings $name]} { puts "  flow setting $name = [dict get $settings $name]" }
+  }
+
+  # Aspect ratio and channels of the top
+  if {$level eq "pcs"} {
+    puts "outline"
+    set aspect [expr {$die_width / $die_height}]
+    set message [format "die aspect ratio %.3f:1 (%.3f x %.3f um), target %.0f:1 +/- %.0f%%" $aspect $die_width $die_height $aspect_target $aspect_tolerance_pct]
+    if {abs($aspect / $aspect_target - 1.0) * 100.0 <= $aspect_tolerance_pct} { pass $message } else { fail $message }
+
+    if {[llength $partitions] != 8} {
+      fail "[llength $partitions] partitions of $partition_master, 8 expected"
+    }
+    set by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
+    set order {}
+    foreach inst $by_x {
+      lappend order [$inst getName]
+      if {[$inst getOrient] ne "R0"} { fail "partition [$inst getName] is in [$inst getOrient], R0 expected" }
+    }
+    set expected {}
+    foreach inst $partitions {
+      if {![regexp {(\d+)\D*$} [$inst getName] -> index]} {
+        fail "partition [$inst getName] has no lane number in its name"
+        continue
+      }
+      lappend expected [list $index [$inst getName]]
+    }
+    set expected_order {}
+    foreach pair [lsort -integer -index 0 $expected] { lappend expected_order [lindex $pair 1] }
+    if {$order eq $expected_order} {
+      pass "partitions run west to east in lane order"
+    } else {
+      fail "partitions west to east are $order, lane order expected"
+    }
+    set widest 0.0
+    for {set k 0} {$k < [llength $by_x] - 1} {incr k} {
+      set west [[lindex $by_x $k] getBBox]
+      set east [[lindex $by_x [expr {$k + 1}]] getBBox]
+      set gap [um [expr {[$east xMin] - [$west xMax]}]]
+      set widest [expr {max($widest, $gap)}]
+      if {$gap < 0 || $gap > $channel_max_um} {
+        fail [format "channel between %s and %s is %.3f um, at most %.0f allowed" [[lindex $by_x $k] getName] [[lindex $by_x [expr {$k + 1}]] getName] $gap $channel_max_um]
+      }
+    }
+    if {[llength $by_x] > 1} { puts [format "  widest channel between partitions %.3f um" $widest] }
+  }
+
+  # Keep-outs around macros and partitions
+  puts "keep-outs"
+  set blocks [concat $macros $partitions]
+  if {[llength $blocks] == 0} {
+    pass "no macro or partition in this level, so no keep-out applies"
+  } else {
+    set setting_halo {}
+    foreach name {MACRO_BLOCKAGE_HALO MACRO_PLACE_HALO} {
+      if {[dict exists $settings $name]} {
+        set setting_halo [lindex [dict get $settings $name] 0]
+        break
+      }
+    }
+    set blockages 0
+    foreach blockage [$block getBlockages] {
+      if {![$blockage isSoft]} { incr blockages }
+    }
+    set intruded 0
+    foreach inst $blocks {
+      set box [$inst getBBox]
+      set halo [$inst getHalo]
+      if {$halo ne "NULL"} {
+        set margin [list [$halo xMin] [$halo yMin] [$halo xMax] [$halo yMax]]
+        set source "instance halo"
+      } elseif {$setting_halo ne ""} {
+        set distance [expr {round($setting_halo * [$block getDefUnits])}]
+        set margin [list $distance $distance $distance $distance]
+        set source "flow setting"
+      } else {
+        fail "[$inst getName] has no halo and the flow settings give none"
+        continue
+      }
+      if {[lindex $margin 0] + [lindex $margin 1] + [lindex $margin 2] + [lindex $margin 3] <= 0} {
+        fail "[$inst getName] keep-out is zero"
+        continue
+      }
+      set x0 [expr {[$box xMin] - [lindex $margin 0]}]
+      set y0 [expr {[$box yMin] - [lindex $margin 1]}]
+      set x1 [expr {[$box xMax] + [lindex $margin 2]}]
+      set y1 [expr {[$box yMax] + [lindex $margin 3]}]
+      set intruders {}
+      foreach cell $cells {
+        set cbox [$cell getBBox]
+        if {[$cbox xMax] > $x0 && [$cbox xMin] < $x1 && [$cbox yMax] > $y0 && [$cbox yMin] < $y1} {
+          lappend intruders [$cell getName]
+        }
+      }
+      if {[llength $intruders] > 0} {
+        fail "[llength $intruders] [expr {[llength $intruders] == 1 ? "cell" : "cells"}] inside the keep-out of [$inst getName] ($source), first [lindex $intruders 0]"
+        incr intruded
+      }
+    }
+    if {$intruded == 0} { pass "no standard cell inside a keep-out" }
+    set source [expr {$setting_halo eq "" ? "instance halos" : "instance halos, else the flow settings' $setting_halo um"}]
+    puts "  [llength $blocks] macros and partitions checked against their keep-outs ($source), $blockages hard placement blockages"
+  }
+
+  # Pin sides
+  puts "pins"
+  set pitch [expr {[$die dx] / 8.0}]
+  set pin_failures 0
+  set pin_count 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    incr pin_count
+    set name [$bterm getName]
+    set side [pin_side $bterm $die]
+    set x [pin_center_x $bterm]
+    set problem {}
+    if {$side eq "none"} {
+      set problem "not on the die edge or not placed"
+    } elseif {$level eq "lane"} {
+      set wanted [expr {[regexp {^lane_(clk|rst_n|rxd)(\[\d+\])?$} $name] ? "south" : "north"}]
+      if {$side ne $wanted} { set problem "on $side, $wanted expected" }
+    } else {
+      set fraction [expr {($x - [$die xMin]) / double([$die dx])}]
+      if {[regexp {^lane_(clk|rst_n)\[(\d+)\]$} $name -> kind lane] || [regexp {^lane_rxd\[(\d+)\]$} $name -> bit]} {
+        if {[info exists bit]} {
+          set lane [expr {$bit / 32}]
+          unset bit
+        }
+        set low [expr {[$die xMin] + $lane * $pitch}]
+        set high [expr {$low + $pitch}]
+        if {$side ne "south"} {
+          set problem "on $side, south expected"
+        } elseif {$x < $low || $x > $high} {
+          set problem [format "at x %.3f um, outside lane %d's pitch segment %.3f to %.3f um" [um $x] $lane [um $low] [um $high]]
+        }
+      } elseif {[regexp {^(pkt_|csym_|core_clk|core_rst_n)} $name]} {
+        if {$side ne "north" || $fraction < 1.0 / 3 || $fraction > 2.0 / 3} {
+          set problem [format "on %s at %.0f%% of the width, north centre third expected" $side [expr {100 * $fraction}]]
+        }
+      } elseif {[string match ahb_* $name]} {
+        if {$side ne "north" || $fraction < 0.75} {
+          set problem [format "on %s at %.0f%% of the width, north east quarter expected" $side [expr {100 * $fraction}]]
+        }
+      } elseif {$name in {scan_en test_mode}} {
+        if {$side ne "north" || $fraction > 0.25} {
+          set problem [format "on %s at %.0f%% of the width, north west quarter expected" $side [expr {100 * $fraction}]]
+        }
+      } elseif {$side ne "north"} {
+        set problem "on $side, north expected"
+      }
+    }
+    if {$problem eq "" && $level eq "pcs" && [regexp {^scan_(in|out)\[} $name] && [$bterm getNet] ne "NULL"} {
+      foreach iterm [[$bterm getNet] getITerms] {
+        set inst [$iterm getInst]
+        if {[$inst getMaster] ne "NULL" && [[$inst getMaster] getName] eq $partition_master} {
+          set box [$inst getBBox]
+          set slack [expr {$channel_max_um * [$block getDefUnits]}]
+          if {$x < [$box xMin] - $slack || $x > [$box xMax] + $slack} {
+            set problem "not above [$inst getName], whose chain it serves"
+          }
+        }
+      }
+    }
+    if {$problem ne ""} {
+      incr pin_failures
+      fail "pin $name $problem"
+    }
+  }
+  if {$pin_failures == 0} { pass "$pin_count signal pins on their edges and segments" }
+
+  # Macro orientation and data halves
+  if {$level eq "pcs"} {
+    puts "macros"
+    if {[llength $macros] != 8} { fail "[llength $macros] macros, 8 expected" }
+    set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+    foreach inst $macros {
+      set orient [$inst getOrient]
+      if {$orient ni $macro_orients} {
+        fail "macro [$inst getName] is in $orient, only [join $macro_orients { or }] allowed"
+      }
+      set box [$inst getBBox]
+      set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $centre}]
+      set reached {}
+      foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+        set frontier [list [list [$iterm getNet] 0]]
+        set seen [dict create]
+        set visits 0
+        while {[llength $frontier] > 0 && $visits < 4000} {
+          set next {}
+          foreach item $frontier {
+            lassign $item net flops
+            foreach bterm [$net getBTerms] {
+              if {[regexp {^pkt_data\[(\d+)\]$} [$bterm getName] -> bit]} { dict set reached $bit 1 }
+            }
+            foreach sink [$net getITerms] {
+              if {![$sink isInputSignal]} { continue }
+              set sink_inst [$sink getInst]
+              set sink_master [$sink_inst getMaster]
+              if {[$sink_master getType] eq "BLOCK" || [dict exists $seen [$sink_inst getName]]} { continue }
+              set crossing $flops
+              if {[sequential_master $sink_master]} {
+                if {[[$sink getMTerm] getName] ne "D"} { continue }
+                incr crossing
+                if {$crossing > 3} { continue }
+              }
+              dict set seen [$sink_inst getName] 1
+              incr visits
+              foreach output [output_iterms $sink_inst] {
+                if {[$output getNet] ne "NULL"} { lappend next [list [$output getNet] $crossing] }
+              }
+            }
+          }
+          set frontier $next
+        }
+      }
+      set bits [lsort -integer [dict keys $reached]]
+      if {[llength $bits] == 0} {
+        fail "macro [$inst getName] read data reaches no pkt_data bit within three registers"
+        continue
+      }
+      set low [lindex $bits 0]
+      set high [lindex $bits end]
+      set side [expr {$west ? "west" : "east"}]
+      if {($west && $high > 63) || (!$west && $low < 64)} {
+        fail "macro [$inst getName] ($side, $orient) feeds pkt_data bits $low to $high, [expr {$west ? "63:0" : "127:64"}] expected"
+      } else {
+        pass "macro [$inst getName] $side, $orient, feeds pkt_data bits $low to $high"
+      }
+    }
+  }
+
+  # Routing layers
+  puts "routing layers"
+  set max_layer [dict get $target max_layer]
+  set max_level [[$tech findLayer $max_layer] getRoutingLevel]
+  foreach name {MAX_ROUTING_LAYER MAX_CLK_ROUTING_LAYER} {
+    if {![dict exists $settings $name]} {
+      if {$name eq "MAX_ROUTING_LAYER"} { fail "flow settings do not state MAX_ROUTING_LAYER" }
+      continue
+    }
+    set value [dict get $settings $name]
+    set layer [$tech findLayer $value]
+    if {$layer eq "NULL"} {
+      fail "flow setting $name = $value is not a layer"
+    } elseif {[$layer getRoutingLevel] > $max_level} {
+      fail "flow setting $name = $value is above $max_layer"
+    } else {
+      pass "flow setting $name = $value"
+    }
+  }
+  set high_pins 0
+  foreach bterm [$block getBTerms] {
+    foreach layer [pin_layers $bterm] {
+      if {[$layer getRoutingLevel] > $max_level} {
+        incr high_pins
+        if {$high_pins <= 5} { fail "pin [$bterm getName] on [$layer getName], above $max_layer" }
+        break
+      }
+    }
+  }
+  if {$high_pins > 5} { fail "[expr {$high_pins - 5}] more pins above $max_layer" }
+  set wired 0
+  set high_wires {}
+  foreach net [$block getNets] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      incr wired
+      foreach shape [odb::dbWire_getShapes $wire] {
+        set layer [$shape getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_level} {
+          lappend high_wires "[$net getName] on [$layer getName]"
+          break
+        }
+      }
+    }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set layer [$sbox getTechLayer]
+        if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_level} {
+          lappend high_wires "[$net getName] (supply) on [$layer getName]"
+          break
+        }
+      }
+      if {[llength $high_wires] > 0 && [string match "[$net getName] *" [lindex $high_wires end]]} { break }
+    }
+  }
+  foreach item [lrange $high_wires 0 4] { fail "wire of $item, above $max_layer" }
+  if {[llength $high_wires] > 5} { fail "[expr {[llength $high_wires] - 5}] more nets with wires above $max_layer" }
+  puts "  supply wires and $wired routed signal nets checked against $max_layer"
+
+  # Scan chains
+  puts "scan chains"
+  set chained [dict create]
+  set passing [dict create]
+  set chains 0
+  set longest 0
+  set scan_inputs {}
+  foreach bterm [$block getBTerms] {
+    if {[regexp {^scan_in(\[(\d+)\])?$} [$bterm getName] -> - index]} {
+      lappend scan_inputs [list [expr {$index eq "" ? 0 : $index}] $bterm]
+    }
+  }
+  foreach pair [lsort -integer -index 0 $scan_inputs] {
+    set bterm [lindex $pair 1]
+    set name [$bterm getName]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+      fail "$name is not connected"
+      continue
+    }
+    set flops 0
+    set domains {}
+    set path $name
+    set ending {}
+    for {set step 0} {$step < 100000} {incr step} {
+      set sinks [scan_sinks $net 0]
+      if {[llength $sinks] == 0} {
+        set ending "broken after $flops flops at net [$net getName]"
+        break
+      }
+      if {[llength $sinks] > 1} {
+        set ending "branches after $flops flops at net [$net getName]"
+        break
+      }
+      lassign [lindex $sinks 0] kind object
+      if {$kind eq "port"} {
+        set ending "ends at [$object getName]"
+        break
+      }
+      if {$kind eq "block"} {
+        set inst [$object getInst]
+        set pin [[$object getMTerm] getName]
+        set out_pin [string map {scan_in scan_out} $pin]
+        set out_iterm [$inst findITerm $out_pin]
+        dict set chained "[$inst getName]/$pin" 1
+        lappend domains "partition [$inst getName]"
+        if {$out_iterm eq "NULL" || [$out_iterm getNet] eq "NULL"} {
+          set ending "enters [$inst getName]/$pin and its $out_pin is not connected"
+          break
+        }
+        set net [$out_iterm getNet]
+        continue
+      }
+      set inst $object
+      if {[dict exists $chained [$inst getName]]} {
+        set ending "loops back to [$inst getName]"
+        break
+      }
+      dict set chained [$inst getName] 1
+      incr flops
+      lappend domains [clock_source [$inst findITerm CLK]]
+      set net [[$inst findITerm QN] getNet]
+      if {$net eq "NULL"} {
+        set ending "broken at unconnected QN of [$inst getName]"
+        break
+      }
+    }
+    incr chains
+    set longest [expr {max($longest, $flops)}]
+    set domains [lsort -unique $domains]
+    set message "$name: $flops flops, [join $domains {, }], $ending"
+    if {![string match "ends at scan_out*" $ending]} {
+      fail $message
+    } elseif {$flops > $chain_max_flops} {
+      fail "$message, more than $chain_max_flops"
+    } elseif {[llength $domains] != 1} {
+      fail "$message, more than one clock domain"
+    } elseif {$flops == 0 && [string match "partition *" [lindex $domains 0]]} {
+      dict incr passing [lindex $domains 0]
+    } else {
+      puts "  $message"
+    }
+  }
+  dict for {partition count} $passing {
+    puts "  $count chains pass through $partition, whose flops are judged at its own level"
+  }
+  if {$chains == 0} { fail "no scan_in port" }
+  set loose 0
+  set plain 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[scan_master $master]} {
+      if {![dict exists $chained [$inst getName]]} {
+        incr loose
+        if {$loose <= 5} { fail "scan flop [$inst getName] is on no chain" }
+      }
+    } elseif {[sequential_master $master] && ![clock_gate_master $master] && [$master getType] ne "BLOCK"} {
+      incr plain
+    }
+  }
+  if {$loose > 5} { fail "[expr {$loose - 5}] more scan flops on no chain" }
+  foreach inst $partitions {
+    foreach iterm [$inst getITerms] {
+      set pin [[$iterm getMTerm] getName]
+      if {[string match scan_in* $pin] && ![dict exists $chained "[$inst getName]/$pin"]} {
+        fail "[$inst getName]/$pin is on no chain from a scan_in port"
+      }
+    }
+  }
+  puts "  $chains chains, longest $longest flops, [dict size $chained] scan elements chained"
+  if {$plain > 0} { note "$plain registers without scan (no SI pin)" }
+
+} error]} {
+  fail "script error: $error"
+  puts $::errorInfo
+}
+
+finish
