@@ -44,10 +44,53 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 2,
+    "seconds": 12,
     "instance": "dut.u_lane_0",
     "plusargs": [
-      "+test=workload"
+      {
+        "name": "test=workload",
+        "plusargs": "+test=workload +verilator+error+limit+100"
+      },
+      {
+        "name": "test=throughput",
+        "plusargs": "+test=throughput +verilator+error+limit+100"
+      },
+      {
+        "name": "test=latency",
+        "plusargs": "+test=latency +verilator+error+limit+100"
+      },
+      {
+        "name": "test=skew",
+        "plusargs": "+test=skew +verilator+error+limit+100"
+      },
+      {
+        "name": "test=lockloss",
+        "plusargs": "+test=lockloss +verilator+error+limit+100"
+      },
+      {
+        "name": "test=errors",
+        "plusargs": "+test=errors +verilator+error+limit+100"
+      },
+      {
+        "name": "test=csym",
+        "plusargs": "+test=csym +verilator+error+limit+100"
+      },
+      {
+        "name": "test=stalls",
+        "plusargs": "+test=stalls +verilator+error+limit+100"
+      },
+      {
+        "name": "test=reset_lane",
+        "plusargs": "+test=reset_lane +verilator+error+limit+100"
+      },
+      {
+        "name": "test=reset_core",
+        "plusargs": "+test=reset_core +verilator+error+limit+100"
+      },
+      {
+        "name": "test=reset_ahb",
+        "plusargs": "+test=reset_ahb +verilator+error+limit+100"
+      }
     ]
   },
   "spec": "doc/specification.rst",

@@ -717,49 +717,80 @@ Verification
 ============
 
 A Python reference model and this specification come before the RTL. The self-checking top-level testbench is written
-from the specification, separately from the RTL, and checks the ports and counters against the model. Its runs are
-listed below. Each run also checks that no codeword is duplicated, lost without a count, or mixed between lanes.
+from the specification, separately from the RTL, and checks the ports and counters against the model. It drives the
+ports only. The lane partition is judged with the same testbench, at ``u_lane_0``. A generator runs the model and
+writes each run's lane words, expected beats, expected control symbols and register script as case files, and its
+``--check`` option shows whether the committed files are current. In every run the testbench also checks the packet
+port handshake, the beat format and that no codeword is duplicated, lost without a count or mixed between lanes.
+
+Runs marked exact compare every beat and control symbol, in order, with the model. The others match packets in order
+and allow loss only from an event up to the realignment after it. Around a lane reset or an overflow, every packet
+delivered must then be whole or end in an errored end, while a bit slip may also deliver damaged data.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 54 30
+   :widths: 14 50 36
 
    * - Run
      - Traffic
      - Checks and figures
    * - ``workload``
-     - random packets of 1 to 35 codewords with control symbols and idles, ALIGN_SPACING from 64 to 200, lane data
-       offered faster than line rate for at least 64 groups
-     - ``FIGURE cycles_per_group`` against the throughput bar, activity for power
+     - random packets of 1 to 35 codewords, one in ten with a CRC-32 error, with control symbols and idles for 1,300
+       groups at line rate, ALIGN_SPACING 160, ``pkt_ready`` low in about one cycle of four at random
+     - exact, and eight counters against the model. Its activity gives power.
+   * - ``throughput``
+     - 35-codeword packets and control symbols from lane clocks at about twice line rate, held back by the backlog
+       seen at the port, ALIGN_SPACING 128
+     - exact, ``FIGURE cycles_per_group`` over at least 64 groups against the throughput bar, no overflow
    * - ``latency``
-     - a packet opening on lane 7 after idle, an EOP in the group after the last full beat, one-codeword packets
-     - ``FIGURE first_beat_cycles`` against the latency bound, and the worst latency from the first contributing group
-       for information
+     - ten rounds of a packet whose first data codeword is on lane 7 after idle, an EOP in the group after the last
+       full beat, an odd packet whose EOP comes a group later, a lone one-codeword packet on each lane in turn, and
+       mixed packets at line rate, with skew up to 4 codewords
+     - exact, ``FIGURE first_beat_cycles`` against the latency bound, and the worst latency from the first
+       contributing group for information
    * - ``skew``
-     - lane skew up to ``EB_DEPTH``/3 codewords, lanes locking one alignment interval apart, a lane reset longer than a
-       buffer fill
-     - alignment and lockstep (DR-3)
+     - lanes spread over exactly ``EB_DEPTH``/3 codewords, lane clocks 100 ppm fast and slow in turn, lane 6 locking
+       more than one alignment interval late, ALIGN_SPACING 64, 700 groups of random traffic with back-pressure, and
+       a partial ALIGN group three groups ahead of a true ALIGN
+     - exact, alignment at start-up, one ALIGN_LOSS and realignment on the next true ALIGN with only the idle groups
+       between lost, no OVERFLOW (DR-3)
+   * - ``lockloss``
+     - five invalid headers on lane 1, bit slips in mid-packet on lanes 2 and 6, a 1.2 us reset of lane 3, lane
+       clocks at 3.3 times line rate until a buffer overflows, and lane 0 running 60% faster than the others until its
+       buffer overflows in lockstep, then as much slower
+     - errored ends of the packets cut, realignment, SYNC_ERR, LOCK_LOSS, OVERFLOW and ALIGN_LOSS, and
+       ``eb_head_align`` in LANE_STATUS of other lanes while the port searches (DR-3)
    * - ``errors``
-     - invalid headers, lock loss, seed errors, CRC-24 and CRC-32 errors, reserved types, all delimiter errors, data
-       outside packets
-     - all counters, clears colliding with events
+     - register accesses before any lane is up, CRC-32 errors, bad CRC-24 symbols, reserved types, a damaged ALIGN,
+       data outside packets, every delimiter error (packets cut after 1, 2 and 4 codewords among them), control
+       codewords and invalid headers inside packets, a wrong seed
+     - exact, every counter against the model, a clear amid CRC-24 errors, write to clear, a read behind a write,
+       ERROR for other than word transfers (DR-11)
    * - ``csym``
-     - bursts of seven and eight control symbols per group, bad CRC-24 symbols
-     - queue drop rule and CSYM_DROP (DR-11)
+     - bursts of eight and seven control symbols a group, some with a bad CRC-24
+     - exact beats, symbols dropped from lane 7 down, CSYM_DROP against the drops seen at the port (DR-11)
    * - ``stalls``
-     - ``pkt_ready`` low long enough to fill the descriptor queue and the data entries, with packets open
-     - discard rule, errored end beats, group reads and symbols continuing (DR-12)
+     - random back-pressure at line rate, then ``pkt_ready`` held low from an empty buffer under 35-codeword packets and
+       under 1- and 3-codeword packets, with control symbols and CRC-32 errors
+     - first refusal with exactly 511 beats (516 held in all) or 31 end beats in the buffer, errored ends, packets
+       dropped whole, PKT_DISCARD, exact symbols throughout (DR-12)
    * - ``reset_lane``
-     - ``lane_rst_n`` of one lane alone in mid-traffic after an odd number of errors, AHB access in the first cycle after
-       release
-     - reset outcome, counters (DR-4)
+     - after three CRC-24 errors on lane 5, a 150 ns reset of lane 5 inside a 35-codeword packet, then a reset of
+       lane 0 with only an SOP open, after which lane 0 sees an invalid header every 60 codewords for a while
+     - LANE_STATUS in the first AHB cycle after release, ``eb_head_align`` while the port searches, one errored end,
+       counters kept, no lock and no SYNC_ERR on runs shorter than 64 valid headers, ALIGN_LOSS of 2 (DR-4)
    * - ``reset_core``
-     - ``core_rst_n`` alone in mid-traffic after an odd number of errors, AHB accesses during reset and in the first
-       cycle after release
-     - reset outcome, ERROR responses (DR-4, DR-5)
+     - after three CRC-24 errors on lane 3, a 300 ns core reset in mid-traffic, with a read in flight as it falls
+     - no ``pkt_valid`` or ``csym_valid`` during reset, no errored end, ERROR during reset and in the first AHB cycle
+       after release, either response for the read in flight, counters at 0 and realignment after it (DR-4, DR-5)
    * - ``reset_ahb``
-     - ``ahb_hresetn`` alone during a transfer, then a write and a read in the first cycle after release
-     - transfer accepted (DR-5)
+     - ``ahb_hresetn`` for three cycles during a read in flight, then a clear and a read behind it in the first cycle
+       after release, and a write that another slave's ERROR cancels while ``ahb_hready`` is low, with back-pressure
+     - exact, both transfers served, the cancelled write not started, other counters unchanged (DR-5)
+
+Two counter rules are not checked directly. Saturation at 0xFFFF needs more events than a run of this length brings,
+and a clear cannot be placed in the same core cycle as an event from the ports. Instead, the clear amid CRC-24 errors
+in the ``errors`` run checks that no event after the write is lost and that none from well before it survives.
 
 Beside the sign-off command, the project's scripts run a scan shift simulation through all chains, a short
 four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy, and the

@@ -35,9 +35,11 @@ OP_BAD_ACCESS = 0x12
 OP_PAIR = 0x13
 OP_CLEAR_MARK = 0x15
 OP_SUM_CHECK = 0x16
+OP_HEAD_POLL = 0x17
 OP_LANE_RESET = 0x20
 OP_CORE_RESET = 0x21
 OP_AHB_RESET = 0x22
+OP_CANCELLED = 0x23
 OP_READY = 0x30
 OP_RISK = 0x31
 OP_TALLY_BASE = 0x32
@@ -72,6 +74,7 @@ READY_LOW = 2
 RISK_OFF = 0
 RISK_ON = 1
 RISK_NO_ENDS = 2
+RISK_CUT = 3
 
 # beat flags
 BEAT_WINDOW = 1 << 10
@@ -121,6 +124,8 @@ class Case:
         self.relock = {}
         self.slip_errors = {}
         self.must_cut = []
+        self.partial_aligns = []
+        self.bad_headers = []
 
     # positions
     def word_of_group(self, group, lane=0):
@@ -182,16 +187,17 @@ class Case:
         self.start_group = align + self.spacing + 2
         self.link.until_group(self.start_group)
 
-    def lock_codeword(self, bits, lane, start_bit):
-        """Latest codeword index of a lane at which block lock is reached, over every boundary and slip direction."""
-        latest = 0
+    def lock_codeword(self, bits, lane, start_bit, pick=max):
+        """Latest codeword index of a lane at which block lock is reached, over every boundary and slip direction
+        (the earliest with pick=min)."""
+        found_at = []
         for direction in (1, -1):
             for offset in range(um.CODEWORD_BITS):
                 found, _ = um.lock_search(bits, start_bit + offset, direction)
                 if found is None:
                     raise SystemExit(f"{self.name}: lane {lane} never locks from bit {start_bit + offset}")
-                latest = max(latest, -(-(found - self.lead_bits[lane]) // um.CODEWORD_BITS))
-        return latest
+                found_at.append(-(-(found - self.lead_bits[lane]) // um.CODEWORD_BITS))
+        return pick(found_at)
 
     # lane streams
     def lane_bits(self, lane, codewords, events=True):
@@ -220,15 +226,32 @@ class Case:
         relock = self.planned(("slip", lane, group), group + 300)
         return self.open_window(group, relock, risk=True)
 
-    def lane_reset(self, lane, ns, status_mask=1, status_value=0):
-        """Reset one lane three groups into a maximum-length packet, which must then end with an errored end beat."""
+    def lane_reset(self, lane, ns, status_mask=1, status_value=0, empty=False, poll=0, short_runs=0):
+        """Reset one lane three groups into a maximum-length packet, which must then end with an errored end beat. An
+        empty packet is an SOP followed by idles past the loss, and nothing may be output for it. The lanes in poll
+        have LANE_STATUS read while the port searches, up to the first ALIGN that can realign it. With short_runs, the
+        lane sees that many invalid headers 60 codewords apart after its release, which block lock must not accept."""
         group = self.here + 3
-        self.must_cut.append(self.link.packet(35))
-        self.op(OP_WAIT_WORD, c=self.word_of_group(group))
-        self.op(OP_RISK, a=RISK_ON)
+        if empty:
+            self.link.sop()
+            self.link.quiet(24)
+        else:
+            self.must_cut.append(self.link.packet(35))
+        latest = max(range(um.LANES), key=lambda index: self.lead_bits[index])
+        self.op(OP_WAIT_WORD, c=self.word_of_group(group, latest))
+        self.op(OP_RISK, a=RISK_CUT)
+        release = group + self.groups_in_ns(ns) + 4
+        self.bad_headers += [(lane, release + 60 * index) for index in range(short_runs)]
+        if poll:
+            self.op(OP_HEAD_POLL, a=poll, c=0, d=self.link.first_align, e=self.spacing)
         self.op(OP_LANE_RESET, a=lane, b=um.lane_register(lane, um.LANE_STATUS), c=ns, d=status_mask, e=status_value)
         self.lane_resets.append((lane, group, ns))
         relock = self.planned(("lane_reset", lane, group), group + self.groups_in_ns(ns) + 250)
+
+        # The lane is up after the first SEED behind its lock, so the ALIGN just ahead of that SEED may realign.
+        first_lock = self.planned(("lane_reset_first", lane, group), group + self.groups_in_ns(ns) + 64)
+        if poll:
+            self.op(OP_HEAD_POLL, c=self.word_of_group(self.next_align(first_lock - 1) - 3))
         return self.open_window(group, relock)
 
     def core_reset(self, ns, first_response):
@@ -266,6 +289,10 @@ class Case:
         link.quiet(100)
         link.close()
         self.finish_script()
+        for lane, group in self.bad_headers:
+            while link.ordered_kind(group) is not None:
+                group += 1
+            link.groups[group][lane].header = 0b00
         streams = um.build_lane_codewords(link, self.seeds)
         entries, history = um.receive(link, streams)
         top = um.TopModel(link.packets)
@@ -298,8 +325,14 @@ class Case:
             self.slip_errors[(lane, group)] = errors
             self.relock[("slip", lane, group)] = self.lock_codeword(bits[lane], lane, restart)
         for lane, group, ns in self.lane_resets:
-            release_word = self.word_of_group(group, lane) + int(ns * 1e6 / self.period_fs[lane]) + 4
+            latest = max(range(um.LANES), key=lambda index: self.lead_bits[index])
+            release_word = self.word_of_group(group, latest) + int(ns * 1e6 / self.period_fs[lane]) + 4
             self.relock[("lane_reset", lane, group)] = self.lock_codeword(bits[lane], lane, release_word * um.WORD_BITS)
+
+            # earliest lock, from the port edge itself, for the first ALIGN that can realign the port
+            release_word -= 4
+            self.relock[("lane_reset_first", lane, group)] = self.lock_codeword(bits[lane], lane, release_word * um.WORD_BITS,
+                                                                                pick=min) - 1
 
     def mark(self):
         """Traffic that an event may take: from the groups still in the lanes' buffers and the read pipeline when it
@@ -437,7 +470,7 @@ def check_bit_level(case):
     blank = [um.idle_slot()] * um.LANES
     for step in range(count):
         group = [queues[lane][heads[lane] + step] for lane in range(um.LANES)]
-        if sum(entry.align for entry in group) not in (0, um.LANES):
+        if sum(entry.align for entry in group) not in (0, um.LANES) and step + case.start_group - 2 not in case.partial_aligns:
             raise SystemExit(f"{case.name}: bit-level decode lost alignment at step {step}")
         top.decode_group(step, group, blank)
 
@@ -535,8 +568,8 @@ def traffic_for(case, **options):
 def run_workload(plan):
     case = Case("workload", 101, plan, spacing=160, skew_codewords=3, flags=FLAG_EXACT_PACKETS | FLAG_EXACT_SYMBOLS)
     case.preamble()
-    case.op(OP_READY, a=READY_RANDOM, c=920)
-    random_traffic(case, 1300, max_symbols=4, symbol_rate=0.06, idle_rate=0.01)
+    case.op(OP_READY, a=READY_RANDOM, c=760)
+    random_traffic(case, 1300, max_symbols=4, symbol_rate=0.06, idle_rate=0.01, crc_bad=0.1)
     stop = case.quiet_reads(8)
     case.op(OP_READY, a=READY_ALWAYS)
     for address in (um.REG_PKT_COUNT, um.REG_CRC32_ERR, um.REG_DELIM_ERR, um.REG_ALIGN_LOSS, um.REG_CSYM_DROP,
@@ -624,6 +657,8 @@ def run_skew(plan):
     spread = [case.rng.randrange(limit + 1) for _ in range(um.LANES)]
     spread[2] = 0
     spread[5] = limit
+    spread[0] = case.rng.randrange(um.CODEWORD_BITS)
+    spread[4] = case.rng.randrange(um.CODEWORD_BITS)
     base = RELEASE_WORDS * um.WORD_BITS + 130
     case.lead_bits = [base + value for value in spread]
     case.ppm = [100.0 if lane % 2 else -100.0 for lane in range(um.LANES)]
@@ -631,9 +666,23 @@ def run_skew(plan):
     case.late[6] = case.spacing + 70
     case.preamble()
     case.op(OP_READY, a=READY_RANDOM, c=980)
-    random_traffic(case, 700, max_symbols=4, symbol_rate=0.07, idle_rate=0.02)
+    random_traffic(case, 300, max_symbols=4, symbol_rate=0.07, idle_rate=0.02)
+
+    # A partial ALIGN three groups ahead of a true one ends the alignment. The early lanes already hold the true ALIGN
+    # behind other entries when they start to search, and the port realigns on it, so only the idle groups between
+    # are lost.
+    link = case.link
+    align = case.next_align(case.here + 8)
+    link.until_group(align - 4)
+    link.idle(um.LANES)
+    for lane in range(um.LANES):
+        link.put(um.idle_slot() if lane == 5 else um.Slot(True, um.ALIGN_WORD))
+    case.partial_aligns.append(align - 3)
+    link.idle(2 * um.LANES)
+    random_traffic(case, 400, max_symbols=4, symbol_rate=0.07, idle_rate=0.02)
     stop = case.quiet_reads(5)
-    for address in (um.REG_ALIGN_LOSS, um.REG_PKT_COUNT, um.REG_CRC32_ERR, um.lane_register(5, um.LANE_OVERFLOW),
+    case.read(um.REG_ALIGN_LOSS, 1)
+    for address in (um.REG_PKT_COUNT, um.REG_CRC32_ERR, um.lane_register(5, um.LANE_OVERFLOW),
                     um.lane_register(2, um.LANE_DECODE_ERR)):
         case.read_model(stop, address)
     case.end_reads()
@@ -642,6 +691,9 @@ def run_skew(plan):
 
 def run_lockloss(plan):
     case = Case("lockloss", 505, plan, spacing=72, skew_codewords=3)
+
+    # lane 0 leads by a codeword, so its buffer is the first to fill at the overflow
+    case.lead_bits[0] = min(case.lead_bits) - um.CODEWORD_BITS
     case.preamble()
     link = case.link
     traffic = traffic_for(case, max_symbols=3, symbol_rate=0.05)
@@ -667,8 +719,8 @@ def run_lockloss(plan):
         case.close_window(traffic)
         random_traffic(case, 60, max_symbols=3, symbol_rate=0.05)
 
-    # lane reset far longer than a buffer fill
-    case.lane_reset(3, 1200)
+    # lane reset far longer than a buffer fill, with eb_head_align of other lanes read meanwhile
+    case.lane_reset(3, 1200, poll=0x45)
     case.close_window(traffic)
     random_traffic(case, 60, max_symbols=3, symbol_rate=0.05)
 
@@ -676,7 +728,7 @@ def run_lockloss(plan):
     # alignment
     start = case.here
     case.op(OP_WAIT_WORD, c=case.word_of_group(start - 2))
-    case.op(OP_RISK, a=RISK_ON)
+    case.op(OP_RISK, a=RISK_CUT)
     case.op(OP_LANE_RATE, c=300000, d=0, e=0)
     while len(case.link.groups) < start + 80:
         case.link.packet(35)
@@ -688,11 +740,32 @@ def run_lockloss(plan):
     case.close_window(traffic, busy=0)
     random_traffic(case, 40, max_symbols=3, symbol_rate=0.05)
 
+    # Lane 0 runs ahead while the others run slow, so its buffer fills behind reads that follow the slow lanes and
+    # overflows. It then falls back by as much, and the port realigns.
+    start = case.here
+    first_word = case.word_of_group(start - 2)
+    case.op(OP_WAIT_WORD, c=first_word)
+    case.op(OP_RISK, a=RISK_CUT)
+    case.op(OP_LANE_RATE, a=0xFE, c=1600000)
+    case.op(OP_WAIT_WORD, c=first_word + 168)
+    case.op(OP_LANE_RATE, a=0xFE, c=0)
+    case.op(OP_LANE_RATE, a=0x01, c=1600000)
+    case.op(OP_WAIT_WORD, c=first_word + 168 + 105)
+    case.op(OP_LANE_RATE, a=0x01, c=0)
+    while len(case.link.groups) < start + 60:
+        case.link.packet(35)
+    end = start + (273 * um.WORD_BITS) // um.CODEWORD_BITS
+    case.windows.append((start, case.next_align(end + LOCK_MARGIN)))
+    case.pending_align = case.windows[-1][1]
+    case.close_window(traffic, busy=0)
+    random_traffic(case, 40, max_symbols=3, symbol_rate=0.05)
+
     case.quiet_reads(20)
-    case.read(um.REG_ALIGN_LOSS, 4)
-    for lane in range(um.LANES):
+    case.read(um.REG_ALIGN_LOSS, 5)
+    case.read(um.lane_register(0, um.LANE_OVERFLOW), 1, READ_ADD_RANGE, 2)
+    for lane in range(1, um.LANES):
         case.read(um.lane_register(lane, um.LANE_OVERFLOW), 0, READ_ADD_RANGE, 1)
-    case.op(OP_SUM_CHECK, c=1, d=um.LANES)
+    case.op(OP_SUM_CHECK, c=2, d=um.LANES + 1)
     case.read(um.REG_PORT_STATUS, 0x1FF)
     case.read(um.lane_register(2, um.LANE_LOCK_LOSS), 1)
     case.read(um.lane_register(6, um.LANE_LOCK_LOSS), 1)
@@ -771,6 +844,17 @@ def run_errors(plan):
     link.sop()
     link.idle(3)
     link.packet(2)
+
+    # packets cut after one and after two codewords, the second across a group boundary: the errored end carries
+    # pkt_sop only while no beat of the packet has left
+    for words, lane in ((1, 0), (2, 6), (2, 2)):
+        link.quiet(1)
+        link.pad_to_lane(lane)
+        cut = link.new_packet(words)
+        cut.slots.append(link.sop())
+        for word in cut.words:
+            cut.slots.append(link.data(word, cut))
+        link.packet(1)
 
     # control codewords inside packets, and invalid headers on a data codeword and on an idle inside a packet
     packet_with(link, 9, {2: [link.idle, link.csym], 5: [lambda: link.csym(good=False)], 7: [lambda: link.control(0x1, 0)]})
@@ -856,7 +940,7 @@ def run_stalls(plan):
 
     # random fabric back-pressure at line rate
     case.op(OP_READY, a=READY_RANDOM, c=760)
-    random_traffic(case, 200, max_symbols=3, symbol_rate=0.05)
+    random_traffic(case, 200, max_symbols=3, symbol_rate=0.05, crc_bad=0.15)
     link.quiet(30)
     case.op(OP_WAIT_WORD, c=case.word_of_group(case.here - 10))
     case.op(OP_READY, a=READY_ALWAYS)
@@ -868,7 +952,7 @@ def run_stalls(plan):
         case.op(OP_READY, a=READY_LOW)
         case.op(OP_STALL_ARM)
         for _ in range(count):
-            link.packet(case.rng.choice(words_choice))
+            link.packet(case.rng.choice(words_choice), crc_ok=case.rng.random() >= 0.2)
             if case.rng.random() < 0.3:
                 link.csym()
         link.quiet(2)
@@ -884,7 +968,7 @@ def run_stalls(plan):
     case.read_tally(um.REG_PKT_DISCARD, TALLY_DISCARD)
     case.read(um.REG_PKT_DISCARD, 2, READ_RANGE, 0xFFFF)
     case.read_tally(um.REG_PKT_COUNT, TALLY_EOP)
-    case.read(um.REG_CRC32_ERR, 0)
+    case.read(um.REG_CRC32_ERR, 1, READ_RANGE, 0xFFFF)
     case.read_tally(um.REG_PKT_ERR_END, TALLY_CRC_ENDS, mode=READ_SUM_TALLY)
     case.read(um.REG_ALIGN_LOSS, 0)
     case.read(um.REG_CSYM_DROP, 0)
@@ -909,18 +993,26 @@ def run_reset_lane(plan):
     case.read(um.lane_register(5, um.LANE_CRC24_ERR), 3)
     case.end_reads()
     random_traffic(case, 20, max_symbols=3, symbol_rate=0.05)
-    case.lane_reset(5, 150)
+    case.lane_reset(5, 150, poll=0x89)
     case.close_window(traffic)
     random_traffic(case, 40, max_symbols=3, symbol_rate=0.05)
-    case.quiet_reads(7)
+
+    # a second loss with only an SOP open, which gives no errored end
+    case.lane_reset(0, 150, empty=True, poll=0x50, short_runs=6)
+    case.close_window(traffic)
+    random_traffic(case, 40, max_symbols=3, symbol_rate=0.05)
+    case.quiet_reads(9)
     case.read(um.lane_register(5, um.LANE_CRC24_ERR), 3)
     case.read(um.lane_register(5, um.LANE_SYNC_ERR), 0)
     case.read(um.lane_register(5, um.LANE_LOCK_LOSS), 0)
-    case.read(um.REG_ALIGN_LOSS, 1)
+    case.read(um.lane_register(0, um.LANE_LOCK_LOSS), 0)
+    case.read(um.lane_register(0, um.LANE_SYNC_ERR), 0)
+    case.read(um.REG_ALIGN_LOSS, 2)
     case.read(um.lane_register(4, um.LANE_OVERFLOW), 0)
     case.read_tally(um.REG_PKT_COUNT, TALLY_EOP)
     case.read(um.REG_CRC32_ERR, 0)
     case.read(um.REG_PKT_ERR_END, 1)
+    case.read(um.REG_PORT_STATUS, 0x1FF)
     case.end_reads()
     return case
 
@@ -967,6 +1059,7 @@ def run_reset_ahb(plan):
     random_traffic(case, 80, max_symbols=3, symbol_rate=0.05)
     case.op(OP_WAIT_WORD, c=case.word_of_group(group))
     case.op(OP_AHB_RESET, b=um.lane_register(2, um.LANE_CRC24_ERR), c=3, d=um.lane_register(2, um.LANE_CRC24_ERR), e=0)
+    case.op(OP_CANCELLED, b=um.lane_register(6, um.LANE_CRC24_ERR))
     case.read(um.lane_register(6, um.LANE_CRC24_ERR), 1)
     case.read(um.REG_ID, um.ID_VALUE)
     stop = case.quiet_reads(4)

@@ -523,6 +523,22 @@ def random_bits(rng, count):
     return "".join(rng.choice("01") for _ in range(count))
 
 
+def decode_example(text):
+    """Beats (sop, eop, bytes, errored) of a codeword sequence such as "S D D | E", groups padded with idles."""
+    top = TopModel([])
+    kinds = {"S": TYPE_SOP, "E": TYPE_EOP}
+    for group, part in enumerate(text.split("|")):
+        entries = []
+        for token in part.split():
+            if token == "D":
+                entries.append(LaneEntry(False, 0x0123_4567_89AB_CDEF))
+            else:
+                entries.append(LaneEntry(True, kinds[token] << 60))
+        entries += [LaneEntry(True, TYPE_IDLE << 60)] * (LANES - len(entries))
+        top.decode_group(group, entries, [None] * LANES)
+    return [(int(beat.sop), int(beat.eop), beat.bytes, int(beat.errored)) for beat in top.beats], top.counters.port
+
+
 def reference_check():
     """Self-test of the CRC and scrambler definitions against the specification's examples."""
     assert crc24(0xC0_0000_0000 << 24) == 0x182901
@@ -537,6 +553,28 @@ def reference_check():
     sender.next64()
     receiver.state = sender.state
     assert all(sender.next64() == receiver.next64() for _ in range(10))
+
+    # delimiter examples of the interface and the errored-end rules
+    examples = {
+        "S D E": [(1, 1, 8, 0)],
+        "S D D D E": [(1, 0, 16, 0), (0, 1, 8, 0)],
+        "S D D D D E": [(1, 0, 16, 0), (0, 1, 16, 0)],
+        "S D D D D | E": [(1, 0, 16, 0), (0, 0, 16, 0), (0, 1, 0, 0)],
+        "S D D D S D E": [(1, 0, 16, 0), (0, 1, 0, 1), (1, 1, 8, 0)],
+        "S D S D E": [(1, 1, 0, 1), (1, 1, 8, 0)],
+        "S D D S D E": [(1, 0, 16, 0), (0, 1, 0, 1), (1, 1, 8, 0)],
+        "S D | D S D E": [(1, 0, 16, 0), (0, 1, 0, 1), (1, 1, 8, 0)],
+        "S S D E": [(1, 1, 8, 0)],
+        "S E": [],
+    }
+    for text, wanted in examples.items():
+        beats, counters = decode_example(text)
+        assert beats == wanted, f"{text}: {beats}"
+        errored = sum(beat[3] for beat in wanted)
+        assert counters["pkt_err_end"] == errored and counters["pkt_count"] == sum(beat[1] for beat in wanted), text
+    assert decode_example("S S D E")[1]["delim_err"] == 1
+    assert decode_example("S E")[1]["delim_err"] == 1
+
     stream = Scrambler(1)
     history = [(1 >> index) & 1 for index in range(58)]
     for _ in range(4):

@@ -6,7 +6,7 @@ module unimak_lane_capture (
   output logic [31:0] capture_word
 );
 
-  // First flop after the pin, kept free of reset logic for the input hold budget
+  // sample the SerDes word
   always_ff @(posedge lane_clk) begin
     capture_word <= lane_rxd;
   end
