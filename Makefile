@@ -1,0 +1,128 @@
+# Unimak-PCS build
+
+include flow/common.mk
+
+# Threads come from the environment, so that they take no part in the stage hashes.
+export NUM_CORES ?= 8
+BUILD = build
+STAGE = flow/stage.sh
+
+LANE = $(BUILD)/unimak_lane
+PCS = $(BUILD)/unimak_pcs
+LANE_ABSTRACT = $(LANE)/abstract/unimak_lane.lef $(LANE)/abstract/unimak_lane_slow.lib
+LANE_SDC = $(wildcard constraints/unimak_lane_*.sdc) constraints/unimak_scan_ports.tcl
+PCS_SDC = $(wildcard constraints/unimak_pcs_*.sdc) constraints/unimak_scan_ports.tcl
+
+# ORFS for one level, with its outputs under build/LEVEL
+orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(abspath flow/$(1)/config.mk) \
+  WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
+  LOG_DIR=$(abspath $(BUILD)/$(1)/logs) \
+  REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
+  LEVEL_DIR=$(abspath $(BUILD)/$(1))
+
+# one OpenROAD stage: level, script, log name
+openroad_stage = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3)
+
+STAGE_TCL = flow/scripts/stage_common.tcl flow/common.mk
+
+.PHONY: all lane pcs lane-synth lane-floorplan lane-place lane-abstract \
+  pcs-synth pcs-floorplan pcs-place clean-lane clean-pcs
+
+all: lane pcs
+
+lane: lane-place lane-abstract
+pcs: pcs-place
+
+# synthesis
+
+RTL_LANE_ALL = $(RTL_COMMON) $(RTL_LANE)
+RTL_PCS_ALL = $(RTL_COMMON) $(RTL_LANE) $(RTL_TOP)
+
+lane-synth:
+	@mkdir -p $(LANE)
+	$(STAGE) $(LANE)/1_synth.hash $(LANE)/1_synth.v -- $(RTL_LANE_ALL) \
+	  $(LANE_SDC) flow/common.mk flow/unimak_lane/config.mk -- \
+	  $(MAKE) --no-print-directory synth-unimak_lane
+
+pcs-synth:
+	@mkdir -p $(PCS)
+	$(STAGE) $(PCS)/1_synth.hash $(PCS)/1_synth.v -- $(RTL_PCS_ALL) \
+	  $(PCS_SDC) flow/common.mk flow/unimak_pcs/config.mk -- \
+	  $(MAKE) --no-print-directory synth-unimak_pcs
+
+# Pattern targets stay out of .PHONY, which would skip them.
+synth-%:
+	rm -rf $(BUILD)/$*/orfs/results
+	$(call orfs,$*) DONT_USE_CELLS='$(SYNTH_DONT_USE)' do-yosys-canonicalize do-yosys
+	cp $(BUILD)/$*/orfs/results/asap7/$*/base/1_2_yosys.v $(BUILD)/$*/1_synth.v
+	cp $(BUILD)/$*/reports/synth_stat.txt $(BUILD)/$*/synth_stat.txt
+	@grep -E "Chip area|sequential" $(BUILD)/$*/synth_stat.txt
+
+# floorplan: outline and pins, scan flop swap, taps and power grid
+
+lane-floorplan: lane-synth
+	$(STAGE) $(LANE)/2_1_floorplan.hash $(LANE)/2_1_floorplan.odb -- $(LANE)/1_synth.v \
+	  flow/unimak_lane/floorplan.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_lane,flow/unimak_lane/floorplan.tcl,2_1_floorplan)
+	$(STAGE) $(LANE)/2_2_scan_swap.hash $(LANE)/2_2_scan_swap.odb -- $(LANE)/2_1_floorplan.odb \
+	  flow/scripts/scan_swap.tcl flow/unimak_lane/config.mk $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_lane,flow/scripts/scan_swap.tcl,2_2_scan_swap)
+	$(STAGE) $(LANE)/2_floorplan.hash $(LANE)/2_floorplan.odb -- $(LANE)/2_2_scan_swap.odb \
+	  flow/scripts/power.tcl flow/unimak_lane/pdn.tcl flow/unimak_lane/config.mk $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_lane,flow/scripts/power.tcl,2_3_power)
+
+pcs-floorplan: pcs-synth lane-abstract
+	$(STAGE) $(PCS)/2_1_floorplan.hash $(PCS)/2_1_floorplan.odb -- $(PCS)/1_synth.v $(LANE_ABSTRACT) \
+	  flow/unimak_pcs/floorplan.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/floorplan.tcl,2_1_floorplan)
+	$(STAGE) $(PCS)/2_2_scan_swap.hash $(PCS)/2_2_scan_swap.odb -- $(PCS)/2_1_floorplan.odb \
+	  flow/scripts/scan_swap.tcl flow/unimak_pcs/config.mk $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/scan_swap.tcl,2_2_scan_swap)
+	$(STAGE) $(PCS)/2_floorplan.hash $(PCS)/2_floorplan.odb -- $(PCS)/2_2_scan_swap.odb \
+	  flow/scripts/power.tcl flow/unimak_pcs/pdn.tcl flow/unimak_pcs/config.mk $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/power.tcl,2_3_power)
+
+# placement: scan stitching, global placement, repair, detailed placement
+
+define place_stages
+$(STAGE) $(2)/3_1_scan_stitch.hash $(2)/3_1_scan_stitch.odb -- $(2)/2_floorplan.odb \
+  flow/scripts/scan_stitch.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  $(call openroad_stage,$(1),flow/scripts/scan_stitch.tcl,3_1_scan_stitch)
+$(STAGE) $(2)/3_2_global_place.hash $(2)/3_2_global_place.odb -- $(2)/3_1_scan_stitch.odb \
+  flow/scripts/global_place.tcl $(wildcard flow/$(1)/place_hints.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  $(call openroad_stage,$(1),flow/scripts/global_place.tcl,3_2_global_place)
+$(STAGE) $(2)/3_3_resize.hash $(2)/3_3_resize.odb -- $(2)/3_2_global_place.odb \
+  flow/scripts/resize.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  $(call openroad_stage,$(1),flow/scripts/resize.tcl,3_3_resize)
+$(STAGE) $(2)/3_place.hash $(2)/3_place.odb -- $(2)/3_3_resize.odb \
+  flow/scripts/detail_place.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  $(call openroad_stage,$(1),flow/scripts/detail_place.tcl,3_4_detail_place)
+$(STAGE) $(2)/3_place_report.hash $(2)/reports/3_place_timing.rpt -- $(2)/3_place.odb \
+  flow/scripts/place_report.tcl $(3) $(STAGE_TCL) -- \
+  $(call openroad_stage,$(1),flow/scripts/place_report.tcl,3_5_place_report)
+endef
+
+lane-place: lane-floorplan
+	$(call place_stages,unimak_lane,$(LANE),$(LANE_SDC))
+
+pcs-place: pcs-floorplan
+	$(call place_stages,unimak_pcs,$(PCS),$(PCS_SDC))
+
+# early abstract of the placed partition for the top
+
+lane-abstract: lane-place
+	$(STAGE) $(LANE)/abstract.hash $(LANE)/abstract/unimak_lane.lef -- $(LANE)/3_place.odb \
+	  flow/scripts/abstract.tcl $(LANE_SDC) $(STAGE_TCL) -- \
+	  $(MAKE) --no-print-directory abstract-unimak_lane
+
+abstract-unimak_lane:
+	mkdir -p $(LANE)/abstract
+	$(foreach corner,slow fast typical,$(call openroad_stage,unimak_lane,flow/scripts/abstract.tcl,4_abstract_$(corner)) FLOW_CORNERS=$(corner) &&) true
+
+clean-lane:
+	rm -rf $(LANE)
+
+clean-pcs:
+	rm -rf $(PCS)
+include flow/backend.mk

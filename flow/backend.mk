@@ -1,0 +1,45 @@
+# Lane partition back end: clock tree, routing, finishing and views
+
+# Repair after the tree times the slow and the fast corner together. Views take one corner a
+# session, because with several loaded every view gets the slow clock-to-output.
+BACKEND_CORNERS = slow fast
+VIEW_CORNERS = slow fast typical
+LANE_VIEWS = $(LANE)/views
+
+.PHONY: lane-cts lane-route lane-final lane-views
+
+# clock trees, then setup and hold repair
+
+lane-cts: lane-place
+	$(STAGE) $(LANE)/4_cts.hash $(LANE)/4_cts.odb -- $(LANE)/3_place.odb \
+	  flow/scripts/cts.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_lane,flow/scripts/cts.tcl,4_cts) FLOW_CORNERS='$(BACKEND_CORNERS)'
+
+# global route and repair (5_1_grt.odb on the way), fill, detailed route
+
+lane-route: lane-cts
+	$(STAGE) $(LANE)/5_route.hash $(LANE)/5_route.odb -- $(LANE)/4_cts.odb \
+	  flow/scripts/route.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_lane,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
+
+# final database, DEF, netlist, parasitics and reports, then the GDS
+
+lane-final: lane-route
+	$(STAGE) $(LANE)/6_final.hash $(LANE)/6_final.def -- $(LANE)/5_route.odb \
+	  flow/scripts/finish.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_lane,flow/scripts/finish.tcl,6_final) FLOW_CORNERS='$(BACKEND_CORNERS)'
+	$(STAGE) $(LANE)/6_gds.hash $(LANE)/6_final.gds -- $(LANE)/6_final.def flow/unimak_lane/config.mk -- \
+	  $(call orfs,unimak_lane) RESULTS_DIR=$(abspath $(LANE)) do-gds
+
+# abstracts of the routed partition for the top
+
+lane-views: lane-final
+	$(STAGE) $(LANE)/views.hash $(LANE_VIEWS)/unimak_lane_typical.lib -- $(LANE)/6_final.odb \
+	  $(LANE)/6_final.spef $(LANE)/6_final.gds flow/scripts/views.tcl $(LANE_SDC) $(STAGE_TCL) -- \
+	  $(MAKE) --no-print-directory views-unimak_lane
+
+views-unimak_lane:
+	mkdir -p $(LANE_VIEWS)
+	rm -f $(LANE_VIEWS)/*.lib
+	$(foreach corner,$(VIEW_CORNERS),$(call openroad_stage,unimak_lane,flow/scripts/views.tcl,7_views_$(corner)) FLOW_CORNERS=$(corner) &&) true
+	cp $(LANE)/6_final.gds $(LANE_VIEWS)/unimak_lane.gds

@@ -1,0 +1,72 @@
+# Clock trees and post-tree repair
+
+source [file join [file dirname [info script]] stage_common.tcl]
+
+load_stage 3_place.odb
+
+set reports $level_dir/reports
+file mkdir $reports
+
+# Estimate clock wires on M5, where the trunks run, in place of the platform's average.
+set_wire_rc -clock -layer M5
+
+# Build both trees from SLVT buffers. In RVT the lane tree took 280 ps at SS, and every
+# capture register of lane_rxd needs as much hold delay as its clock insertion.
+repair_clock_inverters
+clock_tree_synthesis \
+  -root_buf BUFx12f_ASAP7_75t_SL \
+  -buf_list { BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL } \
+  -sink_clustering_enable \
+  -repair_clock_nets \
+  -apply_ndr none
+report_cts -out_file $reports/4_cts_tree.rpt
+
+# legalize the clock buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# Give every clock net double width and double spacing. The builder's own rule is left off,
+# because repair after the tree stops on it (ODB-0445).
+create_ndr -name clock_double -width { M2:M5 *2 } -spacing { M2:M5 *2 }
+assign_ndr -ndr clock_double -all_clocks
+
+# report the trees at each corner
+set tree_report $reports/4_cts_clocks.rpt
+file delete $tree_report
+foreach corner $::env(FLOW_CORNERS) {
+  puts "cts: clock latency at $corner"
+  report_clock_latency -scenes $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1 >> $tree_report
+}
+
+# Read the constraints again, so that the port budgets count from the built tree.
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# repair setup, then hold at both corners
+repair_design -verbose
+repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
+
+# Free the delay cells for hold repair. Each lane_rxd bit needs about 190 ps at SS, which
+# takes half as many of them as of the smallest buffer.
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 10 -verbose
+
+# legalize the repair
+detailed_placement
+check_placement -verbose
+
+# report slack of every path group at each corner
+set slack_report $reports/4_cts_slack.rpt
+foreach corner $::env(FLOW_CORNERS) {
+  puts "cts: worst paths at $corner"
+  report_checks -path_delay min_max -group_path_count 1 -format end -scenes $corner -digits 1
+  report_checks -path_delay min_max -group_path_count 1 -format end -scenes $corner -digits 1 >> $slack_report
+}
+report_tns
+report_design_area
+
+save_stage 4_cts.odb

@@ -1,0 +1,24 @@
+# Timing-driven global placement
+
+source [file join [file dirname [info script]] stage_common.tcl]
+load_stage 3_1_scan_stitch.odb
+
+# Synthesis buffers go, so that the placer and the resizer buffer by distance. Ports get a
+# buffer each, as the partition's own pins do not see the top's wires.
+remove_buffers
+buffer_ports
+
+# Start from the stitching placement. A level may move groups of flops toward their region
+# first, and the placer then keeps the arrangement.
+set hints [file join [file dirname [info script]] .. $design place_hints.tcl]
+if { [file exists $hints] } {
+  source $hints
+}
+
+global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
+
+estimate_parasitics -placement
+report_wns
+report_tns
+
+save_stage 3_2_global_place.odb

@@ -1,0 +1,73 @@
+# Global and detailed routing
+
+source [file join [file dirname [info script]] stage_common.tcl]
+
+# Port budgets count from the built tree.
+set ::clock_tree_built 1
+load_stage 4_cts.odb
+set_propagated_clock [all_clocks]
+
+set reports $level_dir/reports
+file mkdir $reports
+
+# route signals on M2 to M5 and clocks on M4 and M5
+source $::env(PLATFORM_DIR)/fastroute.tcl
+pin_access
+global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+
+# repair slew, capacitance and fanout on the routed wires
+estimate_parasitics -global_routing
+repair_design -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+
+# repair setup, then hold at both corners
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 10 -verbose
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin 10 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+check_placement -verbose
+
+# report clocks and slack of every path group at each corner
+estimate_parasitics -global_routing
+set slack_report $reports/5_1_grt_slack.rpt
+file delete $slack_report
+foreach corner $::env(FLOW_CORNERS) {
+  puts "route: clocks and worst paths at $corner after global route"
+  report_clock_latency -scenes $corner -digits 1
+  report_clock_latency -scenes $corner -digits 1 >> $slack_report
+  report_checks -path_delay min_max -group_path_count 1 -format end -scenes $corner -digits 1
+  report_checks -path_delay min_max -group_path_count 1 -format end -scenes $corner -digits 1 >> $slack_report
+}
+report_tns
+report_design_area
+write_db $level_dir/5_1_grt.odb
+
+# Fill the rows ahead of detailed routing, so that the router sees the decap cells. Decaps
+# added after routing can break spacing to the wires.
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+detailed_route \
+  -output_drc $reports/5_route_drc.rpt \
+  -output_maze $reports/5_route_maze.log \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -drc_report_iter_step 5 \
+  -verbose 1
+
+# Every net must be routed and the router's checker must be clean. Otherwise the database is
+# kept apart for a look, and the stage fails.
+set drc_count [drt::detailed_route_num_drvs]
+puts "route: $drc_count router DRC violations"
+if { $drc_count > 0 || ![design_is_routed] } {
+  write_db $level_dir/5_route_failed.odb
+  error "route: $drc_count DRC violations or unrouted nets, see $level_dir/5_route_failed.odb"
+}
+
+save_stage 5_route.odb

@@ -1,0 +1,224 @@
+# Top level floorplan
+
+source [file join [file dirname [info script]] .. scripts stage_common.tcl]
+
+# read the synthesized netlist with the partition abstract and the SRAMs
+read_libraries
+read_lef $::env(TECH_LEF)
+read_lef $::env(SC_LEF)
+foreach lef [concat $::env(ADDITIONAL_LEFS) $::env(BLOCK_LEFS)] {
+  read_lef $lef
+}
+read_verilog $level_dir/1_synth.v
+link_design $design
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+set block [ord::get_db_block]
+set lanes $::env(LANE_COUNT)
+
+# find the partitions and the SRAMs
+set partitions {}
+set srams {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if { [$master getName] eq "unimak_lane" } {
+    lappend partitions $inst
+  } elseif { [$master getName] eq $::env(SRAM_MASTER) } {
+    lappend srams $inst
+  }
+}
+proc by_name { insts } {
+  set named {}
+  foreach inst $insts {
+    lappend named [list [$inst getName] $inst]
+  }
+  return [lmap pair [lsort -dictionary -index 0 $named] { lindex $pair 1 }]
+}
+set partitions [by_name $partitions]
+if { [llength $partitions] != $lanes || [llength $srams] != $::env(SRAM_COUNT) } {
+  error "floorplan: found [llength $partitions] partitions and [llength $srams] SRAMs"
+}
+
+# measure the top's own cells, the partition outline and the SRAMs
+set lane_master [[lindex $partitions 0] getMaster]
+set lane_width [ord::dbu_to_microns [$lane_master getWidth]]
+set lane_height [ord::dbu_to_microns [$lane_master getHeight]]
+set sram_master [[lindex $srams 0] getMaster]
+set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
+set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
+
+# placed in R90, an SRAM spans its LEF height across and its LEF width up
+set sram_across $sram_height
+set sram_up $sram_width
+set cell_area [std_cell_area]
+set sram_area [expr { $::env(SRAM_COUNT) * $sram_width * $sram_height }]
+set top_region_area [expr { ($cell_area + $sram_area) / $::env(TOP_UTILIZATION) }]
+set die_area [expr { $lanes * $lane_width * $lane_height + $top_region_area }]
+
+# Derive the die at DIE_ASPECT:1 and snap the SerDes pitch to the partition's 0.576 um grid.
+set grid_x 0.576
+set grid_y 2.16
+set die_width [expr { sqrt($::env(DIE_ASPECT) * $die_area) }]
+set pitch [expr { ceil($die_width / $lanes / $grid_x) * $grid_x }]
+set width [expr { $lanes * $pitch }]
+set height [expr { ceil($width / $::env(DIE_ASPECT) / 0.54) * 0.54 }]
+set channel [expr { $pitch - $lane_width }]
+set strip $::env(SOUTH_STRIP)
+set band [expr { $height - $strip - $lane_height }]
+
+puts "floorplan: top cell area [format %.1f $cell_area] um2 (partition budget $::env(TOP_CELL_AREA_BUDGET) um2)"
+puts "floorplan: SRAMs [llength $srams] x [format %.2f $sram_width] x [format %.2f $sram_height] um = [format %.1f $sram_area] um2"
+puts "floorplan: top region ([format %.1f $cell_area] + [format %.1f $sram_area]) / $::env(TOP_UTILIZATION) = [format %.1f $top_region_area] um2"
+puts "floorplan: partitions $lanes x [format %.3f $lane_width] x [format %.3f $lane_height] um"
+puts "floorplan: die [format %.1f $die_area] um2 at $::env(DIE_ASPECT):1, [format %.3f $width] x [format %.3f $height] um"
+puts "floorplan: SerDes pitch [format %.3f $pitch] um, channel [format %.3f $channel] um"
+puts "floorplan: south strip $strip um, top band [format %.3f $band] um"
+if { $channel < 0 || $channel > 12 } {
+  puts "floorplan: CONFLICT the channel of [format %.2f $channel] um is outside 0 to 12 um"
+}
+if { $band < $sram_up + 2 * 1.08 } {
+  puts "floorplan: CONFLICT the band of [format %.2f $band] um does not hold the SRAMs"
+}
+
+set margin $::env(PARTITION_MARGIN)
+initialize_floorplan -die_area [list 0 0 $width $height] \
+  -core_area [list $margin $margin [expr { $width - $margin }] [expr { $height - $margin }]] \
+  -site $::env(PLACE_SITE)
+source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+
+# Partitions u_lane_0 to u_lane_7 west to east, one in each pitch segment above the south strip.
+foreach partition $partitions {
+  regexp {([0-9]+)$} [$partition getName] -> lane
+  set x [expr { round(($lane * $pitch + $channel / 2) / $grid_x) * $grid_x }]
+  place_macro -macro_name [$partition getName] -location [list $x $strip] -orientation R0 -exact
+}
+
+# SRAMs along the band's north edge, four each side of the central port region, the west
+# ones holding bits 63:0 and the east ones bits 127:64. R90 turns their pin edge south toward
+# the band's logic. The east ones are mirrored so that the data pins of both sides face the
+# centre. R270 would turn the pins against the die edge. The x offsets put the pins, 0.144 um
+# apart, on the M5 tracks.
+set centre [expr { $width / 2 }]
+set port_half $::env(CENTRE_PORT_HALF_WIDTH)
+set sram_gap $::env(SRAM_GAP)
+set sram_y [expr { floor(($height - $margin - $sram_up) / $grid_y) * $grid_y }]
+set west {}
+set east {}
+foreach sram [by_name $srams] {
+  if { [string match *west* [$sram getName]] } {
+    lappend west $sram
+  } elseif { [string match *east* [$sram getName]] } {
+    lappend east $sram
+  }
+}
+if { [llength $west] != [llength $srams] / 2 || [llength $east] != [llength $srams] / 2 } {
+  error "floorplan: SRAM names do not split into west and east halves"
+}
+
+# place_macro checks the core against the unrotated outline, so the SRAMs go in by odb
+proc place_sram { sram x y orientation } {
+  $sram setOrient $orientation
+  $sram setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $sram setPlacementStatus FIRM
+  set box [$sram getBBox]
+  puts "floorplan: [$sram getName] $orientation at ([ord::dbu_to_microns [$box xMin]],\
+[ord::dbu_to_microns [$box yMin]]) to ([ord::dbu_to_microns [$box xMax]], [ord::dbu_to_microns [$box yMax]])"
+}
+
+set x [expr { $centre - $port_half }]
+foreach sram $west {
+  set x [expr { $x - $sram_across }]
+  set snapped [expr { floor($x / 0.048) * 0.048 + 0.024 }]
+  place_sram $sram $snapped $sram_y R90
+  set x [expr { $x - $sram_gap }]
+}
+set x [expr { $centre + $port_half }]
+foreach sram $east {
+  set snapped [expr { ceil($x / 0.048) * 0.048 }]
+  place_sram $sram $snapped $sram_y MXR90
+  set x [expr { $x + $sram_across + $sram_gap }]
+}
+
+# Give each tie cell its own load, once the SRAMs that take most of them are in place.
+foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
+  set tie_cell [get_lib_cells */[lindex $tie 0]]
+  repair_tie_fanout [get_name [get_property $tie_cell library]]/[lindex $tie 0]/[lindex $tie 1]
+}
+
+# Pins. A port wired to one partition pin sits straight across from it on the same edge, so
+# that lane k's SerDes ports fall in its pitch segment and each partition's scan ports above
+# it. M5 tracks line up because the partitions sit on the 0.576 um grid.
+set pin_size { 0.024 0.084 }
+set aligned {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if { $net eq "NULL" || [$bterm getSigType] ne "SIGNAL" } {
+    continue
+  }
+  set partition_pins {}
+  foreach iterm [$net getITerms] {
+    if { [lsearch -exact $partitions [$iterm getInst]] >= 0 } {
+      lappend partition_pins $iterm
+    }
+  }
+  if { [llength $partition_pins] != 1 } {
+    continue
+  }
+  set box [[lindex $partition_pins 0] getBBox]
+  set x [ord::dbu_to_microns [expr { ([$box xMin] + [$box xMax]) / 2 }]]
+  set inst_box [[[lindex $partition_pins 0] getInst] getBBox]
+  if { [$box yMin] == [$inst_box yMin] } {
+    set y 0
+  } else {
+    set y $height
+  }
+  place_pin -pin_name [$bterm getName] -layer M5 -location [list $x $y] -pin_size $pin_size \
+    -force_to_die_boundary
+  lappend aligned [$bterm getName]
+}
+puts "floorplan: [llength $aligned] ports aligned with partition pins"
+
+# Free scan ports serve the top's own chains, spread over the north edge.
+set free_scan {}
+foreach bterm [$block getBTerms] {
+  if { [regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> index] \
+    && [lsearch -exact $aligned [$bterm getName]] < 0 } {
+    lappend free_scan $index
+  }
+}
+set free_scan [lsort -integer $free_scan]
+set slice [expr { ($width - 2 * $margin) / [llength $free_scan] }]
+set i 0
+foreach index $free_scan {
+  set x [expr { $margin + ($i + 0.5) * $slice }]
+  set_io_pin_constraint -pin_names "scan_in\[$index\] scan_out\[$index\]" -group -order \
+    -region top:[expr { $x - 1.5 }]-[expr { $x + 1.5 }]
+  incr i
+}
+
+# core clock at the north centre, the fabric and link ports around it
+place_pin -pin_name core_clk -layer M7 -location [list $centre $height] -pin_size { 0.032 0.128 } \
+  -force_to_die_boundary
+proc port_names { patterns } {
+  set names {}
+  foreach pattern $patterns {
+    foreach port [get_ports $pattern] {
+      lappend names [get_property $port name]
+    }
+  }
+  return [lsort -dictionary $names]
+}
+set_io_pin_constraint -pin_names [port_names { pkt_* csym_* core_rst_n }] \
+  -region top:[expr { $centre - $port_half }]-[expr { $centre + $port_half }]
+
+# AHB at the north-east end, test controls at the north-west end
+set ahb_pins [port_names ahb_*]
+set_io_pin_constraint -pin_names $ahb_pins \
+  -region top:[expr { $width - $margin - 0.1 * [llength $ahb_pins] }]-[expr { $width - $margin }]
+set_io_pin_constraint -pin_names { scan_en test_mode } -region top:$margin-[expr { $margin + 4 }]
+
+place_pins -hor_layers M4 -ver_layers { M5 M7 } -min_distance 2 -min_distance_in_tracks
+
+save_stage 2_1_floorplan.odb
