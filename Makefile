@@ -126,3 +126,19 @@ clean-lane:
 clean-pcs:
 	rm -rf $(PCS)
 include flow/backend.mk
+
+# placement gate: constraints that match nothing, unconstrained endpoints, illegal macros and
+# unconnected supplies fail the flow
+lane-place-checks: lane-place
+	$(call orfs,unimak_lane) run RUN_SCRIPT=$(abspath flow/scripts/place_checks.tcl) \
+	  RUN_LOG_NAME_STEM=3_place_checks CHECK_ODB=$(abspath $(LANE)/3_2_global_place.odb)
+
+pcs-place-checks: pcs-place
+	$(call orfs,unimak_pcs) run RUN_SCRIPT=$(abspath flow/scripts/place_checks.tcl) \
+	  RUN_LOG_NAME_STEM=3_place_checks CHECK_ODB=$(abspath $(PCS)/3_2_global_place.odb)
+
+# the test command
+ci:
+	tests/run_ci.sh
+
+.PHONY: lane-place-checks pcs-place-checks ci

@@ -17,6 +17,9 @@ if { [file exists $hints] } {
 
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 
+# connect the supplies of the buffers that the port and timing repair added
+global_connect
+
 estimate_parasitics -placement
 report_wns
 report_tns
