@@ -29,20 +29,24 @@ Levels and names
    * - Lane partition
      - ``unimak_lane``
      - ``u_lane_0`` to ``u_lane_7``, one hardened block placed eight times, all in R0
-     - 20,000 each (est., set at first synthesis)
-     - 1,800 um2 each (est., set at first synthesis)
+     - 7,951 each at the first synthesis (planned 20,000)
+     - 1,336.5 um2 each
    * - Top
      - ``unimak_pcs``
      - one
-     - 17,000 outside the partitions (est., set at first synthesis)
-     - 1,530 um2 of cells outside the partitions and 2,247 um2 of macros (est., set at first synthesis)
+     - 27,008 outside the partitions at the first synthesis, with the eight macros (planned 17,000)
+     - 3,670.5 um2 of cells outside the partitions and 2,247 um2 of macros
 
-The cell areas assume a planning density of 0.09 um2 per cell. The eight macros are ``fakeregfile_128x64``
+The first synthesis (ORFS, flat, RVT, SS) replaced the planning estimates, which assumed 0.09 um2 per cell. The
+partition is far below its planned 20,000 cells even at the largest accepted depth. Its storage is already the
+largest part (2,416 of its flops are on the lane clock), and no function is missing, so the planned size is taken as
+overstated and no logic is added to reach it. The eight macros are ``fakeregfile_128x64``
 (8.36 x 33.6 um each). Each level is signed off under its module name in the modes ``func`` and ``shift``. At most 25%
 of the cells of either level may be SLVT.
 
-The one sizing parameter is ``EB_DEPTH`` in ``unimak_pkg``, the elastic buffer depth. It is 24, and any even value
-from 16 to 28 is accepted. Division by 3 in the rules below rounds down.
+The one sizing parameter is ``EB_DEPTH`` in ``unimak_pkg``, the elastic buffer depth. Any even value from 16 to 28
+is accepted, and it is set to 28, the value that comes nearest the planned partition size (7,431 cells at 24 and 7,951
+at 28). Division by 3 in the rules below rounds down.
 
 
 Clocks and resets
@@ -490,13 +494,13 @@ Sizes and margins
    * - Item
      - Derivation
    * - Elastic buffer depth
-     - The buffer absorbs lane-to-lane skew of ``EB_DEPTH``/3 = 8 codewords, 52 ns at line rate. While searching, the
-       earliest lane holds its ALIGN, at most ``EB_DEPTH``/3 + 2 = 10 entries behind it and about one more in the
-       synchronizer, 12 entries in all. In lockstep it holds the skew and about one codeword in flight. Either case uses
-       half of 24 entries or less. At 16 the figures are 5, 7 and 9 entries, and at 28 they are 9, 11 and 13. The 6-bit
-       Gray window still fits at 28, with counts 4 to 59.
+     - The buffer absorbs lane-to-lane skew of ``EB_DEPTH``/3 = 9 codewords, 58 ns at line rate. While searching, the
+       earliest lane holds its ALIGN, at most ``EB_DEPTH``/3 + 2 = 11 entries behind it and about one more in the
+       synchronizer, 13 entries in all. In lockstep it holds the skew and about one codeword in flight. Either case uses
+       half of the 28 entries or less. At 16 the figures are 5, 7 and 9 entries, and at 24 they are 8, 10 and 12. The
+       6-bit Gray window fits at 28, with counts 4 to 59.
    * - Elastic buffer storage
-     - 24 entries of 68 bits, 1,632 flops and 24 clock gates per lane.
+     - 28 entries of 68 bits, 1,904 flops and 28 clock gates per lane.
    * - Packet buffer
      - 512 x 128 bits. A maximum packet of 35 codewords takes 17 full beats and a half end beat, 18 entries, so the
        buffer holds 28 maximum-length packets.
@@ -650,23 +654,24 @@ resets come from the ports in shift mode. The macros are not on the chains.
      - Chains
      - Port bits in ``unimak_pkg``
    * - lane domain of one partition
-     - about 2,300 (est., set at first synthesis)
-     - 8 (est., set at first synthesis)
+     - 2,416
+     - 9
      - ``LANE_SCAN_CHAINS`` = 10 per partition
    * - core domain of one partition
-     - about 200 (est., set at first synthesis)
-     - 1 (est., set at first synthesis)
+     - 182
+     - 1
      -
    * - core domain of the top
-     - over 4,000 (est., set at first synthesis)
-     - at least 14 (est., set at first synthesis)
-     - ``TOP_SCAN_CHAINS`` = 16
+     - 4,980
+     - 17
+     - ``TOP_SCAN_CHAINS`` = 18
    * - AHB domain of the top
-     - about 250 (est., set at first synthesis)
-     - 1 (est., set at first synthesis)
+     - 53
+     - 1
      -
 
-The port widths in ``unimak_pkg`` are set to the measured chain counts at the first synthesis.
+The port widths in ``unimak_pkg`` are the chain counts measured at the first placement (scan flops after the swap,
+reset synchronizer flops left out).
 
 
 Crossings
