@@ -27,7 +27,7 @@ openroad_stage = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_S
 STAGE_TCL = flow/scripts/stage_common.tcl flow/common.mk
 
 .PHONY: all lane pcs lane-synth lane-floorplan lane-place lane-abstract \
-  pcs-synth pcs-floorplan pcs-place clean-lane clean-pcs
+  pcs-synth pcs-floorplan pcs-place pcs-groute clean-lane clean-pcs
 
 all: lane pcs
 
@@ -108,6 +108,13 @@ lane-place: lane-floorplan
 
 pcs-place: pcs-floorplan
 	$(call place_stages,unimak_pcs,$(PCS),$(PCS_SDC))
+
+# global route of the placed top, kept to read its congestion cut by cut
+
+pcs-groute: pcs-place
+	$(STAGE) $(PCS)/5_1_grt.hash $(PCS)/5_1_grt.odb -- $(PCS)/3_place.odb \
+	  flow/unimak_pcs/global_route.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/global_route.tcl,5_1_global_route)
 
 # early abstract of the placed partition for the top
 

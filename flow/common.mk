@@ -37,12 +37,15 @@ RTL_TOP = $(sort $(wildcard $(PROJECT_ROOT)/rtl/top/*.sv))
 
 # floorplan derivation, used by both levels
 export LANE_UTILIZATION = 0.58
-export TOP_UTILIZATION = 0.52
 export DIE_ASPECT = 6
 export LANE_COUNT = 8
 export PARTITION_MARGIN = 0.54
-export PARTITION_CHANNEL = 2.16
 export SOUTH_STRIP = 2.16
+
+export TOP_UTILIZATION = 0.52
+
+# The channels carry no cells and no routes that need them, so the partitions take the width.
+export PARTITION_CHANNEL = 0.576
 
 # The partition's width follows the pitch, and so the die, which holds the top's own cells too.
 # This is the top's synthesized standard cell area. The top's floorplan reports its own measure

@@ -15,6 +15,23 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
+# Hold the registers and the clock tree where they are while repair cells are legalized.
+# A moved register reroutes its leaf clock net, which shifted hold by up to 20 ps after repair.
+set held {}
+foreach cell [[ord::get_db_block] getInsts] {
+  set clocked [regexp {^(SDFH|DFF|ICG)} [[$cell getMaster] getName]]
+  foreach pin [$cell getITerms] {
+    if { [$pin isOutputSignal] && [$pin getNet] ne "NULL" && [[$pin getNet] getSigType] eq "CLOCK" } {
+      set clocked 1
+    }
+  }
+  if { $clocked && [$cell getPlacementStatus] eq "PLACED" } {
+    $cell setPlacementStatus LOCKED
+    lappend held $cell
+  }
+}
+puts "route: [llength $held] registers and clock cells held in place"
+
 # repair slew, capacitance and fanout on the routed wires
 estimate_parasitics -global_routing
 repair_design -verbose
@@ -30,6 +47,9 @@ repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+foreach cell $held {
+  $cell setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # report clocks and slack of every path group at each corner
@@ -56,8 +76,6 @@ global_connect
 detailed_route \
   -output_drc $reports/5_route_drc.rpt \
   -output_maze $reports/5_route_maze.log \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
-  -top_routing_layer $::env(MAX_ROUTING_LAYER) \
   -drc_report_iter_step 5 \
   -verbose 1
 

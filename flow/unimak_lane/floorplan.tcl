@@ -90,9 +90,12 @@ foreach port [get_ports *] {
 }
 set middle [expr { $width / 2 }]
 
-# clocks at the middle of their edge
-set_io_pin_constraint -pin_names lane_clk -region bottom:[expr { $middle - 0.5 }]-[expr { $middle + 0.5 }]
-set_io_pin_constraint -pin_names core_clk -region top:[expr { $middle - 0.5 }]-[expr { $middle + 0.5 }]
+# Fix the clocks at the middle of their edge first. As constraints, the pin placer could give
+# the middle to the SerDes word's group and leave lane_clk outside its interval (PPL-0107).
+place_pin -pin_name lane_clk -layer M5 -location [list $middle 0] -pin_size { 0.024 0.084 } \
+  -force_to_die_boundary
+place_pin -pin_name core_clk -layer M5 -location [list $middle $height] -pin_size { 0.024 0.084 } \
+  -force_to_die_boundary
 
 # the SerDes word in bit order, west to east
 set_io_pin_constraint -pin_names [port_names lane_rxd*] -region bottom:* -group -order

@@ -22,11 +22,19 @@ SLOW_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_slow.lib
 FAST_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_fast.lib
 TYPICAL_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_typical.lib
 
-# routing
+# floorplan keep-outs in um, the SRAMs' south side being their pin side
+export PARTITION_HALO_NORTH = 1.08
+export PARTITION_HALO_SOUTH = 0.54
+export SRAM_HALO_SOUTH = 1.08
+
+# routing, the partitions' own layers ending at M5
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
+export PARTITION_TOP_LAYER = M5
 
 # placement
-export PLACE_DENSITY = 0.60
+# The band's rows start about 55% full. A target at that fill spreads the cells evenly along the
+# band, where a higher one packs the centre and leaves the ends empty.
+export PLACE_DENSITY = 0.55
 export PLACE_REPAIR_TIMING = 1
 export PLACE_REPAIR_ITERATIONS = 1000

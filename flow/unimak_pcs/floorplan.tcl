@@ -6,8 +6,48 @@ source [file join [file dirname [info script]] .. scripts stage_common.tcl]
 read_libraries
 read_lef $::env(TECH_LEF)
 read_lef $::env(SC_LEF)
-foreach lef [concat $::env(ADDITIONAL_LEFS) $::env(BLOCK_LEFS)] {
+foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
+}
+
+# The global router halves the capacity of the layer above a block's top obstructed layer, so
+# the abstract's M5 obstruction would leave only half of M6 over the partitions for the
+# east-west buses. Read the abstract without it, and block M5 over each partition with an
+# obstruction of the top's own below, which the router honours without that reduction.
+set top_layer $::env(PARTITION_TOP_LAYER)
+set partition_obstructions {}
+foreach lef $::env(BLOCK_LEFS) {
+  set source [open $lef]
+  set lines [split [read $source] \n]
+  close $source
+  set kept {}
+  set in_obstruction 0
+  set dropping 0
+  foreach line $lines {
+    if { [regexp {^\s*OBS\s*$} $line] } {
+      set in_obstruction 1
+    } elseif { $in_obstruction && [regexp {^\s*END\s*$} $line] } {
+      set in_obstruction 0
+      set dropping 0
+    } elseif { $in_obstruction && [regexp {^\s*LAYER\s+(\S+)} $line -> layer] } {
+      set dropping [expr { $layer eq $top_layer }]
+    }
+    if { $dropping } {
+      if { [regexp {RECT\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)\s+([-0-9.]+)} $line -> x0 y0 x1 y1] } {
+        lappend partition_obstructions [list $x0 $y0 $x1 $y1]
+      }
+      continue
+    }
+    lappend kept $line
+  }
+  set copy $level_dir/[file rootname [file tail $lef]]_top.lef
+  set target [open $copy w]
+  puts $target [join $kept \n]
+  close $target
+  read_lef $copy
+}
+if { [llength $partition_obstructions] == 0 } {
+  error "floorplan: no $top_layer obstruction in the partition abstract"
 }
 read_verilog $level_dir/1_synth.v
 link_design $design
@@ -95,6 +135,17 @@ foreach partition $partitions {
   place_macro -macro_name [$partition getName] -location [list $x $strip] -orientation R0 -exact
 }
 
+# the partitions' own routing layer, blocked over each of them
+set top_routing_layer [[ord::get_db_tech] findLayer $top_layer]
+foreach partition $partitions {
+  lassign [$partition getLocation] origin_x origin_y
+  foreach rect $partition_obstructions {
+    lassign [lmap value $rect { ord::microns_to_dbu $value }] x0 y0 x1 y1
+    odb::dbObstruction_create $block $top_routing_layer [expr { $origin_x + $x0 }] \
+      [expr { $origin_y + $y0 }] [expr { $origin_x + $x1 }] [expr { $origin_y + $y1 }]
+  }
+}
+
 # SRAMs along the band's north edge, four each side of the central port region, the west
 # ones holding bits 63:0 and the east ones bits 127:64. R90 turns their pin edge south toward
 # the band's logic. The east ones are mirrored so that the data pins of both sides face the
@@ -140,6 +191,82 @@ foreach sram $east {
   place_sram $sram $snapped $sram_y MXR90
   set x [expr { $x + $sram_across + $sram_gap }]
 }
+
+# Keep-outs. Each partition and SRAM gets a halo, and a hard placement blockage covers it,
+# because the placers keep out of blockages. The partitions' east and west halos meet in the
+# channels, which stay empty. North of the partitions the halo leaves room for their pin
+# escapes, and south of the SRAMs for the 150 pins that face the band.
+proc keep_out { inst left bottom right top } {
+  set box [$inst getBBox]
+  set margins [lmap value [list $left $bottom $right $top] { ord::microns_to_dbu $value }]
+  odb::dbBox_create $inst {*}$margins
+  odb::dbBlockage_create [ord::get_db_block] [expr { [$box xMin] - [lindex $margins 0] }] \
+    [expr { [$box yMin] - [lindex $margins 1] }] [expr { [$box xMax] + [lindex $margins 2] }] \
+    [expr { [$box yMax] + [lindex $margins 3] }]
+}
+
+set side [expr { $channel / 2 }]
+foreach partition $partitions {
+  keep_out $partition $side $::env(PARTITION_HALO_SOUTH) $side $::env(PARTITION_HALO_NORTH)
+}
+set core_top [expr { $height - $margin }]
+foreach sram $srams {
+  set north [expr { $core_top - [ord::dbu_to_microns [[$sram getBBox] yMax]] }]
+  keep_out $sram [expr { $sram_gap / 2 }] $::env(SRAM_HALO_SOUTH) [expr { $sram_gap / 2 }] $north
+}
+
+# Cut the rows out of the keep-outs, so that the power stage's taps and end caps land at their
+# edges and not inside a blockage.
+set keep_outs [lmap blockage [$block getBlockages] { $blockage getBBox }]
+set cut 0
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set spans [list [list [$box xMin] [$box xMax]]]
+  foreach keep $keep_outs {
+    if { [$keep yMin] >= [$box yMax] || [$keep yMax] <= [$box yMin] } {
+      continue
+    }
+    set remaining {}
+    foreach span $spans {
+      lassign $span x0 x1
+      if { [$keep xMin] > $x0 } {
+        lappend remaining [list $x0 [expr { min($x1, [$keep xMin]) }]]
+      }
+      if { [$keep xMax] < $x1 } {
+        lappend remaining [list [expr { max($x0, [$keep xMax]) }] $x1]
+      }
+    }
+    set spans $remaining
+  }
+  if { [llength $spans] == 1 && $spans eq [list [list [$box xMin] [$box xMax]]] } {
+    continue
+  }
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  lassign [$row getOrigin] origin_x origin_y
+  set index 0
+  foreach span $spans {
+    lassign $span x0 x1
+    set start [expr { $origin_x + int(ceil(double($x0 - $origin_x) / $site_width)) * $site_width }]
+    set sites [expr { ($x1 - $start) / $site_width }]
+    if { $sites > 0 } {
+      odb::dbRow_create $block [$row getName]_$index $site $start $origin_y [$row getOrient] \
+        [$row getDirection] $sites $site_width
+      incr index
+    }
+  }
+  odb::dbRow_destroy $row
+  incr cut
+}
+puts "floorplan: $cut rows cut around [llength $keep_outs] keep-outs"
+
+# rows left to the band's own cells
+set sram_keep_out [expr { 2 * ([llength $west] * ($sram_across + $sram_gap)) \
+  * ($sram_up + $::env(SRAM_HALO_SOUTH) + $core_top - $sram_y - $sram_up) }]
+set band_rows [expr { $width - 2 * $margin }]
+set band_rows [expr { $band_rows * ($band - $margin - $::env(PARTITION_HALO_NORTH)) - $sram_keep_out }]
+puts "floorplan: band rows outside the keep-outs [format %.1f $band_rows] um2,\
+[format %.1f [expr { 100.0 * $cell_area / $band_rows }]]% filled by the synthesized cells"
 
 # Give each tie cell its own load, once the SRAMs that take most of them are in place.
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {

@@ -82,8 +82,12 @@ module unimak_pcs
   logic [LANES-1:0]            slot_is_eop;
   logic [LANES-1:0]            slot_is_csym;
   logic [LANES-1:0]            slot_is_bad;
+  logic [LANES-1:0]            slot_lane_up;
+  logic [LANES-1:0]            slot_overflow;
 
   // beat plan
+  logic                        plan_load;
+  logic                        plan_load_slow;
   logic                        plan_start;
   logic                        plan_slow;
   logic [LANES-1:0]            plan_full;
@@ -388,8 +392,8 @@ module unimak_pcs
     .rst_n(core_reset_n),
     .eb_avail(eb_avail),
     .eb_head_align(eb_head_align),
-    .lane_up(lane_up),
-    .evt_overflow(evt_overflow),
+    .slot_lane_up(slot_lane_up),
+    .slot_overflow(slot_overflow),
     .group_mixed(group_mixed),
     .group_slow(group_slow),
     .rd_en(rd_en),
@@ -408,6 +412,8 @@ module unimak_pcs
     .cw_ctrl(cw_ctrl),
     .cw_align(cw_align),
     .cw_csym(cw_csym),
+    .lane_up(lane_up),
+    .evt_overflow(evt_overflow),
     .slot_new(slot_new),
     .slot_codeword(slot_codeword),
     .slot_is_data(slot_is_data),
@@ -415,7 +421,10 @@ module unimak_pcs
     .slot_is_eop(slot_is_eop),
     .slot_is_csym(slot_is_csym),
     .slot_is_bad(slot_is_bad),
-    .group_mixed(group_mixed)
+    .group_mixed(group_mixed),
+    .group_slow(group_slow),
+    .slot_lane_up(slot_lane_up),
+    .slot_overflow(slot_overflow)
   );
 
   // decode and compaction
@@ -428,10 +437,12 @@ module unimak_pcs
     .slot_is_eop(slot_is_eop),
     .slot_is_csym(slot_is_csym),
     .slot_is_bad(slot_is_bad),
+    .group_slow(group_slow),
     .group_accept(group_accept),
     .abort(abort),
     .group_take(group_take),
-    .group_slow(group_slow),
+    .plan_load(plan_load),
+    .plan_load_slow(plan_load_slow),
     .plan_start(plan_start),
     .plan_slow(plan_slow),
     .plan_full(plan_full),
@@ -455,7 +466,8 @@ module unimak_pcs
     .scan_en(scan_en),
     .group_take(group_take),
     .slot_codeword(slot_codeword),
-    .plan_start(plan_start),
+    .plan_load(plan_load),
+    .plan_load_slow(plan_load_slow),
     .plan_slow(plan_slow),
     .plan_full(plan_full),
     .plan_half(plan_half),
@@ -482,6 +494,7 @@ module unimak_pcs
     .clk(core_clk),
     .rst_n(core_reset_n),
     .scan_en(scan_en),
+    .plan_load(plan_load),
     .plan_start(plan_start),
     .plan_csym(plan_csym),
     .plan_csym_rank(plan_csym_rank),

@@ -11,8 +11,9 @@ module unimak_pcs_compactor
   input  logic                        group_take,
   input  logic [LANES-1:0][63:0]      slot_codeword,
 
-  // beat plan
-  input  logic                        plan_start,
+  // beat plan, and the start of its first window
+  input  logic                        plan_load,
+  input  logic                        plan_load_slow,
   input  logic                        plan_slow,
   input  logic [LANES-1:0]            plan_full,
   input  logic [LANES-1:0]            plan_half,
@@ -45,8 +46,6 @@ module unimak_pcs_compactor
   logic [LANES-1:0][63:0]      group_codeword;
   logic [63:0]                 pending_codeword;
   logic                        pending_load;
-  logic [LANES-1:0]            window;
-  logic [LANES-1:0]            window_start;
   logic [LANES-1:0]            current;
   logic [LANES-1:0]            in_full;
   logic [LANES-1:0]            in_half;
@@ -69,14 +68,13 @@ module unimak_pcs_compactor
   end
 
   // Each cycle covers a lane pair, or a single lane for a slow group, and holds one beat at most.
-  assign window_start = plan_slow ? LANES'(1) : LANES'(3);
-  assign current = plan_start ? window_start : window;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      window <= '0;
+      current <= '0;
+    end else if (plan_load) begin
+      current <= plan_load_slow ? LANES'(1) : LANES'(3);
     end else begin
-      window <= plan_slow ? (current << 1) : (current << 2);
+      current <= plan_slow ? (current << 1) : (current << 2);
     end
   end
 

@@ -13,12 +13,16 @@ module unimak_pcs_decoder
   input  logic [LANES-1:0]            slot_is_eop,
   input  logic [LANES-1:0]            slot_is_csym,
   input  logic [LANES-1:0]            slot_is_bad,
+  input  logic                        group_slow,
 
   // reader
   input  logic                        group_accept,
   input  logic                        abort,
+
+  // group taken into the plan, and the plan's next window
   output logic                        group_take,
-  output logic                        group_slow,
+  output logic                        plan_load,
+  output logic                        plan_load_slow,
 
   // beat plan, one entry per lane
   output logic                        plan_start,
@@ -48,23 +52,46 @@ module unimak_pcs_decoder
   logic                        packet_pending;
   logic                        packet_beat_sent;
 
+  logic [LANES-1:0]            new_data;
+  logic [LANES-1:0]            new_sop;
+  logic [LANES-1:0]            new_delim;
+
+  // group terms seen by lane k, index LANES is after the group
+  logic [LANES:0]              quiet;
+  logic [LANES:0]              sop_seen;
+  logic [LANES:0]              one_item;
+  logic [LANES:0]              two_items;
+  logic [LANES:0]              parity;
+
+  // the same, registered for the second stage
+  logic                        take;
+  logic                        take_slow;
+  logic [LANES-1:0]            group_lanes;
+  logic [LANES:0]              group_quiet;
+  logic [LANES:0]              group_sop_seen;
+  logic [LANES:0]              group_one_item;
+  logic [LANES:0]              group_two_items;
+  logic [LANES:0]              group_parity;
+
+  // the group's kinds, from the slots
   logic [LANES-1:0]            is_data;
   logic [LANES-1:0]            is_sop;
   logic [LANES-1:0]            is_eop;
-  logic [LANES-1:0]            is_delim;
-  logic [LANES-1:0]            is_event;
   logic [LANES-1:0]            is_csym;
+  logic [LANES-1:0]            is_bad;
+  logic [LANES-1:0]            is_event;
 
-  // state seen by lane k, index LANES is after the group
-  logic [LANES:0]              first_segment;
+  // packet state seen by lane k
   logic [LANES:0]              open_before;
   logic [LANES:0]              data_before;
   logic [LANES:0]              parity_before;
   logic [LANES:0]              beat_before;
+
   logic [LANES-1:0]            next_is_eop;
   logic [LANES-1:0]            later_event;
   logic [LANES-1:0][LANES:0]   low_source;
-
+  logic [LANES-1:0][2:0]       rank;
+  logic [3:0]                  csym_total;
   logic [LANES-1:0]            packet_data;
   logic [LANES-1:0]            normal_close;
   logic [LANES-1:0]            beat_full;
@@ -78,82 +105,106 @@ module unimak_pcs_decoder
   logic [LANES-1:0][LANES:0]   low_source_used;
   logic [LANES-1:0]            delim_error;
   logic [LANES-1:0]            decode_error;
-  logic [LANES-1:0][2:0]       rank;
   logic [3:0]                  delim_count;
-  logic [3:0]                  csym_total;
 
-  // qualify the held group in its first cycle
-  assign is_data = slot_new & slot_is_data;
-  assign is_sop = slot_new & slot_is_sop;
-  assign is_eop = slot_new & slot_is_eop;
-  assign is_csym = slot_new & slot_is_csym;
-  assign is_delim = is_sop | is_eop;
-  assign is_event = is_data | is_delim;
-  assign group_take = group_accept & |slot_new;
-
-  // A start delimiter in an odd lane after a codeword or delimiter in the even lane beside it
-  // can put two beats into one lane pair. Such a group is sent one lane per cycle over eight
-  // cycles, and the reader holds its next read for it.
-  always_comb begin
-    group_slow = 1'b0;
-    for (int pair = 0; pair < LANES / 2; pair++) begin
-      group_slow = group_slow | (is_sop[2*pair+1] & (is_sop[2*pair] | is_data[2*pair]));
-    end
-    group_slow = group_slow & group_accept;
-  end
+  // Stage 1 looks back over the group in its first cycle, without the packet state. Stage 2
+  // adds the state and reads the group's kinds from the slots, which hold them until the next
+  // group arrives. Groups are at least four cycles apart, so the slots and the packet state
+  // are both current when stage 2 reads them.
+  assign new_data = slot_new & slot_is_data;
+  assign new_sop = slot_new & slot_is_sop;
+  assign new_delim = slot_new & (slot_is_sop | slot_is_eop);
 
   // look back from each lane to the last delimiter
   always_comb begin
     for (int k = 0; k <= LANES; k++) begin
-      logic quiet;
-      logic sop_seen;
-      logic one_item;
-      logic two_items;
-      logic parity;
-      quiet = 1'b1;
-      sop_seen = 1'b0;
-      one_item = 1'b0;
-      two_items = 1'b0;
-      parity = 1'b0;
+      logic segment_quiet;
+      logic segment_sop;
+      logic segment_one;
+      logic segment_two;
+      logic segment_parity;
+      segment_quiet = 1'b1;
+      segment_sop = 1'b0;
+      segment_one = 1'b0;
+      segment_two = 1'b0;
+      segment_parity = 1'b0;
       for (int j = LANES - 1; j >= 0; j--) begin
         if (j < k) begin
-          sop_seen = sop_seen | (quiet & is_sop[j]);
-          two_items = two_items | (quiet & is_data[j] & one_item);
-          one_item = one_item | (quiet & is_data[j]);
-          parity = parity ^ (quiet & is_data[j]);
-          quiet = quiet & ~is_delim[j];
+          segment_sop = segment_sop | (segment_quiet & new_sop[j]);
+          segment_two = segment_two | (segment_quiet & new_data[j] & segment_one);
+          segment_one = segment_one | (segment_quiet & new_data[j]);
+          segment_parity = segment_parity ^ (segment_quiet & new_data[j]);
+          segment_quiet = segment_quiet & ~new_delim[j];
         end
       end
-      first_segment[k] = quiet;
-      open_before[k] = sop_seen | (quiet & packet_open);
-      data_before[k] = one_item | (quiet & packet_has_data);
-      parity_before[k] = parity ^ (quiet & packet_pending);
-      beat_before[k] = two_items | (quiet & packet_pending & one_item);
+      quiet[k] = segment_quiet;
+      sop_seen[k] = segment_sop;
+      one_item[k] = segment_one;
+      two_items[k] = segment_two;
+      parity[k] = segment_parity;
     end
   end
+
+  // stage 1 register
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take <= 1'b0;
+    end else begin
+      take <= group_accept & |slot_new;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_slow <= group_slow;
+    group_lanes <= slot_new;
+    group_quiet <= quiet;
+    group_sop_seen <= sop_seen;
+    group_one_item <= one_item;
+    group_two_items <= two_items;
+    group_parity <= parity;
+  end
+
+  // stage 2: the packet state seen by each lane
+  always_comb begin
+    for (int k = 0; k <= LANES; k++) begin
+      open_before[k] = group_sop_seen[k] | (group_quiet[k] & packet_open);
+      data_before[k] = group_one_item[k] | (group_quiet[k] & packet_has_data);
+      parity_before[k] = group_parity[k] ^ (group_quiet[k] & packet_pending);
+      beat_before[k] = group_two_items[k] | (group_quiet[k] & packet_pending & group_one_item[k]);
+    end
+  end
+
+  // A lane that missed the group still holds an older codeword.
+  assign is_data = group_lanes & slot_is_data;
+  assign is_sop = group_lanes & slot_is_sop;
+  assign is_eop = group_lanes & slot_is_eop;
+  assign is_csym = group_lanes & slot_is_csym;
+  assign is_bad = group_lanes & slot_is_bad;
+  assign is_event = is_data | is_sop | is_eop;
 
   // look ahead to the next event, and back to the codeword that pairs with this one
   always_comb begin
     for (int k = 0; k < LANES; k++) begin
-      logic quiet;
-      quiet = 1'b1;
+      logic ahead_quiet;
+      logic back_quiet;
+      ahead_quiet = 1'b1;
       next_is_eop[k] = 1'b0;
       for (int j = 0; j < LANES; j++) begin
         if (j > k) begin
-          next_is_eop[k] = next_is_eop[k] | (quiet & is_eop[j]);
-          quiet = quiet & ~is_event[j];
+          next_is_eop[k] = next_is_eop[k] | (ahead_quiet & is_eop[j]);
+          ahead_quiet = ahead_quiet & ~is_event[j];
         end
       end
-      later_event[k] = ~quiet;
-      quiet = 1'b1;
+      later_event[k] = ~ahead_quiet;
+      back_quiet = 1'b1;
       low_source[k] = '0;
       for (int j = LANES - 1; j >= 0; j--) begin
         if (j < k) begin
-          low_source[k][j] = quiet & is_data[j];
-          quiet = quiet & ~is_event[j];
+          low_source[k][j] = back_quiet & is_data[j];
+          back_quiet = back_quiet & ~is_event[j];
         end
       end
-      low_source[k][LANES] = quiet;
+      low_source[k][LANES] = back_quiet;
     end
   end
 
@@ -166,13 +217,13 @@ module unimak_pcs_decoder
       beat_half[k] = normal_close[k] & parity_before[k];
       beat_zero[k] = normal_close[k] & ~parity_before[k] & ~beat_before[k];
       beat_error[k] = is_sop[k] & open_before[k] & data_before[k];
-      beat_first[k] = ~beat_before[k] & ~(first_segment[k] & packet_beat_sent);
+      beat_first[k] = ~beat_before[k] & ~(group_quiet[k] & packet_beat_sent);
       beat_last[k] = beat_full[k] & next_is_eop[k];
       beat_data[k] = beat_full[k] | beat_half[k];
       leftover[k] = packet_data[k] & ~parity_before[k] & ~later_event[k];
       low_source_used[k] = low_source[k] & {(LANES + 1){beat_data[k]}};
       delim_error[k] = (is_sop[k] & open_before[k]) | (is_eop[k] & ~(open_before[k] & data_before[k]));
-      decode_error[k] = (is_data[k] & ~open_before[k]) | (slot_new[k] & slot_is_bad[k]);
+      decode_error[k] = (is_data[k] & ~open_before[k]) | is_bad[k];
     end
   end
 
@@ -186,6 +237,11 @@ module unimak_pcs_decoder
       csym_total = csym_total + {3'b000, is_csym[k]};
     end
   end
+
+  // the compactor's window starts with the plan
+  assign group_take = take;
+  assign plan_load = take | abort;
+  assign plan_load_slow = take & take_slow;
 
   // plan register, held while the compactor sends the group
   always_ff @(posedge clk) begin
@@ -203,9 +259,9 @@ module unimak_pcs_decoder
       plan_csym <= '0;
       plan_csym_rank <= '0;
       plan_csym_count <= '0;
-    end else if (group_take) begin
+    end else if (take) begin
       plan_start <= 1'b1;
-      plan_slow <= group_slow;
+      plan_slow <= take_slow;
       plan_full <= beat_full;
       plan_half <= beat_half;
       plan_zero <= beat_zero;
@@ -243,11 +299,11 @@ module unimak_pcs_decoder
       packet_has_data <= 1'b0;
       packet_pending <= 1'b0;
       packet_beat_sent <= 1'b0;
-    end else if (group_take) begin
+    end else if (take) begin
       packet_open <= open_before[LANES];
       packet_has_data <= open_before[LANES] & data_before[LANES];
       packet_pending <= open_before[LANES] & parity_before[LANES];
-      packet_beat_sent <= open_before[LANES] & (beat_before[LANES] | (first_segment[LANES] & packet_beat_sent));
+      packet_beat_sent <= open_before[LANES] & (beat_before[LANES] | (group_quiet[LANES] & packet_beat_sent));
     end else if (abort) begin
       packet_open <= 1'b0;
       packet_has_data <= 1'b0;
@@ -262,8 +318,8 @@ module unimak_pcs_decoder
       evt_decode_err <= '0;
       evt_delim_err <= '0;
     end else begin
-      evt_decode_err <= decode_error & {LANES{group_take}};
-      evt_delim_err <= delim_count & {4{group_take}};
+      evt_decode_err <= decode_error & {LANES{take}};
+      evt_delim_err <= delim_count & {4{take}};
     end
   end
 

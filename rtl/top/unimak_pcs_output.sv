@@ -43,32 +43,37 @@ module unimak_pcs_output
   logic [DEPTH-1:0]        entry_crc_err;
   logic [DEPTH-1:0][127:0] entry_data;
   logic [DEPTH-1:0]        data_write;
-  logic [1:0]              alloc_ptr;
-  logic [1:0]              head_ptr;
-  logic [2:0]              count;
+  logic [2:0]              alloc_ptr;
+  logic [2:0]              head_ptr;
+  logic [1:0]              alloc_index;
+  logic [1:0]              head_index;
   logic                    next_sop;
+  logic                    head_ready;
   logic                    load;
   logic                    pop;
+  logic                    output_clk;
   logic                    head_crc_err;
 
-  assign queue_free = 3'(DEPTH) - count;
-  assign queue_alloc_index = alloc_ptr;
+  // The fill is the pointers' difference and an entry counts only between them, so a pop,
+  // which pkt_ready decides late in the cycle, only advances the head pointer.
+  assign alloc_index = alloc_ptr[1:0];
+  assign head_index = head_ptr[1:0];
+  assign queue_free = 3'(DEPTH) - (alloc_ptr - head_ptr);
+  assign queue_alloc_index = alloc_index;
 
-  // pkt_ready only opens the output register and advances the head
-  assign load = ~pkt_valid | pkt_ready;
-  assign pop = load & entry_ready[head_ptr];
+  assign head_ready = (alloc_ptr != head_ptr) & entry_ready[head_index];
+  assign load = pkt_ready | ~pkt_valid;
+  assign pop = load & head_ready;
 
-  // pointers and fill
+  // pointers
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       alloc_ptr <= '0;
       head_ptr <= '0;
-      count <= '0;
       next_sop <= 1'b1;
     end else begin
-      alloc_ptr <= alloc_ptr + {1'b0, alloc_valid};
-      head_ptr <= head_ptr + {1'b0, pop};
-      count <= count + {2'b00, alloc_valid} - {2'b00, pop};
+      alloc_ptr <= alloc_ptr + {2'b00, alloc_valid};
+      head_ptr <= head_ptr + {2'b00, pop};
       if (alloc_valid) begin
         next_sop <= alloc_eop;
       end
@@ -81,12 +86,10 @@ module unimak_pcs_output
       entry_ready <= '0;
     end else begin
       for (int index = 0; index < DEPTH; index++) begin
-        if (alloc_valid & (alloc_ptr == 2'(index))) begin
+        if (alloc_valid & (alloc_index == 2'(index))) begin
           entry_ready[index] <= alloc_filled;
         end else if (fill_valid & (fill_index == 2'(index))) begin
           entry_ready[index] <= 1'b1;
-        end else if (pop & (head_ptr == 2'(index))) begin
-          entry_ready[index] <= 1'b0;
         end
       end
     end
@@ -94,7 +97,7 @@ module unimak_pcs_output
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (alloc_valid & (alloc_ptr == 2'(index))) begin
+      if (alloc_valid & (alloc_index == 2'(index))) begin
         entry_sop[index] <= next_sop;
         entry_eop[index] <= alloc_eop;
         entry_bytes[index] <= alloc_bytes;
@@ -105,7 +108,7 @@ module unimak_pcs_output
   // an end beat's CRC flag may follow its entry by one cycle
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (alloc_valid & (alloc_ptr == 2'(index))) begin
+      if (alloc_valid & (alloc_index == 2'(index))) begin
         entry_crc_err[index] <= alloc_crc_err;
       end else if (patch_valid & (patch_index == 2'(index))) begin
         entry_crc_err[index] <= patch_crc_err;
@@ -113,14 +116,14 @@ module unimak_pcs_output
     end
   end
 
-  assign head_crc_err = (patch_valid & (patch_index == head_ptr)) ? patch_crc_err : entry_crc_err[head_ptr];
+  assign head_crc_err = (patch_valid & (patch_index == head_index)) ? patch_crc_err : entry_crc_err[head_index];
 
   // entry data, from the input stage or from the macros two cycles after the fetch
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry
     logic         data_clk;
     logic [127:0] beat;
 
-    assign data_write[index] = (alloc_valid & alloc_filled & (alloc_ptr == 2'(index))) | (fill_valid & (fill_index == 2'(index)));
+    assign data_write[index] = (alloc_valid & alloc_filled & (alloc_index == 2'(index))) | (fill_valid & (fill_index == 2'(index)));
 
     unimak_clock_gate u_gate (
       .clk(clk),
@@ -136,25 +139,38 @@ module unimak_pcs_output
     assign entry_data[index] = beat;
   end
 
-  // output register
+  // output register, loaded whenever it is free
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pkt_valid <= 1'b0;
       pkt_sop <= 1'b0;
       pkt_eop <= 1'b0;
-      pkt_bytes <= '0;
       pkt_crc_err <= 1'b0;
-      pkt_data <= '0;
-    end else if (pop) begin
-      pkt_valid <= 1'b1;
-      pkt_sop <= entry_sop[head_ptr];
-      pkt_eop <= entry_eop[head_ptr];
-      pkt_bytes <= entry_bytes[head_ptr];
-      pkt_crc_err <= head_crc_err;
-      pkt_data <= entry_data[head_ptr];
-    end else if (load) begin
-      pkt_valid <= 1'b0;
+    end else begin
+      if (load) begin
+        pkt_valid <= head_ready;
+      end
+      if (pop) begin
+        pkt_sop <= entry_sop[head_index];
+        pkt_eop <= entry_eop[head_index];
+        pkt_crc_err <= head_crc_err;
+      end
     end
+  end
+
+  // Byte count and data load through a clock gate, so pkt_ready, which arrives late, drives one
+  // enable instead of a multiplexer in front of every bit. They mean something only with
+  // pkt_valid, so they need no reset and may load from an empty entry.
+  unimak_clock_gate u_output_gate (
+    .clk(clk),
+    .enable(load),
+    .scan_en(scan_en),
+    .gated_clk(output_clk)
+  );
+
+  always_ff @(posedge output_clk) begin
+    pkt_bytes <= entry_bytes[head_index];
+    pkt_data <= entry_data[head_index];
   end
 
 endmodule

@@ -65,6 +65,11 @@ module unimak_pcs_pkt_buffer
   logic [DESCRIPTORS-1:0][8:0]        desc_addr;
   logic [DESCRIPTORS-1:0][1:0]        desc_bytes;
   logic [DESCRIPTORS-1:0]             desc_crc_err;
+  logic [8:0]                         head_addr;
+  logic [1:0]                         head_code;
+  logic [4:0]                         desc_next_index;
+  logic                               desc_push;
+  logic                               desc_pop;
   logic                               skipping;
 
   // input decision
@@ -122,8 +127,6 @@ module unimak_pcs_pkt_buffer
   endfunction
 
   assign beat_zero = beat_valid & ~beat_data & ~beat_error;
-  assign used = write_ptr - read_ptr;
-  assign desc_used = desc_write_ptr - desc_read_ptr;
 
   // Every beat needs two free entries and one free descriptor, two for an end beat, so the last
   // of each stays reserved for the errored end of a packet cut short. That end always fits.
@@ -166,7 +169,7 @@ module unimak_pcs_pkt_buffer
   end
 
   // straight to the output queue while nothing is stored
-  assign empty = (write_ptr == read_ptr);
+  assign empty = (used == 10'd0);
   assign bypass = entry & empty & (queue_free != 3'd0);
   assign store = entry & ~bypass;
 
@@ -196,6 +199,20 @@ module unimak_pcs_pkt_buffer
     end
   end
 
+  // Occupancy is counted in registers of its own, so the full and empty tests need no subtraction.
+  assign desc_push = store & entry_end;
+  assign desc_pop = fetch & head_end;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      used <= '0;
+      desc_used <= '0;
+    end else begin
+      used <= used + {9'd0, store} - {9'd0, fetch};
+      desc_used <= desc_used + {5'd0, desc_push} - {5'd0, desc_pop};
+    end
+  end
+
   // store: macro write registers and descriptor
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -205,7 +222,7 @@ module unimak_pcs_pkt_buffer
       write_row <= '0;
     end else begin
       write_ptr <= write_ptr + {9'd0, store};
-      desc_write_ptr <= desc_write_ptr + {5'd0, store & entry_end};
+      desc_write_ptr <= desc_write_ptr + {5'd0, desc_push};
       write_bank <= {4{store & entry_data}} & (4'b0001 << write_ptr[8:7]);
       write_row <= write_ptr[6:0];
     end
@@ -223,7 +240,7 @@ module unimak_pcs_pkt_buffer
   end
 
   always_ff @(posedge clk) begin
-    if (store & entry_end) begin
+    if (desc_push) begin
       desc_addr[desc_write_ptr[4:0]] <= write_ptr[8:0];
       desc_bytes[desc_write_ptr[4:0]] <= entry_bytes;
     end
@@ -231,7 +248,7 @@ module unimak_pcs_pkt_buffer
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < DESCRIPTORS; index++) begin
-      if (store & entry_end & (desc_write_ptr[4:0] == 5'(index))) begin
+      if (desc_push & (desc_write_ptr[4:0] == 5'(index))) begin
         desc_crc_err[index] <= entry_crc_err;
       end else if (check_pending & ~check_queue & (check_desc_index == 5'(index))) begin
         desc_crc_err[index] <= check_bad;
@@ -239,10 +256,24 @@ module unimak_pcs_pkt_buffer
     end
   end
 
+  // The oldest descriptor is held in registers. It is loaded from the entry behind it as it
+  // leaves, or from the input stage when that entry is written in the same cycle.
+  assign desc_next_index = desc_read_ptr[4:0] + 5'd1;
+
+  always_ff @(posedge clk) begin
+    if (desc_push & ((desc_used == 6'd0) | ((desc_used == 6'd1) & desc_pop))) begin
+      head_addr <= write_ptr[8:0];
+      head_code <= entry_bytes;
+    end else if (desc_pop) begin
+      head_addr <= desc_addr[desc_next_index];
+      head_code <= desc_bytes[desc_next_index];
+    end
+  end
+
   // fetch the oldest stored beat into the output queue, reading the macros only for data
   assign fetch = ~empty & (queue_free != 3'd0);
-  assign head_end = (desc_used != 6'd0) & (desc_addr[desc_read_ptr[4:0]] == read_ptr[8:0]);
-  assign head_bytes = head_end ? desc_bytes[desc_read_ptr[4:0]] : BYTES_16;
+  assign head_end = (desc_used != 6'd0) & (head_addr == read_ptr[8:0]);
+  assign head_bytes = head_end ? head_code : BYTES_16;
   assign fetch_dataless = fetch & (head_bytes == BYTES_0);
   assign fetch_read = fetch & ~fetch_dataless;
   assign head_patch = check_pending & ~check_queue & (check_desc_index == desc_read_ptr[4:0]);
@@ -260,7 +291,7 @@ module unimak_pcs_pkt_buffer
       read_pending <= 1'b0;
     end else begin
       read_ptr <= read_ptr + {9'd0, fetch};
-      desc_read_ptr <= desc_read_ptr + {5'd0, fetch & head_end};
+      desc_read_ptr <= desc_read_ptr + {5'd0, desc_pop};
       read_bank <= {4{fetch_read}} & (4'b0001 << read_ptr[8:7]);
       read_row <= read_ptr[6:0];
       read_index <= queue_alloc_index;

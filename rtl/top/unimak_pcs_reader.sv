@@ -7,8 +7,8 @@ module unimak_pcs_reader
   input  logic             rst_n,
   input  logic [LANES-1:0] eb_avail,
   input  logic [LANES-1:0] eb_head_align,
-  input  logic [LANES-1:0] lane_up,
-  input  logic [LANES-1:0] evt_overflow,
+  input  logic [LANES-1:0] slot_lane_up,
+  input  logic [LANES-1:0] slot_overflow,
   input  logic             group_mixed,
   input  logic             group_slow,
   output logic             rd_en,
@@ -22,23 +22,33 @@ module unimak_pcs_reader
   localparam logic [2:0] READ_SPACING = 3'd3;
 
   // After a loss the partitions take three cycles to report search-mode heads, and the
-  // packet path needs eight cycles to close the open packet before a new group may follow.
+  // packet path needs nine cycles to close the open packet before a new group may follow.
   localparam logic [2:0] LOSS_HOLDOFF = 3'd7;
   localparam logic [2:0] ABORT_DELAY = 3'd7;
 
   logic [2:0] holdoff;
   logic       holdoff_done;
   logic       loss;
-  logic       start;
-  logic       issue;
+  logic       slow;
+  logic       start_ready;
+  logic       issue_ready;
+  logic       read;
+  logic [2:0] holdoff_idle;
   logic [2:0] abort_timer;
 
-  // loss, start and issue conditions
+  // loss, start and issue conditions from registers near the reader
   assign holdoff_done = (holdoff == 3'd0);
-  assign loss = rd_aligned & (~&lane_up | |evt_overflow | group_mixed);
-  assign start = ~rd_aligned & holdoff_done & &eb_head_align & &lane_up;
-  assign issue = rd_aligned & ~loss & ~group_slow & holdoff_done & &eb_avail;
+  assign loss = rd_aligned & (~&slot_lane_up | |slot_overflow | group_mixed);
   assign group_accept = rd_aligned & ~loss;
+  assign slow = group_accept & group_slow;
+  assign start_ready = ~rd_aligned & holdoff_done & &slot_lane_up;
+  assign issue_ready = group_accept & ~group_slow & holdoff_done;
+
+  // The partitions' flags come from the far ends of the band, so they meet only the last gates.
+  assign read = (start_ready & &eb_head_align) | (issue_ready & &eb_avail);
+
+  // A read excludes a loss, so the registers below wait for read only at their last gate.
+  assign holdoff_idle = loss ? LOSS_HOLDOFF : (slow ? READ_SPACING : (holdoff - {2'b00, ~holdoff_done}));
 
   // single rd_en and rd_aligned registers for all partitions
   always_ff @(posedge clk) begin
@@ -46,20 +56,10 @@ module unimak_pcs_reader
       rd_en <= 1'b0;
       rd_aligned <= 1'b0;
       holdoff <= 3'd0;
-    end else if (loss) begin
-      rd_en <= 1'b0;
-      rd_aligned <= 1'b0;
-      holdoff <= LOSS_HOLDOFF;
-    end else if (start | issue) begin
-      rd_en <= 1'b1;
-      rd_aligned <= 1'b1;
-      holdoff <= READ_SPACING;
-    end else if (group_slow) begin
-      rd_en <= 1'b0;
-      holdoff <= READ_SPACING;
     end else begin
-      rd_en <= 1'b0;
-      holdoff <= holdoff - {2'b00, ~holdoff_done};
+      rd_en <= read;
+      rd_aligned <= read | (rd_aligned & ~loss);
+      holdoff <= read ? READ_SPACING : holdoff_idle;
     end
   end
 
@@ -71,7 +71,7 @@ module unimak_pcs_reader
       evt_align_loss <= 1'b0;
     end else begin
       abort_timer <= loss ? ABORT_DELAY : abort_timer - {2'b00, |abort_timer};
-      abort <= (abort_timer == 3'd2);
+      abort <= (abort_timer == 3'd1);
       evt_align_loss <= loss;
     end
   end

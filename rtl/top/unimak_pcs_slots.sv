@@ -14,6 +14,10 @@ module unimak_pcs_slots
   input  logic [LANES-1:0]            cw_align,
   input  logic [LANES-1:0]            cw_csym,
 
+  // partition status and events
+  input  logic [LANES-1:0]            lane_up,
+  input  logic [LANES-1:0]            evt_overflow,
+
   // held group
   output logic [LANES-1:0]            slot_new,
   output logic [LANES-1:0][63:0]      slot_codeword,
@@ -22,7 +26,12 @@ module unimak_pcs_slots
   output logic [LANES-1:0]            slot_is_eop,
   output logic [LANES-1:0]            slot_is_csym,
   output logic [LANES-1:0]            slot_is_bad,
-  output logic                        group_mixed
+  output logic                        group_mixed,
+  output logic                        group_slow,
+
+  // status and events, one cycle late
+  output logic [LANES-1:0]            slot_lane_up,
+  output logic [LANES-1:0]            slot_overflow
 );
 
   logic [LANES-1:0] is_data;
@@ -31,8 +40,8 @@ module unimak_pcs_slots
   logic [LANES-1:0] is_csym;
   logic [LANES-1:0] is_align;
   logic [LANES-1:0] is_bad;
-  logic [LANES-1:0] slot_is_align;
   logic [LANES-1:0] align_seen;
+  logic             slow_pair;
 
   // classify each codeword on its way in
   always_comb begin
@@ -52,7 +61,7 @@ module unimak_pcs_slots
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     logic        slot_clk;
     logic [63:0] codeword;
-    logic [5:0]  kind_flags;
+    logic [4:0]  kind_flags;
 
     unimak_clock_gate u_gate (
       .clk(clk),
@@ -63,7 +72,7 @@ module unimak_pcs_slots
 
     always_ff @(posedge slot_clk) begin
       codeword <= cw_data[lane];
-      kind_flags <= {is_bad[lane], is_align[lane], is_csym[lane], is_eop[lane], is_sop[lane], is_data[lane]};
+      kind_flags <= {is_bad[lane], is_csym[lane], is_eop[lane], is_sop[lane], is_data[lane]};
     end
 
     assign slot_codeword[lane] = codeword;
@@ -71,8 +80,7 @@ module unimak_pcs_slots
     assign slot_is_sop[lane] = kind_flags[1];
     assign slot_is_eop[lane] = kind_flags[2];
     assign slot_is_csym[lane] = kind_flags[3];
-    assign slot_is_align[lane] = kind_flags[4];
-    assign slot_is_bad[lane] = kind_flags[5];
+    assign slot_is_bad[lane] = kind_flags[4];
   end
 
   // mark the cycle in which a group arrives
@@ -84,8 +92,41 @@ module unimak_pcs_slots
     end
   end
 
+  // A start delimiter in an odd lane after a codeword or delimiter in the even lane beside it
+  // can put two beats into one lane pair. Such a group is sent one lane per cycle over eight
+  // cycles, and the reader holds its next read for it.
+  always_comb begin
+    slow_pair = 1'b0;
+    for (int pair = 0; pair < LANES / 2; pair++) begin
+      slow_pair = slow_pair | (cw_valid[2*pair+1] & is_sop[2*pair+1] & cw_valid[2*pair] & (is_sop[2*pair] | is_data[2*pair]));
+    end
+  end
+
   // some but not all lanes of the group hold ALIGN
-  assign align_seen = slot_new & slot_is_align;
-  assign group_mixed = |align_seen & ~&align_seen;
+  assign align_seen = cw_valid & is_align;
+
+  // The reader needs both group flags in the group's first cycle, so they are taken from the
+  // partition ports a cycle ahead instead of from the lane slots.
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      group_mixed <= 1'b0;
+      group_slow <= 1'b0;
+    end else begin
+      group_mixed <= |align_seen & ~&align_seen;
+      group_slow <= slow_pair;
+    end
+  end
+
+  // Status and events are registered above their partition, because the reader sits at the centre.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_lane_up <= '0;
+      slot_overflow <= '0;
+    end else begin
+      slot_lane_up <= lane_up;
+      slot_overflow <= evt_overflow;
+    end
+  end
 
 endmodule
