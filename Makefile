@@ -149,3 +149,17 @@ ci:
 	tests/run_ci.sh
 
 .PHONY: lane-place-checks pcs-place-checks ci
+
+# lane pin order against the SerDes pitch, for the hand-off
+lane-pins: pcs-floorplan
+	ODB=$(PCS)/2_floorplan.odb OUTPUT=doc/lane_pins.csv openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl
+
+# every level to GDS, then the sign-off command and the project's own scripts
+signoff: lane-views pcs-groute
+	signoff run signoff/unimak_lane.toml --out $(BUILD)/signoff/unimak_lane -j $(NUM_CORES)
+	scripts/xprop_sim lane $(LANE)/1_synth.v
+	scripts/scan_shift_sim lane $(LANE)/6_final.odb
+	LEVEL=lane ODB=$(LANE)/6_final.odb openroad -no_init -threads $(NUM_CORES) -exit scripts/gray_report.tcl
+	@echo "signoff: the top's clock tree, routing and GDS stages are not written yet" && false
+
+.PHONY: lane-pins signoff

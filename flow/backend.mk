@@ -25,7 +25,7 @@ lane-route: lane-cts
 # final database, DEF, netlist, parasitics and reports, then the GDS
 
 lane-final: lane-route
-	$(STAGE) $(LANE)/6_final.hash $(LANE)/6_final.def -- $(LANE)/5_route.odb \
+	$(STAGE) $(LANE)/6_final.hash $(LANE)/6_final.odb -- $(LANE)/5_route.odb \
 	  flow/scripts/finish.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_lane,flow/scripts/finish.tcl,6_final) FLOW_CORNERS='$(BACKEND_CORNERS)'
 	$(STAGE) $(LANE)/6_gds.hash $(LANE)/6_final.gds -- $(LANE)/6_final.def flow/unimak_lane/config.mk -- \

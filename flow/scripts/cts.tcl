@@ -11,7 +11,9 @@ file mkdir $reports
 set_wire_rc -clock -layer M5
 
 # Build both trees from SLVT buffers. In RVT the lane tree took 280 ps at SS, and every
-# capture register of lane_rxd needs as much hold delay as its clock insertion.
+# capture register of lane_rxd needs as much hold delay as its clock insertion. Clock nets
+# keep the default rule: M4 and M5 allow no width between 24 and 120 nm, and double spacing
+# alone left 722 router violations after two passes against 509 without, in five times the time.
 repair_clock_inverters
 clock_tree_synthesis \
   -root_buf BUFx12f_ASAP7_75t_SL \
@@ -25,11 +27,6 @@ report_cts -out_file $reports/4_cts_tree.rpt
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 detailed_placement
-
-# Give every clock net double width and double spacing. The builder's own rule is left off,
-# because repair after the tree stops on it (ODB-0445).
-create_ndr -name clock_double -width { M2:M5 *2 } -spacing { M2:M5 *2 }
-assign_ndr -ndr clock_double -all_clocks
 
 # report the trees at each corner
 set tree_report $reports/4_cts_clocks.rpt

@@ -1,0 +1,77 @@
+====
+Runs
+====
+
+Each row is one run of the flow that decided something. Slack is at the SS corner with the functional constraints,
+from the stage's own report: estimated parasitics at placement and global route, extracted after routing. Hold is
+given only where a clock tree exists. Area is the standard cell area without fill, taps and macros. A record of each
+run with its diagnosis and fix is in the file named in the first column.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 8 10 14 10 10 8 10 6 10
+
+   * - Run
+     - Level
+     - Commit
+     - Stage reached
+     - ``core_clk`` WNS (ps)
+     - TNS (ps)
+     - Hold WNS (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+   * - lane placement
+     - unimak_lane
+     - 229b582
+     - placement
+     - +190.8
+     - 0
+     - 
+     - 0 (3 rounds)
+     - 
+     - 1,515
+   * - lane tree and global route, record to follow
+     - unimak_lane
+     - this landing
+     - global route
+     - +80.4
+     - 0
+     - +35.0
+     - 
+     - 
+     - 
+   * - pcs_001_first_place.rst
+     - unimak_pcs
+     - 229b582
+     - placement, 3-round global route
+     - -1559.1
+     - -186,071
+     - 
+     - 15,732
+     - 
+     - 4,426
+   * - pcs_002_band_area.rst
+     - unimak_pcs
+     - 7675657
+     - placement, 3-round global route
+     - -1572.0
+     - -156,934
+     - 
+     - 7,082
+     - 
+     - 4,470
+   * - pcs_003_m6_capacity.rst
+     - unimak_pcs
+     - 7675657
+     - global route
+     - -1655.4
+     - 
+     - 
+     - 0
+     - 
+     - 4,470
+
+Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
+(``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the
+first synthesis of the top, before the RTL change of commit 7675657 that shortens its core paths.

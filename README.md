@@ -7,18 +7,62 @@ write the codewords into elastic buffers. The top (`unimak_pcs`) reads the eight
 symbols to the link layer, packs packet data into 128-bit beats with a CRC-32 check, and buffers the packets in eight
 `fakeregfile_128x64` macros ahead of the switch fabric. An AHB-Lite slave holds lane status and error counts.
 
-@PICTURE@
+![The top level after placement: eight lane partitions in a row at the SerDes pitch, the band with the eight SRAM macros above them](doc/images/unimak_pcs_placed.png)
+
+The top after placement (run pcs_002, commit 7675657's flow on the first synthesis of the top): the eight partitions `u_lane_0` to `u_lane_7` at the 55.3 um SerDes pitch, and the band with the west and east SRAM macros.
 
 The design is **not signed off**. What is closed and what is open is listed below, with the commit and run behind
 each figure.
 
 ## Targets and results
 
-@TARGETS@
+Figures are from the runs named, at the SS corner unless stated. Runs are recorded in `runs/`. "Est." marks a figure
+that rests on estimated parasitics or on the SRAM's typical-only Liberty.
+
+| target | requirement | measured | run |
+|---|---|---|---|
+| core clock, partition | 941.17 ps, setup met at SS | +188.7 ps placed; clock tree built, routing in progress | lane placement and tree at 7675657 |
+| core clock, top | 941.17 ps | -1655.4 ps at global route (est.), on the first synthesis; the RTL that shortens these paths (7675657) is not yet placed | pcs_003 |
+| lane clocks | 3102.7 ps | +1624.6 ps partition, +1567.6 ps or better at the top (est.) | lane placement, pcs_002 |
+| AHB clock | 4000 ps | +1673.9 ps (est.) | pcs_002 |
+| hold at FF | no violation | not measured at either level | open |
+| Gray buses | 900 ps, spread 150 ps | 740.1 ps, spread 52.3 ps on the placed partition at EB_DEPTH 24 with the specification's insertion limits as latency (est.); the 16 buses at the top not measured | scripts/gray_report.tcl |
+| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | partition: 23.8 ps skew, 108 ps insertion (est., after the tree); top not built | lane tree at 7675657 |
+| lane clock skew, insertion | 80 ps, 350 ps | 59.0 ps, 229 ps (est., after the tree) | lane tree at 7675657 |
+| SLVT share | at most 25% of cells | 0% partition, 9.2% top | placements |
+| starting utilization | 58% partition, 52% top | 57.4% partition, 46.5% top (chosen to route the band; open item) | CI floorplan check, pcs_002 |
+| channels | at most 12 um | 1.152 to 2.304 um | pcs_002 |
+| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | not measured | open |
+| scan chains | at most 300 flops | 269 partition, 293 top | placements |
+| throughput | one group per 6.9 core cycles | 4.016 core cycles per group | bench, run throughput |
+| latency | at most 16 core cycles | 13 core cycles | bench, run latency |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.3% / 98.4%, 27/30, 18/20; partition 100% / 98.7%, 27/30, 19/20 | signoff at 104b0e9 |
+| north-edge ports | item 5 budgets at SS and FF | not measured (top not routed) | open |
+| sign-off | SIGNOFF PASS on both levels | not yet run in full at either level | open |
 
 ## Status
 
-@STATUS@
+Closed: the specification and interface, the reference model, the RTL of both levels with `EB_DEPTH` = 28, the
+self-checking testbench (11 runs, all passing, with coverage and mutants in CI), constraints of both levels in both
+modes, the flow through placement of both levels with scan stitching, the partition's clock trees, and the project's
+own checks (floorplan and scan targets, placement gate, Gray-bus report, flat timing, four-state and scan shift
+simulations, lane pin table). CI (`make ci`) passes on commit 7675657 in about 14 minutes.
+
+Open, each listed in `signoff/pending` with its figure:
+
+* The top misses the core clock at placement. Its first synthesis has CRC-32 XOR chains about 42 gates deep and
+  unregistered lane status across the band. The RTL of commit 7675657 rewrites both and passes the bench, but has
+  not been placed yet.
+* The top has no clock tree, routing or GDS, so no whole sign-off run exists at the top, and the Gray-bus report, flat
+  timing, IR drop and the north-edge port figures are not measured there.
+* The partition's routing and its whole sign-off run were in progress when this was written.
+* 6:1, 58% and 52% do not hold together with a routable band: the top starts at 46.5% (run pcs_002).
+* The 300 ps bound from `core_rst_n` to the partitions' reset pins misses by 35.8 ps at global route (run pcs_003).
+  A split of 400 ps at the top and 500 ps in the partition would hold, because the partition uses 83 ps of its 600 ps.
+* The locked `cells` of both levels is twice the requirements' estimate. The project's configurations tighten the size
+  bar to 1.5 times the estimate. The partition is 7,951 cells against a planned 20,000.
+
+The sign-off command `signoff` is the project's sign-off and is not modified or wrapped. No `tool:` item is open.
 
 ## Using the repository
 
