@@ -278,7 +278,7 @@ Each lane's read side has two modes, which the top selects with ``rd_aligned``.
 
 In search mode a lane pops its head on its own while the head is not an ALIGN codeword. These codewords are discarded
 without being decoded, control symbols included. When the head is an ALIGN codeword, the lane holds it and reports
-``eb_head_align``. If more than ``EB_DEPTH``/3 + 2 entries (10 at the planned depth) queue behind the held codeword, it
+``eb_head_align``. If more than ``EB_DEPTH``/3 + 2 entries (11 at the depth of 28) queue behind the held codeword, it
 is stale, because a partner within the skew limit would have arrived by then. ``eb_head_align`` then falls at once. The
 lane pops the stale codeword four core cycles later, so that a start decision already in flight still finds it, and
 searches again. Because of this rule a buffer does not fill while the port searches.
@@ -289,7 +289,8 @@ on its own.
 
 The port loses alignment, counts one ALIGN_LOSS and returns to search mode when a lane's ``lane_up`` falls, a lane
 overflows, or a group holds ALIGN codewords on some lanes but not on all. A group with a partial ALIGN is discarded
-whole. From the cycle in which the loss is detected, the top decodes no further group and closes an open packet with an
+whole. ``lane_up`` and the overflow event are registered above each partition before the reader uses them, so one more
+lockstep group can be popped after such a loss, and it is discarded. From the cycle in which the loss is detected, the top decodes no further group and closes an open packet with an
 errored end beat. Groups decoded before that are delivered as usual.
 
 
@@ -460,18 +461,21 @@ pointer leaves the second synchronizer stage. That edge is cycle 0 of the latenc
      - pop and read multiplexer into the partition's codeword port register
    * - 5
      - top lane slot register
-   * - 6 to 8
-     - decode, then compaction in two stages
-   * - 9 to 12
-     - packet buffer write or bypass, read, ``pkt_*`` output register (est.)
-   * - 13 to 16
+   * - 6 to 7
+     - decode in two stages (look-back over the group, then the packet state)
+   * - 8 to 9
+     - compaction in two stages
+   * - 10 to 13
+     - packet buffer write or bypass, read, ``pkt_*`` output register
+   * - 14 to 16
      - margin for wire stages found at placement
 
 With the packet buffer empty and ``pkt_ready`` held at 1, ``pkt_valid`` for a beat is 1 after core edge 16 at the
 latest, counted from cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last
 codeword or, for an end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its
 partner in the next group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive
-(DR-2). Cycles 0 to 12 are used, so 4 cycles (est.) are left for wire stages.
+(DR-2). Cycles 0 to 13 are used, so 3 cycles are left for wire stages. The testbench measures 13 cycles as the largest
+latency (``FIGURE first_beat_cycles``).
 
 
 Throughput
