@@ -21,14 +21,14 @@ that rests on estimated parasitics or on the SRAM's typical-only Liberty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 941.17 ps, setup met at SS | +188.7 ps placed; clock tree built, routing in progress | lane placement and tree at 7675657 |
+| core clock, partition | 941.17 ps, setup met at SS | +188.7 ps placed, +80.4 ps at global route after the tree (est.) | lane placement and tree, this landing's flow |
 | core clock, top | 941.17 ps | -1655.4 ps at global route (est.), on the first synthesis; the RTL that shortens these paths (7675657) is not yet placed | pcs_003 |
 | lane clocks | 3102.7 ps | +1624.6 ps partition, +1567.6 ps or better at the top (est.) | lane placement, pcs_002 |
 | AHB clock | 4000 ps | +1673.9 ps (est.) | pcs_002 |
 | hold at FF | no violation | not measured at either level | open |
 | Gray buses | 900 ps, spread 150 ps | 740.1 ps, spread 52.3 ps on the placed partition at EB_DEPTH 24 with the specification's insertion limits as latency (est.); the 16 buses at the top not measured | scripts/gray_report.tcl |
-| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | partition: 23.8 ps skew, 108 ps insertion (est., after the tree); top not built | lane tree at 7675657 |
-| lane clock skew, insertion | 80 ps, 350 ps | 59.0 ps, 229 ps (est., after the tree) | lane tree at 7675657 |
+| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | partition: 23.8 ps skew, 108 ps insertion (est., after the tree); top not built | lane tree, this landing's flow |
+| lane clock skew, insertion | 80 ps, 350 ps | 59.0 ps, 229 ps (est., after the tree) | lane tree, this landing's flow |
 | SLVT share | at most 25% of cells | 0% partition, 9.2% top | placements |
 | starting utilization | 58% partition, 52% top | 57.4% partition, 46.5% top (chosen to route the band; open item) | CI floorplan check, pcs_002 |
 | channels | at most 12 um | 1.152 to 2.304 um | pcs_002 |
@@ -52,10 +52,13 @@ Open, each listed in `signoff/pending` with its figure:
 
 * The top misses the core clock at placement. Its first synthesis has CRC-32 XOR chains about 42 gates deep and
   unregistered lane status across the band. The RTL of commit 7675657 rewrites both and passes the bench, but has
-  not been placed yet.
+  not been placed in a recorded run yet. A scratch placement of it with the flow's settings reached -2.4 ps on
+  one endpoint, which is within 5% of the period, and needs to be repeated as a project run.
 * The top has no clock tree, routing or GDS, so no whole sign-off run exists at the top, and the Gray-bus report, flat
   timing, IR drop and the north-edge port figures are not measured there.
-* The partition's routing and its whole sign-off run were in progress when this was written.
+* The partition's detailed route had 16 router violations left in its repair iterations at this commit, so
+  it has no GDS, views or whole sign-off run yet. Its back-end stages (`flow/backend.mk`) are committed as far as
+  they were written.
 * 6:1, 58% and 52% do not hold together with a routable band: the top starts at 46.5% (run pcs_002).
 * The 300 ps bound from `core_rst_n` to the partitions' reset pins misses by 35.8 ps at global route (run pcs_003).
   A split of 400 ps at the top and 500 ps in the partition would hold, because the partition uses 83 ps of its 600 ps.
