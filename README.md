@@ -36,7 +36,7 @@ that rests on estimated parasitics or on the SRAM's typical-only Liberty.
 | scan chains | at most 300 flops | 269 partition, 293 top | placements |
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group | bench, run throughput |
 | latency | at most 16 core cycles | 13 core cycles | bench, run latency |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.3% / 98.4%, 27/30, 18/20; partition 100% / 98.7%, 27/30, 19/20 | signoff at 104b0e9 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.3% / 98.5%, 26/30, 18/20 (7675657); partition 100% / 98.7%, 27/30, 19/20 (104b0e9) | signoff coverage and mutants |
 | north-edge ports | item 5 budgets at SS and FF | not measured (top not routed) | open |
 | sign-off | SIGNOFF PASS on both levels | not yet run in full at either level | open |
 
