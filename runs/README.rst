@@ -31,16 +31,16 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0 (3 rounds)
      - 
      - 1,515
-   * - lane tree and global route, record to follow
+   * - lane_001_first_route.rst
      - unimak_lane
-     - this landing
-     - global route
-     - +80.4
+     - working tree after 7675657
+     - detailed route (6 markers), final, GDS, views, whole sign-off run (OPEN)
+     - +85.7
      - 0
-     - +35.0
-     - 
-     - 
-     - 
+     - +5.6 (FF)
+     - 0
+     - 6
+     - 1,689
    * - pcs_001_first_place.rst
      - unimak_pcs
      - 229b582

@@ -52,8 +52,9 @@ Result
 The global route still overflowed, less than before but on the same three layers (M2 1,433, M4 1,885, M6
 3,753 after 3 rounds). The cell map of the band showed the modules still stretched along it, and the
 control-symbol queue again at the west end, where the free full-height area is: with every module of the
-centre larger than the 48 um between the SRAM rows, moving modules does not shorten their own buses. The next
-run (``pcs_003_m6_capacity.rst``) found why M6 over the partitions stayed idle.
+centre larger than the 48 um between the SRAM rows, moving modules alone does not shorten their own buses.
+The SRAM rows were moved later (``pcs_005_sram_ends.rst``). The next run (``pcs_003_m6_capacity.rst``) found
+why M6 over the partitions stayed idle.
 
 The floorplan check now passes its keep-out, outline, pin, macro and layer items and fails on the starting
 utilization, 46.5% against 52 +/- 2%.

@@ -47,8 +47,7 @@ estimate_parasitics -placement
 repair_design -verbose
 repair_timing -setup -setup_margin 20 -repair_tns 100 -verbose
 
-# Free the delay cells for hold repair. Each lane_rxd bit needs about 190 ps at SS, which
-# takes half as many of them as of the smallest buffer.
+# Free the delay cells for hold repair, because each lane_rxd bit needs about 190 ps at SS.
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -verbose
 
@@ -58,6 +57,7 @@ check_placement -verbose
 
 # report slack of every path group at each corner
 set slack_report $reports/4_cts_slack.rpt
+file delete $slack_report
 foreach corner $::env(FLOW_CORNERS) {
   puts "cts: worst paths at $corner"
   report_checks -path_delay min_max -group_path_count 1 -format end -scenes $corner -digits 1

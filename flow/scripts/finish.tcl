@@ -17,10 +17,7 @@ check_power_grid -net VSS
 # Write the database and the DEF ahead of extraction, which drops the router's patches.
 write_db $level_dir/6_final.odb
 write_def $level_dir/6_final.def
-set physical {}
-foreach master [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)] {
-  lappend physical $master
-}
+set physical [concat $::env(FILL_CELLS) $::env(TAP_CELL_NAME)]
 write_verilog -remove_cells $physical $level_dir/6_final.v
 
 # extract, then time each corner with its own annotation
@@ -60,9 +57,10 @@ foreach cell [[ord::get_db_block] getInsts] {
     }
   }
 }
-puts "finish: $cells cells, $slvt SLVT ([format %.1f [expr { 100.0 * $slvt / $cells }]]%)"
+set cell_line "cells $cells, SLVT $slvt ([format %.1f [expr { 100.0 * $slvt / $cells }]]%)"
+puts "finish: $cell_line"
 set summary [open $final_report a]
-puts $summary "cells $cells, SLVT $slvt ([format %.1f [expr { 100.0 * $slvt / $cells }]]%)"
+puts $summary $cell_line
 close $summary
 
 # picture of the routed partition

@@ -15,8 +15,8 @@ source $::env(PLATFORM_DIR)/fastroute.tcl
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
-# Hold the registers and the clock tree where they are while repair cells are legalized.
-# A moved register reroutes its leaf clock net, which shifted hold by up to 20 ps after repair.
+# Hold the registers and the clock tree where they are while repair cells are legalized, so
+# that the clock wires that hold repair was timed against are not routed again.
 set held {}
 foreach cell [[ord::get_db_block] getInsts] {
   set clocked [regexp {^(SDFH|DFF|ICG)} [[$cell getMaster] getName]]

@@ -21,18 +21,18 @@ that rests on estimated parasitics or on the SRAM's typical-only Liberty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 941.17 ps, setup met at SS | +188.7 ps placed, +80.4 ps at global route after the tree (est.) | lane placement and tree, this landing's flow |
+| core clock, partition | 941.17 ps, setup met at SS | +85.7 ps routed and extracted; hold +5.6 ps at FF | lane_001 |
 | core clock, top | 941.17 ps | -1655.4 ps at global route (est.), on the first synthesis; the RTL that shortens these paths (7675657) is not yet placed | pcs_003 |
 | lane clocks | 3102.7 ps | +1624.6 ps partition, +1567.6 ps or better at the top (est.) | lane placement, pcs_002 |
 | AHB clock | 4000 ps | +1673.9 ps (est.) | pcs_002 |
-| hold at FF | no violation | not measured at either level | open |
+| hold at FF | no violation | partition +5.6 ps (routed); top not measured | lane_001 |
 | Gray buses | 900 ps, spread 150 ps | 740.1 ps, spread 52.3 ps on the placed partition at EB_DEPTH 24 with the specification's insertion limits as latency (est.); the 16 buses at the top not measured | scripts/gray_report.tcl |
-| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | partition: 23.8 ps skew, 108 ps insertion (est., after the tree); top not built | lane tree, this landing's flow |
-| lane clock skew, insertion | 80 ps, 350 ps | 59.0 ps, 229 ps (est., after the tree) | lane tree, this landing's flow |
+| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | partition: 5.2 ps skew, 90 ps insertion at SS (routed); top not built | lane_001 |
+| lane clock skew, insertion | 80 ps, 350 ps | 30.5 ps, 201 ps at SS (routed) | lane_001 |
 | SLVT share | at most 25% of cells | 0% partition, 9.2% top | placements |
 | starting utilization | 58% partition, 52% top | 57.4% partition, 46.5% top (chosen to route the band; open item) | CI floorplan check, pcs_002 |
 | channels | at most 12 um | 1.152 to 2.304 um | pcs_002 |
-| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | not measured | open |
+| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.13% at 1.59 mW; top not measured | lane_001 |
 | scan chains | at most 300 flops | 269 partition, 293 top | placements |
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group | bench, run throughput |
 | latency | at most 16 core cycles | 13 core cycles | bench, run latency |
@@ -56,9 +56,10 @@ Open, each listed in `signoff/pending` with its figure:
   one endpoint, which is within 5% of the period, and needs to be repeated as a project run.
 * The top has no clock tree, routing or GDS, so no whole sign-off run exists at the top, and the Gray-bus report, flat
   timing, IR drop and the north-edge port figures are not measured there.
-* The partition's detailed route had 16 router violations left in its repair iterations at this commit, so
-  it has no GDS, views or whole sign-off run yet. Its back-end stages (`flow/backend.mk`) are committed as far as
-  they were written.
+* The partition went to GDS, views and a whole sign-off run (run lane_001): SIGNOFF OPEN, with 24 checks passing
+  and `routing`, `lvs` and `record` open. Six partition pins overlap or crowd the M5 power straps, because the
+  floorplan places pins before the grid and the straps reach the die edge. The run used a routed database with 6
+  router markers that the route stage had refused, copied by hand to continue, so it is a diagnosis run.
 * 6:1, 58% and 52% do not hold together with a routable band: the top starts at 46.5% (run pcs_002).
 * The 300 ps bound from `core_rst_n` to the partitions' reset pins misses by 35.8 ps at global route (run pcs_003).
   A split of 400 ps at the top and 500 ps in the partition would hold, because the partition uses 83 ps of its 600 ps.
