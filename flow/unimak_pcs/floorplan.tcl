@@ -146,11 +146,13 @@ foreach partition $partitions {
   }
 }
 
-# SRAMs along the band's north edge, four each side of the central port region, the west
-# ones holding bits 63:0 and the east ones bits 127:64. R90 turns their pin edge south toward
-# the band's logic. The east ones are mirrored so that the data pins of both sides face the
-# centre. R270 would turn the pins against the die edge. The x offsets put the pins, 0.144 um
-# apart, on the M5 tracks.
+# SRAMs along the band's north edge, four at each end of the die, the west ones holding bits
+# 63:0 and the east ones bits 127:64. Beside the central port region they left the compactor
+# and the queues only the 13 um under them, which stretched each module along the band and
+# put a thousand nets across a cut. At the ends they leave the centre the band's full height.
+# R90 turns their pin edge south toward the band's logic. The east ones are mirrored so that
+# the data pins of both sides face the centre. R270 would turn the pins against the die edge.
+# The x offsets put the pins, 0.144 um apart, on the M5 tracks.
 set centre [expr { $width / 2 }]
 set port_half $::env(CENTRE_PORT_HALF_WIDTH)
 set sram_gap $::env(SRAM_GAP)
@@ -178,14 +180,16 @@ proc place_sram { sram x y orientation } {
 [ord::dbu_to_microns [$box yMin]]) to ([ord::dbu_to_microns [$box xMax]], [ord::dbu_to_microns [$box yMax]])"
 }
 
-set x [expr { $centre - $port_half }]
+# Each row starts 0.1 um inside its end, so that the snap to the tracks keeps it in the core.
+set sram_row [expr { [llength $west] * ($sram_across + $sram_gap) - $sram_gap }]
+set x [expr { $margin + $sram_gap / 2 + 0.1 + $sram_row }]
 foreach sram $west {
   set x [expr { $x - $sram_across }]
   set snapped [expr { floor($x / 0.048) * 0.048 + 0.024 }]
   place_sram $sram $snapped $sram_y R90
   set x [expr { $x - $sram_gap }]
 }
-set x [expr { $centre + $port_half }]
+set x [expr { $width - $margin - $sram_gap / 2 - 0.1 - $sram_row }]
 foreach sram $east {
   set snapped [expr { ceil($x / 0.048) * 0.048 }]
   place_sram $sram $snapped $sram_y MXR90
@@ -216,7 +220,9 @@ foreach sram $srams {
 }
 
 # Cut the rows out of the keep-outs, so that the power stage's taps and end caps land at their
-# edges and not inside a blockage.
+# edges and not inside a blockage. Pieces under 1 um are dropped, because the power grid cannot
+# repair their rails (PDN-0179).
+set min_row [ord::microns_to_dbu 1.0]
 set keep_outs [lmap blockage [$block getBlockages] { $blockage getBBox }]
 set cut 0
 foreach row [$block getRows] {
@@ -249,7 +255,7 @@ foreach row [$block getRows] {
     lassign $span x0 x1
     set start [expr { $origin_x + int(ceil(double($x0 - $origin_x) / $site_width)) * $site_width }]
     set sites [expr { ($x1 - $start) / $site_width }]
-    if { $sites > 0 } {
+    if { $sites * $site_width >= $min_row } {
       odb::dbRow_create $block [$row getName]_$index $site $start $origin_y [$row getOrient] \
         [$row getDirection] $sites $site_width
       incr index
