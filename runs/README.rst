@@ -72,6 +72,29 @@ run with its diagnosis and fix is in the file named in the first column.
      - 
      - 4,470
 
+   * - pcs_004_target_utilization.rst
+     - unimak_pcs
+     - working tree after 7675657
+     - global route
+     - -1799
+     - 
+     - 
+     - 0 (full route)
+     - 
+     - 
+   * - pcs_005_sram_ends.rst
+     - unimak_pcs
+     - ada6443
+     - placement +10.5 ps; global route
+     - -97.2
+     - 
+     - 
+     - 0 (full route)
+     - 
+     - 
+
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the
-first synthesis of the top, before the RTL change of commit 7675657 that shortens its core paths.
+first synthesis of the top, before the RTL change of commit 7675657 that shortens its core paths. Run pcs_005 is the
+first on that RTL. Its core_clk figure is -97.2 ps at global route and +10.5 ps after placement, with no repair after
+global route.

@@ -9,7 +9,7 @@ symbols to the link layer, packs packet data into 128-bit beats with a CRC-32 ch
 
 ![The top level after placement: eight lane partitions in a row at the SerDes pitch, the band with the eight SRAM macros above them](doc/images/unimak_pcs_placed.png)
 
-The top after placement (run pcs_002, commit 7675657's flow on the first synthesis of the top): the eight partitions `u_lane_0` to `u_lane_7` at the 55.3 um SerDes pitch, and the band with the west and east SRAM macros.
+The top after placement (run pcs_005, commit ada6443): the eight partitions `u_lane_0` to `u_lane_7` at the 53.6 um SerDes pitch, and the band above them with the four west and four east SRAM macros at the die's two ends.
 
 The design is **not signed off**. What is closed and what is open is listed below, with the commit and run behind
 each figure.
@@ -22,7 +22,7 @@ that rests on estimated parasitics or on the SRAM's typical-only Liberty.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.17 ps, setup met at SS | +85.7 ps routed and extracted; hold +5.6 ps at FF | lane_001 |
-| core clock, top | 941.17 ps | -1655.4 ps at global route (est.), on the first synthesis; the RTL that shortens these paths (7675657) is not yet placed | pcs_003 |
+| core clock, top | 941.17 ps | +10.5 ps placed, -97.2 ps at global route without repair (est.) | pcs_005 |
 | lane clocks | 3102.7 ps | +1624.6 ps partition, +1567.6 ps or better at the top (est.) | lane placement, pcs_002 |
 | AHB clock | 4000 ps | +1673.9 ps (est.) | pcs_002 |
 | hold at FF | no violation | partition +5.6 ps (routed); top not measured | lane_001 |
@@ -30,8 +30,8 @@ that rests on estimated parasitics or on the SRAM's typical-only Liberty.
 | core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | partition: 5.2 ps skew, 90 ps insertion at SS (routed); top not built | lane_001 |
 | lane clock skew, insertion | 80 ps, 350 ps | 30.5 ps, 201 ps at SS (routed) | lane_001 |
 | SLVT share | at most 25% of cells | 0% partition, 9.2% top | placements |
-| starting utilization | 58% partition, 52% top | 57.4% partition, 46.5% top (chosen to route the band; open item) | CI floorplan check, pcs_002 |
-| channels | at most 12 um | 1.152 to 2.304 um | pcs_002 |
+| starting utilization | 58% partition, 52% top | 57.4% partition, 51.1% top | pcs_005 |
+| channels | at most 12 um | 1.152 um | pcs_005 |
 | static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.13% at 1.59 mW; top not measured | lane_001 |
 | scan chains | at most 300 flops | 269 partition, 293 top | placements |
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group | bench, run throughput |
@@ -50,18 +50,20 @@ simulations, lane pin table). CI (`make ci`) passes on commit 7675657 in about 1
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top misses the core clock at placement. Its first synthesis has CRC-32 XOR chains about 42 gates deep and
-  unregistered lane status across the band. The RTL of commit 7675657 rewrites both and passes the bench, but has
-  not been placed in a recorded run yet. A scratch placement of it with the flow's settings reached -2.4 ps on
-  one endpoint, which is within 5% of the period, and needs to be repeated as a project run.
+* The top meets the core clock after placement (+10.5 ps, run pcs_005) with the RTL of commit 7675657, which
+  rewrote the CRC-32 XOR chains and registered the lane status. It misses by 97.2 ps at global route, where no
+  repair has run yet.
+* The final top outline (die 428.544 x 71.820 um, partitions 52.416 x 46.440 um, SRAM rows at the die's two ends)
+  differs from the one the partition was routed on in run lane_001, so the partition's back end must run again.
+  The specification's floorplan table still gives the planning estimates, and the records of runs pcs_004 and
+  pcs_005 hold the measured outline.
 * The top has no clock tree, routing or GDS, so no whole sign-off run exists at the top, and the Gray-bus report, flat
   timing, IR drop and the north-edge port figures are not measured there.
 * The partition went to GDS, views and a whole sign-off run (run lane_001): SIGNOFF OPEN, with 24 checks passing
   and `routing`, `lvs` and `record` open. Six partition pins overlap or crowd the M5 power straps, because the
   floorplan places pins before the grid and the straps reach the die edge. The run used a routed database with 6
   router markers that the route stage had refused, copied by hand to continue, so it is a diagnosis run.
-* 6:1, 58% and 52% do not hold together with a routable band: the top starts at 46.5% (run pcs_002).
-* The 300 ps bound from `core_rst_n` to the partitions' reset pins misses by 35.8 ps at global route (run pcs_003).
+* The 300 ps bound from `core_rst_n` to the partitions' reset pins misses by 35.4 ps at global route (run pcs_005).
   A split of 400 ps at the top and 500 ps in the partition would hold, because the partition uses 83 ps of its 600 ps.
 * The locked `cells` of both levels is twice the requirements' estimate. The project's configurations tighten the size
   bar to 1.5 times the estimate. The partition is 7,951 cells against a planned 20,000.
