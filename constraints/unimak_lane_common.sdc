@@ -52,8 +52,10 @@ set_max_delay -ignore_clock_latency 900 -to [get_pins {*u_event_sync*stage1*/D *
 # The first synchronizer stages have no hold requirement on events and status.
 set_false_path -hold -to [get_pins {*u_event_sync*stage1*/D *u_ready_sync*stage1*/D}]
 
-# Reset ports into the reset synchronizers of both domains. The 900 ps bound is split into 300 ps across
-# the top and 600 ps inside the partition, so it holds flat.
-set_max_delay -ignore_clock_latency 600 -from [get_ports {core_rst_n lane_rst_n}]
+# Reset ports into the reset synchronizers of both domains. The 900 ps bound is split into 400 ps across
+# the top and 500 ps inside the partition, so it holds flat. The partition's paths take under 100 ps
+# (run lane_001), while core_rst_n crosses half the die at the top, which missed 300 ps by 35.4 ps at
+# global route (run pcs_005).
+set_max_delay -ignore_clock_latency 500 -from [get_ports {core_rst_n lane_rst_n}]
 # Reset assertion is asynchronous and release is synchronized, so the ports have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n}]

@@ -78,8 +78,9 @@ set_false_path -hold -from [get_cells {*u_counters*held_rdata*}] -to [get_clocks
 
 # Core reset port into the top's reset synchronizers, bounded at 900 ps.
 set_max_delay -ignore_clock_latency 900 -from [get_ports core_rst_n]
-# Reset ports to the partitions' reset pins. Each partition bounds its own part at 600 ps, so 300 ps
-# here keeps the 900 ps bound flat.
-set_max_delay -ignore_clock_latency 300 -from [get_ports {core_rst_n lane_rst_n[*]}] -to [get_pins {u_lane_*/core_rst_n u_lane_*/lane_rst_n}]
+# Reset ports to the partitions' reset pins. Each partition bounds its own part at 500 ps, so 400 ps
+# here keeps the 900 ps bound flat. core_rst_n runs from the north centre to the partitions at both
+# ends of the die.
+set_max_delay -ignore_clock_latency 400 -from [get_ports {core_rst_n lane_rst_n[*]}] -to [get_pins {u_lane_*/core_rst_n u_lane_*/lane_rst_n}]
 # Reset assertion is asynchronous and release is synchronized, so the ports have no hold requirement.
 set_false_path -hold -from [get_ports {core_rst_n lane_rst_n[*]}]

@@ -45,6 +45,8 @@ set utilization_tolerance 2.0
 set aspect_target 6.0
 set aspect_tolerance_pct 2.0
 set channel_max_um 12.0
+# The spacing that a 120 nm M5 strap needs beside another shape (the router's rule on ASAP7)
+set strap_clearance_um 0.072
 set chain_max_flops 300
 set macro_orients {R90 MXR90}
 
@@ -539,6 +541,42 @@ if {[catch {
   }
   if {$pin_failures == 0} { pass "$pin_count signal pins on their edges and segments" }
 
+  # Signal pins clear of the power straps on their layer: a pin that overlaps a strap shorts to
+  # the supply, and one beside it breaks the spacing that the strap's width needs.
+  set strap_boxes {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND}} { continue }
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        if {[$sbox isVia]} { continue }
+        lappend strap_boxes [list [$sbox getTechLayer] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$net getName]]
+      }
+    }
+  }
+  set strap_spacing [expr {round($strap_clearance_um * [$block getDefUnits])}]
+  set strap_failures 0
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} { continue }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        foreach strap $strap_boxes {
+          lassign $strap layer x0 y0 x1 y1 supply
+          if {$layer ne [$box getTechLayer]} { continue }
+          set dx [expr {max($x0 - [$box xMax], [$box xMin] - $x1, 0)}]
+          set dy [expr {max($y0 - [$box yMax], [$box yMin] - $y1, 0)}]
+          if {$dx < $strap_spacing && $dy < $strap_spacing} {
+            incr strap_failures
+            if {$strap_failures <= 10} {
+              fail [format "pin %s on %s lies %.3f um from a %s strap, at least %.3f um needed" [$bterm getName] [$layer getName] [um [expr {max($dx, $dy)}]] $supply $strap_clearance_um]
+            }
+          }
+        }
+      }
+    }
+  }
+  if {$strap_failures > 10} { fail "[expr {$strap_failures - 10}] more pins too close to a strap" }
+  if {$strap_failures == 0} { pass "$pin_count signal pins clear of [llength $strap_boxes] supply shapes by $strap_clearance_um um" }
+
   # Macro orientation and data halves
   if {$level eq "pcs"} {
     puts "macros"
@@ -637,8 +675,10 @@ if {[catch {
     set wire [$net getWire]
     if {$wire ne "NULL"} {
       incr wired
-      foreach shape [odb::dbWire_getShapes $wire] {
-        set layer [$shape getTechLayer]
+      set decoder [odb::dbWireDecoder]
+      $decoder begin $wire
+      while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+        set layer [$decoder getLayer]
         if {$layer ne "NULL" && [$layer getRoutingLevel] > $max_level} {
           lappend high_wires "[$net getName] on [$layer getName]"
           break

@@ -21,3 +21,10 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.70
 export PLACE_REPAIR_TIMING = 1
 export PLACE_REPAIR_ITERATIONS = 1000
+
+# M5 straps of the power grid, a VSS and VDD pair each pitch. The floorplan keeps the pins clear
+# of them, since the straps reach the outline.
+export LANE_STRAP_WIDTH = 0.12
+export LANE_STRAP_SPACING = 0.072
+export LANE_STRAP_PITCH = 2.88
+export LANE_STRAP_OFFSET = 1.44

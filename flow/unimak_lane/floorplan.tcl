@@ -97,8 +97,7 @@ place_pin -pin_name lane_clk -layer M5 -location [list $middle 0] -pin_size { 0.
 place_pin -pin_name core_clk -layer M5 -location [list $middle $height] -pin_size { 0.024 0.084 } \
   -force_to_die_boundary
 
-# the SerDes word in bit order, west to east
-set_io_pin_constraint -pin_names [port_names lane_rxd*] -region bottom:* -group -order
+# the SerDes word in bit order, west to east, placed below
 set_io_pin_constraint -pin_names lane_rst_n -region bottom:*
 set_io_pin_constraint -pin_names [lsearch -all -inline -not -regexp $north_pins {^(core_clk|scan_in|scan_out)}] \
   -region top:*
@@ -112,6 +111,63 @@ for { set i 0 } { $i < $scan_pairs } { incr i } {
     -region top:[expr { $x - 1.0 }]-[expr { $x + 1.0 }]
 }
 
-place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
+# The M5 straps of the power grid (pdn.tcl) run to the outline, so the pins keep clear of each
+# VSS and VDD pair by the spacing that a strap's width needs, 72 nm, plus half a pin. pdngen's
+# offset gives the centre of the first strap, counted from the core's edge.
+set strap_width $::env(LANE_STRAP_WIDTH)
+set strap_spacing $::env(LANE_STRAP_SPACING)
+set strap_pitch $::env(LANE_STRAP_PITCH)
+set guard [expr { 0.072 + 0.012 + 0.02 }]
+set excluded {}
+for { set x [expr { $margin + $::env(LANE_STRAP_OFFSET) - $strap_width / 2 }] } { $x < $width } \
+  { set x [expr { $x + $strap_pitch }] } {
+  set low [expr { max(0.0, $x - $guard) }]
+  set high [expr { min($width, $x + 2 * $strap_width + $strap_spacing + $guard) }]
+  foreach edge { top bottom } {
+    lappend excluded -exclude [format "%s:%.3f-%.3f" $edge $low $high]
+  }
+}
+puts "floorplan: [expr { [llength $excluded] / 4 }] strap pairs kept clear of pins"
+
+# The SerDes word takes every fourth free M5 track next to lane_clk, in bit order west to east,
+# skipping the straps and 0.5 um on each side of the clock pin. The pins go in one by one,
+# because a group needs 32 free tracks in a row and the straps leave 25.
+set m5_grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M5]]
+set west_slots {}
+set east_slots {}
+foreach track [$m5_grid getGridX] {
+  set x [ord::dbu_to_microns $track]
+  set clear [expr { abs($x - $middle) >= 0.5 }]
+  foreach { flag interval } $excluded {
+    regexp {:([0-9.]+)-([0-9.]+)$} $interval -> low high
+    if { $x >= $low && $x <= $high } {
+      set clear 0
+    }
+  }
+  if { $clear && $x < $middle } {
+    lappend west_slots $x
+  } elseif { $clear } {
+    lappend east_slots $x
+  }
+}
+set rxd_pins [port_names lane_rxd*]
+set rxd_pins [lsort -command { apply { { a b } {
+  regexp {([0-9]+)\]$} $a -> i
+  regexp {([0-9]+)\]$} $b -> j
+  expr { $i - $j } } } } $rxd_pins]
+set half [expr { [llength $rxd_pins] / 2 }]
+set slots {}
+set west_slots [lreverse $west_slots]
+for { set i 0 } { $i < $half } { incr i } {
+  set slots [linsert $slots 0 [lindex $west_slots [expr { 4 * $i }]]]
+  lappend slots [lindex $east_slots [expr { 4 * $i }]]
+}
+foreach pin $rxd_pins x $slots {
+  place_pin -pin_name $pin -layer M5 -location [list $x 0] -pin_size { 0.024 0.084 } \
+    -force_to_die_boundary
+}
+puts "floorplan: lane_rxd from [lindex $slots 0] to [lindex $slots end] um on the south edge"
+
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks {*}$excluded
 
 save_stage 2_1_floorplan.odb

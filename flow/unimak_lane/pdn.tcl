@@ -6,7 +6,8 @@
 define_pdn_grid -name lane -voltage_domains CORE -pins M5
 add_pdn_stripe -grid lane -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid lane -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid lane -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44 \
+add_pdn_stripe -grid lane -layer M5 -width $::env(LANE_STRAP_WIDTH) -spacing $::env(LANE_STRAP_SPACING) \
+  -pitch $::env(LANE_STRAP_PITCH) -offset $::env(LANE_STRAP_OFFSET) \
   -extend_to_boundary
 add_pdn_connect -grid lane -layers { M1 M2 }
 add_pdn_connect -grid lane -layers { M2 M5 }
