@@ -10,6 +10,9 @@ STAGE = flow/stage.sh
 LANE = $(BUILD)/unimak_lane
 PCS = $(BUILD)/unimak_pcs
 LANE_ABSTRACT = $(LANE)/abstract/unimak_lane.lef $(LANE)/abstract/unimak_lane_slow.lib
+# The top is built on the routed partition's views
+PCS_VIEW_FILES = $(foreach corner,slow fast typical,$(LANE)/views/unimak_lane_$(corner).lib) \
+  $(LANE)/views/unimak_lane.lef
 LANE_SDC = $(wildcard constraints/unimak_lane_*.sdc) constraints/unimak_scan_ports.tcl
 PCS_SDC = $(wildcard constraints/unimak_pcs_*.sdc) constraints/unimak_scan_ports.tcl
 
@@ -72,8 +75,8 @@ lane-floorplan: lane-synth
 	  flow/scripts/power.tcl flow/unimak_lane/pdn.tcl flow/unimak_lane/config.mk $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_lane,flow/scripts/power.tcl,2_3_power)
 
-pcs-floorplan: pcs-synth lane-abstract
-	$(STAGE) $(PCS)/2_1_floorplan.hash $(PCS)/2_1_floorplan.odb -- $(PCS)/1_synth.v $(LANE_ABSTRACT) \
+pcs-floorplan: pcs-synth lane-views
+	$(STAGE) $(PCS)/2_1_floorplan.hash $(PCS)/2_1_floorplan.odb -- $(PCS)/1_synth.v $(PCS_VIEW_FILES) \
 	  flow/unimak_pcs/floorplan.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/floorplan.tcl,2_1_floorplan)
 	$(STAGE) $(PCS)/2_2_scan_swap.hash $(PCS)/2_2_scan_swap.odb -- $(PCS)/2_1_floorplan.odb \
@@ -107,12 +110,12 @@ lane-place: lane-floorplan
 	$(call place_stages,unimak_lane,$(LANE),$(LANE_SDC))
 
 pcs-place: pcs-floorplan
-	$(call place_stages,unimak_pcs,$(PCS),$(PCS_SDC))
+	$(call place_stages,unimak_pcs,$(PCS),$(PCS_SDC) $(PCS_VIEW_FILES))
 
 # global route of the placed top, kept to read its congestion cut by cut
 
 pcs-groute: pcs-place
-	$(STAGE) $(PCS)/5_1_grt.hash $(PCS)/5_1_grt.odb -- $(PCS)/3_place.odb \
+	$(STAGE) $(PCS)/5_1_grt.hash $(PCS)/5_1_grt.odb -- $(PCS)/3_place.odb $(PCS_VIEW_FILES) \
 	  flow/unimak_pcs/global_route.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/global_route.tcl,5_1_global_route)
 

@@ -523,39 +523,56 @@ Floorplan
 
 The outline is derived from area. Each partition is its cell area over 58% utilization, and the top's region, which is
 the die less the eight partitions, is its cell area plus the macros over 52%. The die has an aspect ratio of 6:1, and
-the SerDes pitch is one eighth of its width.
+the SerDes pitch is one eighth of its width. The floorplan stage of each level computes the outline from the
+synthesized cell area (``flow/unimak_lane/floorplan.tcl`` and ``flow/unimak_pcs/floorplan.tcl``), and the table
+gives the planning estimate beside the figures that the stages measured on the RTL with ``EB_DEPTH`` = 28
+(runs pcs_005 and lane_002 in ``runs/``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 46 30
+   :widths: 22 38 20 20
 
    * - Item
      - Derivation
-     - Value (est., set at first synthesis)
+     - Planning estimate
+     - Measured
    * - partition
-     - 1,800 um2 / 0.58
-     - 3,100 um2
+     - synthesized cell area / 0.58
+     - 1,800 / 0.58 = 3,100 um2
+     - 1,336.5 / 0.58 = 2,304 um2
    * - top region
-     - (1,530 + 2,247) um2 / 0.52
-     - 7,260 um2
-   * - die
-     - 8 x 3,100 + 7,260 um2
-     - 32,100 um2
+     - (top cell area + 8 SRAMs) / 0.51, the top's cell area budget being 3,255 um2
+     - (1,530 + 2,247) / 0.52 = 7,260 um2
+     - (3,255 + 2,247) / 0.51 = 10,789 um2
    * - outline at 6:1
-     - width sqrt(6 x 32,100), height one sixth of it
+     - width sqrt(6 x die area), height one sixth of it, snapped to the 0.576 um grid across and 0.54 um rows
      - 439 x 73 um
+     - 428.544 x 71.820 um
    * - SerDes pitch
-     - 439 / 8
+     - die width / 8
      - 54.9 um
+     - 53.568 um
    * - partition outline
-     - 73 um less the south strip (2 um) and the band (14 um) in height
+     - pitch less the channel across; its area over the width, plus the 0.54 um core margin on each side, up
      - 54 x 57 um
+     - 52.416 x 46.440 um
+   * - south strip, band
+     - 2.16 um for the lane input and clock buffers; the band takes the rest of the height
+     - 2 um, 14 um
+     - 2.16 um, 23.22 um
    * - channels between partitions
      - pitch less partition width
      - about 1 um
-   * - final outline in um
-     - from the measured areas
-     - set at first synthesis
+     - 1.152 um
+   * - SRAM rows
+     - four macros in R90 at the west end of the band, four in MXR90 at the east end, 1.152 um apart
+     - beside the central port region
+     - x 1.2 to 139.1 um and 289.5 to 427.3 um
+
+The planning estimate put the SRAM rows beside the central port region. There they left the compactor and the queues
+only 13 um of the band under them, which stretched each module along the band and put 1,049 nets across the busiest
+cut; at the die's ends they leave the central region 149 um wide at the band's full height, and the busiest cut
+carries 917 nets (run pcs_005).
 
 Channels may be at most 12 um wide. If the measured areas cannot meet 6:1, 58% and 52% together, the conflict is
 recorded as an open item with its figures (DR-1).
@@ -564,8 +581,8 @@ From south to north the die holds the strip with the lane input and clock buffer
 SerDes pitch (lanes 0 to 7 west to east, lane k in pitch segment k), and the top's band. The band holds the lane
 slot registers above each partition, the reader, decoder and compaction at the centre under the core clock pin and the
 ``pkt_*`` and ``csym_*`` ports, and the AHB bridge and counters at the east end. The eight macros lie along the band's
-north side in R90, or MXR90 where the pin order needs it, four west and four east of the central port region, so that
-their left-edge M4 pins face south toward the logic. The west macros hold bits 63:0 and the east ones bits 127:64, and
+north side, four in R90 at the west end and four in MXR90 at the east end, flush with the core, so that their
+left-edge M4 pins face south toward the logic and the data pins of both rows face the centre. The west macros hold bits 63:0 and the east ones bits 127:64, and
 each side's bank read multiplexer sits beside its macros. R270 is never used, because it turns the pins against the die
 edge (DR-7). The short ends of the die carry no pins, because neighbouring ports abut there.
 
@@ -574,8 +591,8 @@ and core logic north near ``core_clk``. The Gray pointer registers and their syn
 between the lane and core regions.
 
 Partitions route on M1 to M5 and the top on M1 to M7. In ASAP7, M2, M4 and M6 run east-west and M3, M5 and M7
-north-south, so the only east-west layer over the partitions is M6. At its 64 nm pitch a 57 um partition gives about 890
-M6 tracks, about 800 of them usable after the straps (est.). East-west wiring is budgeted cut by cut (DR-6). The cut
+north-south, so the only east-west layer over the partitions is M6. At its 64 nm pitch the 46.44 um partition row
+gives 726 M6 tracks (measured in run pcs_005; the plan estimated about 800 usable on a 57 um partition). East-west wiring is budgeted cut by cut (DR-6). The cut
 beside the centre carries the following.
 
 .. list-table::
@@ -598,6 +615,10 @@ beside the centre carries the following.
 Scan never runs east-west, because each chain's ports sit above the partition it serves, and M7 carries north-south drops
 only. If the first global route shows more than 70% use on a cut, the macro paths move to the band's M4 and M6 and only
 the codewords stay over the partitions.
+
+With the SRAM rows at the die's ends, the global route of run pcs_005 put 917 nets across the busiest cut (161 um),
+spread over the band's M2, M4 and M6 (56%, 55% and 56% of their tracks) and M6 over the partitions (15%). No cut
+passed 70% on any layer, and the route had no overflow.
 
 
 Clock trees
@@ -626,9 +647,13 @@ Clock trees
      - about 300 ps (est.)
      -
 
-Clock nets use a double-width, double-spacing rule. The ``lane_rxd`` inputs have a minimum input delay of 0 ns against
-the pin, so each capture register needs hold delay equal to its clock insertion at FF, on 32 bits per lane. The capture
-registers therefore sit on the first, shortest branch of each lane tree.
+Clock nets keep the default routing rule. A double-width rule cannot be drawn on ASAP7's M4 and M5, whose width table
+allows nothing between 24 and 120 nm, and double spacing alone left 722 router markers after two passes against 509
+without it, in five times the router's time (run lane_001). Clock wires are estimated on M5 during the tree and repair
+stages. The ``lane_rxd`` inputs have a minimum input delay of 0 ns against the pin, so each capture register needs hold
+delay equal to its clock insertion at FF, on 32 bits per lane. The capture registers sit on the balanced lane tree with
+the other lane registers, and hold repair adds the delay on the 32 input paths; a separate short branch would have
+to be balanced against the tree by hand, and the tree builder does not keep one apart.
 
 
 Power
@@ -716,7 +741,7 @@ registers and first synchronizer stages are placed as one group.
      - 300 ps
    * - reset ports, and each reset into the domains that use it
      - reset synchronizer and two retiming flops
-     - 900 ps
+     - 900 ps: 400 ps from the top's ports to the partition pins and 500 ps inside the partition
 
 A project script reports, at SS and FF, the delay and spread of all 16 lane Gray buses and of the AHB crossings with
 clock latency included, against the 900 ps and 150 ps targets.

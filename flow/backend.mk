@@ -1,4 +1,4 @@
-# Lane partition back end: clock tree, routing, finishing and views
+# Back end of both levels: clock tree, routing, finishing, and the partition's views
 
 # Repair after the tree times the slow and the fast corner together. Views take one corner a
 # session, because with several loaded every view gets the slow clock-to-output.
@@ -6,7 +6,7 @@ BACKEND_CORNERS = slow fast
 VIEW_CORNERS = slow fast typical
 LANE_VIEWS = $(LANE)/views
 
-.PHONY: lane-cts lane-route lane-final lane-views
+.PHONY: lane-cts lane-route lane-final lane-views pcs-cts pcs-route pcs-final
 
 # clock trees, then setup and hold repair
 
@@ -43,3 +43,23 @@ views-unimak_lane:
 	rm -f $(LANE_VIEWS)/*.lib
 	$(foreach corner,$(VIEW_CORNERS),$(call openroad_stage,unimak_lane,flow/scripts/views.tcl,7_views_$(corner)) FLOW_CORNERS=$(corner) &&) true
 	cp $(LANE)/6_final.gds $(LANE_VIEWS)/unimak_lane.gds
+
+# The top's back end, on the routed partition's views
+
+pcs-cts: pcs-place
+	$(STAGE) $(PCS)/4_cts.hash $(PCS)/4_cts.odb -- $(PCS)/3_place.odb $(PCS_VIEW_FILES) \
+	  flow/scripts/cts.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/cts.tcl,4_cts) FLOW_CORNERS='$(BACKEND_CORNERS)'
+
+pcs-route: pcs-cts
+	$(STAGE) $(PCS)/5_route.hash $(PCS)/5_route.odb -- $(PCS)/4_cts.odb $(PCS_VIEW_FILES) \
+	  flow/scripts/route.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
+
+pcs-final: pcs-route
+	$(STAGE) $(PCS)/6_final.hash $(PCS)/6_final.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
+	  flow/scripts/finish.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/finish.tcl,6_final) FLOW_CORNERS='$(BACKEND_CORNERS)'
+	$(STAGE) $(PCS)/6_gds.hash $(PCS)/6_final.gds -- $(PCS)/6_final.def $(LANE_VIEWS)/unimak_lane.gds \
+	  flow/unimak_pcs/config.mk -- \
+	  $(call orfs,unimak_pcs) RESULTS_DIR=$(abspath $(PCS)) do-gds

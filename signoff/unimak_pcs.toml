@@ -6,7 +6,7 @@ patience = 4
 
 # The partition's views, which an early run may take from another build with -D lane_views=...
 [vars]
-lane_views = "build/unimak_lane"
+lane_views = "build/unimak_lane/views"
 
 [[macro]]
 name = "fakeregfile_128x64"

@@ -15,8 +15,9 @@ export SYNTH_HIERARCHICAL = 0
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/$(SRAM_MASTER).lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/$(SRAM_MASTER).lib
 
-# partition abstract
-LANE_ABSTRACT = $(PROJECT_ROOT)/build/unimak_lane/abstract
+# The routed partition's abstract and timing views. Views of the placed partition give its
+# clock pins the load of every register, which the top's tree then drives.
+LANE_ABSTRACT = $(PROJECT_ROOT)/build/unimak_lane/views
 export BLOCK_LEFS = $(LANE_ABSTRACT)/unimak_lane.lef
 SLOW_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_slow.lib
 FAST_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_fast.lib
@@ -38,3 +39,14 @@ export PARTITION_TOP_LAYER = M5
 export PLACE_DENSITY = 0.55
 export PLACE_REPAIR_TIMING = 1
 export PLACE_REPAIR_ITERATIONS = 1000
+
+# M7 straps of the power grid, a VSS and VDD pair each pitch, which reach the outline. The
+# signal pins stay on M5, and the core clock pin on M7 keeps clear of them.
+export TOP_M7_STRAP_WIDTH = 0.288
+export TOP_M7_STRAP_SPACING = 0.096
+export TOP_M7_STRAP_PITCH = 11.52
+export TOP_M7_STRAP_OFFSET = 5.76
+
+# GDS: the partitions' layout is merged in; the SRAM models have none
+export ADDITIONAL_GDS = $(LANE_ABSTRACT)/unimak_lane.gds
+export GDS_ALLOW_EMPTY = fake.*

@@ -332,7 +332,27 @@ foreach index $free_scan {
 }
 
 # core clock at the north centre, the fabric and link ports around it
-place_pin -pin_name core_clk -layer M7 -location [list $centre $height] -pin_size { 0.032 0.128 } \
+# The M7 straps (pdn.tcl) run to the outline: the clock pin takes the M7 track nearest the
+# centre that keeps 0.2 um from each strap pair, whose first strap's centre lies at the offset
+# from the core's edge.
+set strap_width $::env(TOP_M7_STRAP_WIDTH)
+set pair [expr { 2 * $strap_width + $::env(TOP_M7_STRAP_SPACING) }]
+set m7_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M7]]
+set clock_x ""
+foreach track [$m7_grid getGridX] {
+  set x [ord::dbu_to_microns $track]
+  set from_pair [expr { fmod($x - ($margin + $::env(TOP_M7_STRAP_OFFSET) - $strap_width / 2), \
+    $::env(TOP_M7_STRAP_PITCH)) }]
+  if { $from_pair < 0 } {
+    set from_pair [expr { $from_pair + $::env(TOP_M7_STRAP_PITCH) }]
+  }
+  set clear [expr { $from_pair > $pair + 0.2 && $from_pair < $::env(TOP_M7_STRAP_PITCH) - 0.2 }]
+  if { $clear && ($clock_x eq "" || abs($x - $centre) < abs($clock_x - $centre)) } {
+    set clock_x $x
+  }
+}
+puts "floorplan: core_clk on M7 at x $clock_x um"
+place_pin -pin_name core_clk -layer M7 -location [list $clock_x $height] -pin_size { 0.032 0.128 } \
   -force_to_die_boundary
 proc port_names { patterns } {
   set names {}
@@ -346,12 +366,14 @@ proc port_names { patterns } {
 set_io_pin_constraint -pin_names [port_names { pkt_* csym_* core_rst_n }] \
   -region top:[expr { $centre - $port_half }]-[expr { $centre + $port_half }]
 
-# AHB at the north-east end, test controls at the north-west end
+# AHB at the north-east end, test controls at the north-west end. The AHB pins take every
+# second M5 track (0.096 um) with a tenth spare.
 set ahb_pins [port_names ahb_*]
 set_io_pin_constraint -pin_names $ahb_pins \
-  -region top:[expr { $width - $margin - 0.1 * [llength $ahb_pins] }]-[expr { $width - $margin }]
+  -region top:[expr { $width - $margin - 0.11 * [llength $ahb_pins] }]-[expr { $width - $margin }]
 set_io_pin_constraint -pin_names { scan_en test_mode } -region top:$margin-[expr { $margin + 4 }]
 
-place_pins -hor_layers M4 -ver_layers { M5 M7 } -min_distance 2 -min_distance_in_tracks
+# The other pins stay on M5, whose top-level straps end at the core's edge.
+place_pins -hor_layers M4 -ver_layers M5 -min_distance 2 -min_distance_in_tracks
 
 save_stage 2_1_floorplan.odb

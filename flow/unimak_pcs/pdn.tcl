@@ -9,8 +9,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.44
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 8.64 -offset 2.16
-add_pdn_stripe -grid top -layer M7 -width 0.288 -spacing 0.096 -pitch 11.52 -offset 5.76 \
-  -extend_to_boundary
+add_pdn_stripe -grid top -layer M7 -width $::env(TOP_M7_STRAP_WIDTH) -spacing $::env(TOP_M7_STRAP_SPACING) \
+  -pitch $::env(TOP_M7_STRAP_PITCH) -offset $::env(TOP_M7_STRAP_OFFSET) -extend_to_boundary
 add_pdn_connect -grid top -layers { M1 M2 }
 add_pdn_connect -grid top -layers { M2 M5 }
 add_pdn_connect -grid top -layers { M5 M6 }
