@@ -86,63 +86,62 @@ are not kept across a scan test.
 Lane pins against the SerDes pitch
 ==================================
 
-Lanes 0 to 7 lie west to east on the south edge, each in a pitch segment of one eighth of the block's width.
-The pin placement step of the flow writes the measured table, with the layer and position of each lane pin, into the
-hand-off. Until then the placement below is an estimate, with x measured from the block's west edge at a pitch of
-54.9 um.
+Lanes 0 to 7 lie west to east on the south edge, each in a pitch segment of one eighth of the block's width, 53.568
+um. All lane pins are on M5, 24 nm wide. ``make lane-pins`` writes the measured table, with the position of each lane
+pin, to ``doc/lane_pins.csv`` from the top's floorplan database; the summary below is taken from that file (floorplan
+of commit 49f1b45), with x measured from the block's west edge. Within a lane the ``lane_rxd`` bits run in order west
+to east, bits 0 to 15 west of ``lane_clk[k]`` and 16 to 31 east of it, on every fourth M5 track that the partition's
+power straps leave free.
 
 .. list-table::
    :header-rows: 1
-   :widths: 10 24 22 22 22
+   :widths: 10 24 26 20 20
 
    * - Lane
-     - Segment (um, est.)
-     - ``lane_rxd`` bits 0 to 31 (um, est.)
-     - ``lane_clk[k]`` (um, est.)
-     - ``lane_rst_n[k]`` (um, est.)
+     - Segment (um)
+     - ``lane_rxd`` bits 0 to 31 (um)
+     - ``lane_clk[k]`` (um)
+     - ``lane_rst_n[k]`` (um)
    * - 0
-     - 0.0 to 54.9
-     - 11.0 to 42.0
-     - 27.5
-     - 45.0
+     - 0.000 to 53.568
+     - 22.332 to 30.732
+     - 26.796
+     - 26.748
    * - 1
-     - 54.9 to 109.8
-     - 65.9 to 96.9
-     - 82.4
-     - 99.9
+     - 53.568 to 107.136
+     - 75.900 to 84.300
+     - 80.364
+     - 80.316
    * - 2
-     - 109.8 to 164.7
-     - 120.8 to 151.8
-     - 137.3
-     - 154.8
+     - 107.136 to 160.704
+     - 129.468 to 137.868
+     - 133.932
+     - 133.884
    * - 3
-     - 164.7 to 219.6
-     - 175.7 to 206.7
-     - 192.2
-     - 209.7
+     - 160.704 to 214.272
+     - 183.036 to 191.436
+     - 187.500
+     - 187.452
    * - 4
-     - 219.6 to 274.5
-     - 230.6 to 261.6
-     - 247.1
-     - 264.6
+     - 214.272 to 267.840
+     - 236.604 to 245.004
+     - 241.068
+     - 241.020
    * - 5
-     - 274.5 to 329.4
-     - 285.5 to 316.5
-     - 302.0
-     - 319.5
+     - 267.840 to 321.408
+     - 290.172 to 298.572
+     - 294.636
+     - 294.588
    * - 6
-     - 329.4 to 384.3
-     - 340.4 to 371.4
-     - 356.9
-     - 374.4
+     - 321.408 to 374.976
+     - 343.740 to 352.140
+     - 348.204
+     - 348.156
    * - 7
-     - 384.3 to 439.2
-     - 395.3 to 426.3
-     - 411.8
-     - 429.3
-
-The ``lane_rxd`` bits of a lane run west to east in bit order, 1 um apart (est.), and ``lane_clk[k]`` sits between
-bits 16 and 17 of its lane.
+     - 374.976 to 428.544
+     - 397.308 to 405.708
+     - 401.772
+     - 401.724
 
 
 AHB window

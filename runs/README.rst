@@ -41,6 +41,16 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0
      - 6
      - 1,689
+   * - lane_002_pins_clear.rst
+     - unimak_lane
+     - 0e53009
+     - GDS, views, two whole sign-off runs (26 checks pass; pending rows then removed)
+     - +94.3
+     - 0
+     - +5.8 (FF)
+     - 0
+     - 0
+     - 1,682
    * - pcs_001_first_place.rst
      - unimak_pcs
      - 229b582
