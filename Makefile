@@ -93,7 +93,7 @@ $(STAGE) $(2)/3_1_scan_stitch.hash $(2)/3_1_scan_stitch.odb -- $(2)/2_floorplan.
   flow/scripts/scan_stitch.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
   $(call openroad_stage,$(1),flow/scripts/scan_stitch.tcl,3_1_scan_stitch)
 $(STAGE) $(2)/3_2_global_place.hash $(2)/3_2_global_place.odb -- $(2)/3_1_scan_stitch.odb \
-  flow/scripts/global_place.tcl $(wildcard flow/$(1)/place_hints.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  flow/scripts/global_place.tcl $(wildcard flow/$(1)/place_hints.tcl flow/$(1)/place_after.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
   $(call openroad_stage,$(1),flow/scripts/global_place.tcl,3_2_global_place)
 $(STAGE) $(2)/3_3_resize.hash $(2)/3_3_resize.odb -- $(2)/3_2_global_place.odb \
   flow/scripts/resize.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
@@ -157,12 +157,26 @@ ci:
 lane-pins: pcs-floorplan
 	ODB=$(PCS)/2_floorplan.odb OUTPUT=doc/lane_pins.csv openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl
 
-# every level to GDS, then the sign-off command and the project's own scripts
-signoff: lane-views pcs-groute
-	signoff run signoff/unimak_lane.toml --out $(BUILD)/signoff/unimak_lane -j $(NUM_CORES)
-	scripts/xprop_sim lane $(LANE)/1_synth.v
-	scripts/scan_shift_sim lane $(LANE)/6_final.odb
-	LEVEL=lane ODB=$(LANE)/6_final.odb openroad -no_init -threads $(NUM_CORES) -exit scripts/gray_report.tcl
-	@echo "signoff: the top's clock tree, routing and GDS stages are not written yet" && false
+# every level to GDS, then the sign-off command and the project's own scripts on both levels.
+# Each step runs even when an earlier one fails, and the target fails if any did.
+SIGNOFF_OUT = $(BUILD)/signoff
+FLAT = NETLISTS="$(PCS)/6_final.v $(LANE)/6_final.v" SPEF=$(PCS)/6_final.spef PARTITION_SPEF=$(LANE)/6_final.spef
+signoff: lane-views pcs-final
+	@failed=0; \
+	run() { echo "signoff: $$*"; "$$@" || { echo "signoff: FAILED: $$*"; failed=$$((failed + 1)); }; }; \
+	run signoff run signoff/unimak_lane.toml --out $(SIGNOFF_OUT)/unimak_lane -j $(NUM_CORES); \
+	run signoff run signoff/unimak_pcs.toml --out $(SIGNOFF_OUT)/unimak_pcs -j $(NUM_CORES); \
+	run env LEVEL=lane ODB=$(LANE)/6_final.odb SETTINGS=flow/unimak_lane/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl; \
+	run env LEVEL=pcs ODB=$(PCS)/6_final.odb SETTINGS=flow/unimak_pcs/config.mk \
+	  openroad -no_init -exit scripts/check_floorplan.tcl; \
+	run scripts/xprop_sim lane $(LANE)/6_final.v; \
+	run scripts/xprop_sim pcs $(PCS)/6_final.v $(LANE)/6_final.v; \
+	run scripts/scan_shift_sim lane $(LANE)/6_final.odb; \
+	run scripts/scan_shift_sim pcs $(PCS)/6_final.odb $(LANE)/6_final.odb; \
+	run env LEVEL=lane NETLISTS=$(LANE)/6_final.v SPEF=$(LANE)/6_final.spef sta -no_init -exit scripts/gray_report.tcl; \
+	run env LEVEL=pcs $(FLAT) sta -no_init -exit scripts/gray_report.tcl; \
+	run env $(FLAT) sta -no_init -exit scripts/flat_timing.tcl; \
+	echo "signoff: $$failed steps failed"; [ $$failed -eq 0 ]
 
 .PHONY: lane-pins signoff

@@ -12,7 +12,7 @@ LANE_VIEWS = $(LANE)/views
 
 lane-cts: lane-place
 	$(STAGE) $(LANE)/4_cts.hash $(LANE)/4_cts.odb -- $(LANE)/3_place.odb \
-	  flow/scripts/cts.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
+	  flow/scripts/cts.tcl flow/scripts/clone_clock_gates.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_lane,flow/scripts/cts.tcl,4_cts) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
 # global route and repair (5_1_grt.odb on the way), fill, detailed route
@@ -48,7 +48,7 @@ views-unimak_lane:
 
 pcs-cts: pcs-place
 	$(STAGE) $(PCS)/4_cts.hash $(PCS)/4_cts.odb -- $(PCS)/3_place.odb $(PCS_VIEW_FILES) \
-	  flow/scripts/cts.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  flow/scripts/cts.tcl flow/scripts/clone_clock_gates.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/cts.tcl,4_cts) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
 pcs-route: pcs-cts

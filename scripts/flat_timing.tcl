@@ -49,17 +49,7 @@ proc corner_libraries {corner} {
 }
 
 # Nets left without parasitics after reading the SPEF files
-proc check_annotation {path} {
-  report_parasitic_annotation > $path
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set missing 0
-  regexp {Found (\d+) unannotated drivers} $text -> missing
-  set nets [llength [get_nets -hierarchical *]]
-  set message "$missing of $nets nets without parasitics ($path)"
-  if {$missing > 0.02 * $nets} { fail $message } else { puts "  note $message" }
-}
+source [file join [file dirname [info script]] annotation.tcl]
 
 # Latest arrival at a pin, in ps
 proc arrival {pin} {

@@ -52,17 +52,7 @@ proc corner_libraries {corner} {
 }
 
 # Nets left without parasitics after reading the SPEF files
-proc check_annotation {path args} {
-  report_parasitic_annotation {*}$args > $path
-  set handle [open $path]
-  set text [read $handle]
-  close $handle
-  set missing 0
-  regexp {Found (\d+) unannotated drivers} $text -> missing
-  set nets [llength [get_nets -hierarchical *]]
-  set message "$missing of $nets nets without parasitics ($path)"
-  if {$missing > 0.02 * $nets} { fail $message } else { puts "  note $message" }
-}
+source [file join [file dirname [info script]] annotation.tcl]
 
 proc clock_kind {name} {
   if {[string match lane_clk* $name]} { return lane }

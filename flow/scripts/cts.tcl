@@ -7,6 +7,15 @@ load_stage 3_place.odb
 set reports $level_dir/reports
 file mkdir $reports
 
+# A level whose clock gates drive registers spread far apart clones them first
+# (CLOCK_GATE_MAX_SPAN in its settings).
+if { [info exists ::env(CLOCK_GATE_MAX_SPAN)] } {
+  source [file join [file dirname [info script]] clone_clock_gates.tcl]
+  clone_clock_gates $::env(CLOCK_GATE_MAX_SPAN)
+  global_connect
+  detailed_placement
+}
+
 # Estimate clock wires on M5, where the trunks run, in place of the platform's average.
 set_wire_rc -clock -layer M5
 

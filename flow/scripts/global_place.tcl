@@ -17,6 +17,12 @@ if { [file exists $hints] } {
 
 global_placement -timing_driven -skip_initial_place -density $::env(PLACE_DENSITY)
 
+# and may undo its hints afterwards
+set after [file join [file dirname [info script]] .. $design place_after.tcl]
+if { [file exists $after] } {
+  source $after
+}
+
 # connect the supplies of the buffers that the port and timing repair added
 global_connect
 

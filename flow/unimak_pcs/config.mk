@@ -33,10 +33,15 @@ export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PARTITION_TOP_LAYER = M5
 
+# clock tree: one clock gate copy for every 40 um of its registers' spread along the band
+export CLOCK_GATE_MAX_SPAN = 40
+
 # placement
-# The band's rows start about 55% full. A target at that fill spreads the cells evenly along the
-# band, where a higher one packs the centre and leaves the ends empty.
-export PLACE_DENSITY = 0.55
+# The band's rows start about 58% full once the south strip holds only the lane port buffers.
+# A target just above that fill spreads the cells evenly along the band, where a higher one
+# packs the centre and leaves the ends empty. At 0.55 the placer had spilled 750 cells into
+# the strip.
+export PLACE_DENSITY = 0.62
 export PLACE_REPAIR_TIMING = 1
 export PLACE_REPAIR_ITERATIONS = 1000
 
