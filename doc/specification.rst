@@ -633,10 +633,10 @@ Clock trees
      - Insertion delay
      - Skew
    * - core
-     - enters at the north centre, balanced binary trunk on M6 and M7 to the eight partition ``core_clk`` pins and the
-       top's own leaf clusters
-     - about 300 ps to each partition pin and about 200 ps inside, within 600 ps from the block pin. The top's
-       registers are balanced to the same total.
+     - enters at the north centre; the tree builder's H-tree to the eight partition ``core_clk`` pins and the top's
+       own leaf clusters, each clock gate copied for every 40 um of its registers' spread along the band
+     - within 600 ps from the block pin, the partition's own tree included. The top's registers are balanced to
+       the same total.
      - 80 ps within a partition, 100 ps across the hierarchy, measured flat
    * - lane k
      - enters at the partition's south edge, after a buffer at the block port
@@ -646,6 +646,14 @@ Clock trees
      - small tree at the east end
      - about 300 ps (est.)
      -
+
+The top's clock gates each serve a register or a row of registers (a slot, a queue entry, the compactor's group
+registers), and the placer spreads those registers along the band with the logic they feed: up to 269 um for one
+gate. A gated subtree that starts from one gate crosses the whole spread. Before the tree is built, each gate is
+therefore copied once for every 40 um of its registers' spread from west to east; each copy shares the gate's
+clock, enable and test enable and drives the registers of its stretch, so the logic is unchanged. The top's south
+strip holds only the lane port buffers, so that no register or clock branch of the band lies under the
+partitions.
 
 Clock nets keep the default routing rule. A double-width rule cannot be drawn on ASAP7's M4 and M5, whose width table
 allows nothing between 24 and 120 nm, and double spacing alone left 722 router markers after two passes against 509
@@ -829,3 +837,12 @@ in the ``errors`` run checks that no event after the write is lost and that none
 Beside the sign-off command, the project's scripts run a scan shift simulation through all chains, a short
 four-state simulation in which no control output is unknown after reset, flat timing across the hierarchy, and the
 Gray-bus report.
+
+
+RTL freeze
+==========
+
+The RTL is frozen at commit 7675657, the last commit that changed ``rtl/``. The partition is signed off on it
+(run lane_002), and the top meets the core clock on it after placement and after the clock tree and repair (run
+pcs_007); the runs and the review table call for no further change. A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.

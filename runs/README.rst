@@ -102,6 +102,26 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0 (full route)
      - 
      - 
+   * - pcs_006_first_tree.rst
+     - unimak_pcs
+     - 49f1b45
+     - placement, clock tree; hold repair stopped
+     - +20.4 after repair
+     - 
+     - 1,446 endpoints failing
+     - 
+     - 
+     - 
+   * - pcs_007_clone_gates.rst
+     - unimak_pcs
+     - 0525fde
+     - placement, clock tree and repair; route stopped at pin access (DRT-0073)
+     - +11.1 after repair (placed +11.2)
+     - 0
+     - +10.0 (SS and FF, estimated)
+     - 
+     - 
+     - 
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the
