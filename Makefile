@@ -153,6 +153,12 @@ ci:
 
 .PHONY: lane-place-checks pcs-place-checks ci
 
+# router pin access of the SRAM in the floorplan's orientations (R90 fails: DR-14)
+sram-pin-access:
+	$(foreach orient,R0 MY,ORIENT=$(orient) openroad -no_init -exit scripts/sram_pin_access.tcl &&) true
+
+.PHONY: sram-pin-access
+
 # lane pin order against the SerDes pitch, for the hand-off
 lane-pins: pcs-floorplan
 	ODB=$(PCS)/2_floorplan.odb OUTPUT=doc/lane_pins.csv openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl

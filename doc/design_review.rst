@@ -4,7 +4,7 @@ Unimak-PCS design review
 
 Before design work began, the plan was worked through with concrete cases and its budgets were recomputed. The fixed
 plan was then checked again in the same way. DR-1 to DR-11 come from the first pass and DR-12 and DR-13 from the
-second. The fixes are part of *Unimak-PCS specification*. The runs named below are the testbench runs listed in its
+second. DR-14 was found by the top's first route (run pcs_007). The fixes are part of *Unimak-PCS specification*. The runs named below are the testbench runs listed in its
 section "Verification".
 
 .. list-table::
@@ -68,7 +68,8 @@ section "Verification".
    * - DR-7
      - ``fakeregfile_128x64`` has all its pins on its left edge on M4, and R270 turns them north against the die edge.
      - minor
-     - R90 only, with MXR90 where a mirrored pin order is wanted.
+     - R90 only, with MXR90 where a mirrored pin order is wanted. Superseded by DR-14: the router reaches 52 of the
+       macro's pins in no R90 orientation, so the macros stand in R0 and MY.
      - orientation check in the CI floorplan script
    * - DR-8
      - The top's slot, decode, queue, compaction, CRC and output registers exceed 4,000 flops, so at 300 flops a chain
@@ -114,3 +115,16 @@ section "Verification".
      - Every reset synchronizer is followed by two plain retiming flops, and event toggles pass two more stages after
        their synchronizer, so a reset arrives before any toggle change that it caused.
      - crossing check of the sign-off command, ``reset_lane`` and ``reset_core`` runs
+   * - DR-14
+     - The router's pin access finds no access point for 52 of ``fakeregfile_128x64``'s pins (``rdata_out[0]``
+       first) in R90, R270, MXR90 and MYR90. Each of them lies 24 nm from the end of a 96 nm M4 supply rail, so a
+       via on it breaks the spacing that the rail needs and the pin can only be left on M4 straight out of the
+       macro's edge; turned by 90 degrees that is M4's non-preferred direction. In R0, MX, MY and R180 every pin is
+       reached. A standing macro is 33.6 um tall, and the band at 6:1 is 23.22 um.
+     - serious
+     - The macros stand in R0 and MY at the band's two ends, in pairs facing a 12 um column with their write-data
+       buffers and read multiplexers, and the die grows north until the band holds them: 428.544 x 85.320 um,
+       5.02:1, with the SerDes pitch and the partitions unchanged. The aspect ratio and the top's starting
+       utilization then miss their targets, a conflict recorded under DR-1's rule.
+     - pin access of the route stage; orientation check in the floorplan script; a one-macro pin access test in
+       each orientation (run pcs_008)

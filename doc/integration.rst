@@ -2,7 +2,8 @@
 Unimak-PCS integration notes
 ===============================
 
-Unimak-PCS is delivered as one hardened block for each x8 port, a 6:1 strip that sits between the SerDes row on the
+Unimak-PCS is delivered as one hardened block for each x8 port, a 428.544 x 85.320 um strip (5.02:1; the plan's 6:1
+would be 71.820 um tall, see *Unimak-PCS specification*, section "Floorplan") that sits between the SerDes row on the
 south and the switch fabric on the north, with the neighbouring ports abutting at both short ends. You place it 18
 times, in R0, with lane 0 at the west end of its SerDes group. These notes cover what you need to build it into the
 chip. The ports, budgets and registers are specified in *Unimak-PCS interface*, and the design in *Unimak-PCS

@@ -544,10 +544,11 @@ gives the planning estimate beside the figures that the stages measured on the R
      - (top cell area + 8 SRAMs) / 0.51, the top's cell area budget being 3,255 um2
      - (1,530 + 2,247) / 0.52 = 7,260 um2
      - (3,255 + 2,247) / 0.51 = 10,789 um2
-   * - outline at 6:1
-     - width sqrt(6 x die area), height one sixth of it, snapped to the 0.576 um grid across and 0.54 um rows
-     - 439 x 73 um
-     - 428.544 x 71.820 um
+   * - outline
+     - width sqrt(6 x die area), snapped to the 0.576 um grid across; height one sixth of it in 0.54 um rows, or
+       more where the band must hold the standing SRAMs (DR-14)
+     - 439 x 73 um at 6:1
+     - 428.544 x 85.320 um, 5.02:1 (at 6:1 the height would be 71.820 um)
    * - SerDes pitch
      - die width / 8
      - 54.9 um
@@ -557,17 +558,18 @@ gives the planning estimate beside the figures that the stages measured on the R
      - 54 x 57 um
      - 52.416 x 46.440 um
    * - south strip, band
-     - 2.16 um for the lane input and clock buffers; the band takes the rest of the height
+     - 2.16 um for the lane input and clock buffers; the band takes the rest of the height, at least the SRAM's
+       33.6 um with the keep-outs and the core margin
      - 2 um, 14 um
-     - 2.16 um, 23.22 um
+     - 2.16 um, 36.72 um
    * - channels between partitions
      - pitch less partition width
      - about 1 um
      - 1.152 um
    * - SRAM rows
-     - four macros in R90 at the west end of the band, four in MXR90 at the east end, 1.152 um apart
-     - beside the central port region
-     - x 1.2 to 139.1 um and 289.5 to 427.3 um
+     - four macros standing at each end of the band, in R0 and MY, two pairs facing a 12 um column each
+     - beside the central port region, lying in R90
+     - x 1.1 to 59.7 um and 368.8 to 427.4 um, y 51.2 to 84.8 um
 
 The planning estimate put the SRAM rows beside the central port region. There they left the compactor and the queues
 only 13 um of the band under them, which stretched each module along the band and put 1,049 nets across the busiest
@@ -577,12 +579,19 @@ carries 917 nets (run pcs_005).
 Channels may be at most 12 um wide. If the measured areas cannot meet 6:1, 58% and 52% together, the conflict is
 recorded as an open item with its figures (DR-1).
 
+The standing SRAMs break that derivation: the band at 6:1 is 23.22 um, and a standing macro with its keep-outs
+needs 36.3 um. The die keeps its width, so the SerDes pitch and the partitions stay as derived, and grows north to
+85.32 um. The aspect ratio becomes 5.02:1 against 6:1, and the top's band rows start 26.7% full against 52%. Both
+are open items. Lying in R90, the macros fit the 6:1 outline, but the router reaches 52 of their pins in no
+orientation turned by 90 degrees (DR-14).
+
 From south to north the die holds the strip with the lane input and clock buffers, the row of eight partitions at the
 SerDes pitch (lanes 0 to 7 west to east, lane k in pitch segment k), and the top's band. The band holds the lane
 slot registers above each partition, the reader, decoder and compaction at the centre under the core clock pin and the
 ``pkt_*`` and ``csym_*`` ports, and the AHB bridge and counters at the east end. The eight macros lie along the band's
-north side, four in R90 at the west end and four in MXR90 at the east end, flush with the core, so that their
-left-edge M4 pins face south toward the logic and the data pins of both rows face the centre. The west macros hold bits 63:0 and the east ones bits 127:64, and
+north side, four standing at the west end and four at the east end, flush with the core. At each end two pairs
+stand back to back, and in each pair an R0 macro (pins on its west edge) and an MY macro (pins on its east edge) face
+each other across a 12 um column that holds their write-data buffers and read multiplexer (DR-14). The west macros hold bits 63:0 and the east ones bits 127:64, and
 each side's bank read multiplexer sits beside its macros. R270 is never used, because it turns the pins against the die
 edge (DR-7). The short ends of the die carry no pins, because neighbouring ports abut there.
 

@@ -48,7 +48,8 @@ set channel_max_um 12.0
 # The spacing that a 120 nm M5 strap needs beside another shape (the router's rule on ASAP7)
 set strap_clearance_um 0.072
 set chain_max_flops 300
-set macro_orients {R90 MXR90}
+# R0 and MY only: in R90 and its mirrors the router finds no access to 52 of the SRAM's pins
+set macro_orients {R0 MY}
 
 proc sequential_master {master} {
   return [expr {[$master isSequential] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]

@@ -34,6 +34,9 @@ lane_function=$!
 # compare the committed cases with their generator
 step cases python3 model/gen_cases.py --check
 
+# the router reaches every SRAM pin in the floorplan's orientations
+step sram_pin_access make --no-print-directory sram-pin-access
+
 # take the partition through placement and hold it to the floorplan and scan targets
 step lane_place make --no-print-directory NUM_CORES=4 lane-place
 step lane_place_checks make --no-print-directory NUM_CORES=4 lane-place-checks

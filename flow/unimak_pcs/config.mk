@@ -27,6 +27,9 @@ TYPICAL_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_typical.lib
 export PARTITION_HALO_NORTH = 1.08
 export PARTITION_HALO_SOUTH = 0.54
 export SRAM_HALO_SOUTH = 1.08
+# the standing SRAMs' pin side, and the column between two SRAMs whose pins face each other
+export SRAM_HALO_PINS = 1.2
+export SRAM_COLUMN = 12
 
 # routing, the partitions' own layers ending at M5
 export MIN_ROUTING_LAYER = M2

@@ -88,9 +88,12 @@ set sram_master [[lindex $srams 0] getMaster]
 set sram_width [ord::dbu_to_microns [$sram_master getWidth]]
 set sram_height [ord::dbu_to_microns [$sram_master getHeight]]
 
-# placed in R90, an SRAM spans its LEF height across and its LEF width up
-set sram_across $sram_height
-set sram_up $sram_width
+# Placed in R0 or MY, an SRAM stands with its LEF width across and its LEF height up. In R90
+# and its mirrors the router finds no access to 52 of its pins (run pcs_007): each of them
+# lies 24 nm from a wide M4 supply rail and can only leave on M4 away from the rail, which
+# turned by 90 degrees is M4's non-preferred direction.
+set sram_across $sram_width
+set sram_up $sram_height
 set cell_area [std_cell_area]
 set sram_area [expr { $::env(SRAM_COUNT) * $sram_width * $sram_height }]
 set top_region_area [expr { ($cell_area + $sram_area) / $::env(TOP_UTILIZATION) }]
@@ -105,6 +108,19 @@ set width [expr { $lanes * $pitch }]
 set height [expr { ceil($width / $::env(DIE_ASPECT) / 0.54) * 0.54 }]
 set channel [expr { $pitch - $lane_width }]
 set strip $::env(SOUTH_STRIP)
+
+# The band must hold the standing SRAMs with their south keep-out above the partitions' own
+# and the core margin above them. Where the derived height falls short, the die grows north
+# and its aspect ratio falls below the target.
+set band_needed [expr { $::env(PARTITION_HALO_NORTH) + $::env(SRAM_HALO_SOUTH) + $sram_up \
+  + $::env(PARTITION_MARGIN) }]
+set height_needed [expr { ceil(($strip + $lane_height + $band_needed) / 0.54) * 0.54 }]
+if { $height < $height_needed } {
+  puts "floorplan: CONFLICT the band of [format %.2f [expr { $height - $strip - $lane_height }]] um\
+at $::env(DIE_ASPECT):1 does not hold the standing SRAMs; the die grows to [format %.2f $height_needed] um,\
+[format %.2f [expr { $width / $height_needed }]]:1"
+  set height $height_needed
+}
 set band [expr { $height - $strip - $lane_height }]
 
 puts "floorplan: top cell area [format %.1f $cell_area] um2 (partition budget $::env(TOP_CELL_AREA_BUDGET) um2)"
@@ -116,9 +132,6 @@ puts "floorplan: SerDes pitch [format %.3f $pitch] um, channel [format %.3f $cha
 puts "floorplan: south strip $strip um, top band [format %.3f $band] um"
 if { $channel < 0 || $channel > 12 } {
   puts "floorplan: CONFLICT the channel of [format %.2f $channel] um is outside 0 to 12 um"
-}
-if { $band < $sram_up + 2 * 1.08 } {
-  puts "floorplan: CONFLICT the band of [format %.2f $band] um does not hold the SRAMs"
 }
 
 set margin $::env(PARTITION_MARGIN)
@@ -146,17 +159,16 @@ foreach partition $partitions {
   }
 }
 
-# SRAMs along the band's north edge, four at each end of the die, the west ones holding bits
-# 63:0 and the east ones bits 127:64. Beside the central port region they left the compactor
-# and the queues only the 13 um under them, which stretched each module along the band and
-# put a thousand nets across a cut. At the ends they leave the centre the band's full height.
-# R90 turns their pin edge south toward the band's logic. The east ones are mirrored so that
-# the data pins of both sides face the centre. R270 would turn the pins against the die edge.
-# The x offsets put the pins, 0.144 um apart, on the M5 tracks.
+# SRAMs stand at the band's two ends, four at each, the west ones holding bits 63:0 and the
+# east ones bits 127:64, so that the centre keeps the band's full height for the compactor and
+# the queues. Each end holds two pairs: in a pair two SRAMs face each other across a column of
+# SRAM_COLUMN um that holds their write-data buffers and read multiplexers, and the pairs stand
+# back to back. R0 puts the pins on the west edge and MY on the east edge.
 set centre [expr { $width / 2 }]
 set port_half $::env(CENTRE_PORT_HALF_WIDTH)
 set sram_gap $::env(SRAM_GAP)
-set sram_y [expr { floor(($height - $margin - $sram_up) / $grid_y) * $grid_y }]
+set column $::env(SRAM_COLUMN)
+set sram_y [expr { floor(($height - $margin - $sram_up) / 0.048) * 0.048 }]
 set west {}
 set east {}
 foreach sram [by_name $srams] {
@@ -166,8 +178,8 @@ foreach sram [by_name $srams] {
     lappend east $sram
   }
 }
-if { [llength $west] != [llength $srams] / 2 || [llength $east] != [llength $srams] / 2 } {
-  error "floorplan: SRAM names do not split into west and east halves"
+if { [llength $west] != 4 || [llength $east] != 4 } {
+  error "floorplan: SRAM names do not split into four west and four east"
 }
 
 # place_macro checks the core against the unrotated outline, so the SRAMs go in by odb
@@ -180,21 +192,21 @@ proc place_sram { sram x y orientation } {
 [ord::dbu_to_microns [$box yMin]]) to ([ord::dbu_to_microns [$box xMax]], [ord::dbu_to_microns [$box yMax]])"
 }
 
-# Each row starts 0.1 um inside its end, so that the snap to the tracks keeps it in the core.
-set sram_row [expr { [llength $west] * ($sram_across + $sram_gap) - $sram_gap }]
-set x [expr { $margin + $sram_gap / 2 + 0.1 + $sram_row }]
-foreach sram $west {
-  set x [expr { $x - $sram_across }]
-  set snapped [expr { floor($x / 0.048) * 0.048 + 0.024 }]
-  place_sram $sram $snapped $sram_y R90
-  set x [expr { $x - $sram_gap }]
+# West end, from the die edge inward: bank 3 (pins east), column, bank 2 (pins west), bank 1
+# (pins east), column, bank 0 (pins west). The east end mirrors it.
+set offsets [list 0 [expr { $sram_across + $column }] [expr { 2 * $sram_across + $column + $sram_gap }] \
+  [expr { 3 * $sram_across + 2 * $column + $sram_gap }]]
+set start [expr { $margin + $sram_gap / 2 }]
+foreach sram [lreverse $west] offset $offsets orientation { MY R0 MY R0 } {
+  set x [expr { round(($start + $offset) / 0.048) * 0.048 }]
+  place_sram $sram $x $sram_y $orientation
 }
-set x [expr { $width - $margin - $sram_gap / 2 - 0.1 - $sram_row }]
-foreach sram $east {
-  set snapped [expr { ceil($x / 0.048) * 0.048 }]
-  place_sram $sram $snapped $sram_y MXR90
-  set x [expr { $x + $sram_across + $sram_gap }]
+set start [expr { $width - $margin - $sram_gap / 2 - $sram_across }]
+foreach sram [lreverse $east] offset $offsets orientation { R0 MY R0 MY } {
+  set x [expr { round(($start - $offset) / 0.048) * 0.048 }]
+  place_sram $sram $x $sram_y $orientation
 }
+set sram_row [lindex $offsets end]
 
 # Keep-outs. Each partition and SRAM gets a halo, and a hard placement blockage covers it,
 # because the placers keep out of blockages. The partitions' east and west halos meet in the
@@ -216,7 +228,14 @@ foreach partition $partitions {
 set core_top [expr { $height - $margin }]
 foreach sram $srams {
   set north [expr { $core_top - [ord::dbu_to_microns [[$sram getBBox] yMax]] }]
-  keep_out $sram [expr { $sram_gap / 2 }] $::env(SRAM_HALO_SOUTH) [expr { $sram_gap / 2 }] $north
+  # the pin side keeps room for the pins' escapes on M4, the back side meets its neighbour's
+  set pin_side $::env(SRAM_HALO_PINS)
+  set back [expr { $sram_gap / 2 }]
+  if { [$sram getOrient] eq "R0" } {
+    keep_out $sram $pin_side $::env(SRAM_HALO_SOUTH) $back $north
+  } else {
+    keep_out $sram $back $::env(SRAM_HALO_SOUTH) $pin_side $north
+  }
 }
 
 # Cut the rows out of the keep-outs, so that the power stage's taps and end caps land at their
@@ -267,7 +286,7 @@ foreach row [$block getRows] {
 puts "floorplan: $cut rows cut around [llength $keep_outs] keep-outs"
 
 # rows left to the band's own cells
-set sram_keep_out [expr { 2 * ([llength $west] * ($sram_across + $sram_gap)) \
+set sram_keep_out [expr { 2 * [llength $west] * ($sram_across + ($sram_gap / 2 + $::env(SRAM_HALO_PINS))) \
   * ($sram_up + $::env(SRAM_HALO_SOUTH) + $core_top - $sram_y - $sram_up) }]
 set band_rows [expr { $width - 2 * $margin }]
 set band_rows [expr { $band_rows * ($band - $margin - $::env(PARTITION_HALO_NORTH)) - $sram_keep_out }]
