@@ -6,7 +6,7 @@ BACKEND_CORNERS = slow fast
 VIEW_CORNERS = slow fast typical
 LANE_VIEWS = $(LANE)/views
 
-.PHONY: lane-cts lane-route lane-final lane-views pcs-cts pcs-route pcs-final
+.PHONY: lane-cts lane-route lane-final lane-views pcs-cts pcs-route pcs-restored pcs-final
 
 # clock trees, then setup and hold repair
 
@@ -56,10 +56,17 @@ pcs-route: pcs-cts
 	  flow/scripts/route.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
-pcs-final: pcs-route
-	$(STAGE) $(PCS)/6_final.hash $(PCS)/6_final.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
+# the partition's abstract with its M5 obstruction back, once routing is done
+pcs-restored: pcs-route
+	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
+	  flow/unimak_pcs/restore_abstract.tcl flow/unimak_pcs/config.mk $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored)
+
+pcs-final: pcs-restored
+	$(STAGE) $(PCS)/6_final.hash $(PCS)/6_final.odb -- $(PCS)/5_restored.odb $(PCS_VIEW_FILES) \
 	  flow/scripts/finish.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
-	  $(call openroad_stage,unimak_pcs,flow/scripts/finish.tcl,6_final) FLOW_CORNERS='$(BACKEND_CORNERS)'
+	  $(call openroad_stage,unimak_pcs,flow/scripts/finish.tcl,6_final) FLOW_CORNERS='$(BACKEND_CORNERS)' \
+	  FINAL_INPUT=5_restored.odb
 	$(STAGE) $(PCS)/6_gds.hash $(PCS)/6_final.gds -- $(PCS)/6_final.def $(LANE_VIEWS)/unimak_lane.gds \
 	  flow/unimak_pcs/config.mk -- \
 	  $(call orfs,unimak_pcs) RESULTS_DIR=$(abspath $(PCS)) do-gds

@@ -113,3 +113,14 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after floorplan and stitched by location after global placement"
+
+# Ports that the interface leaves without function
+[[allow]]
+what = "unread_input"
+names = ["ahb_hwdata", "ahb_htrans[0]"]
+reason = "a write of any value clears a counter and every other register is read-only, so the write data is never read; htrans[1] alone tells an active transfer (NONSEQ or SEQ) from IDLE or BUSY"
+
+[[allow]]
+what = "constant_output"
+names = ["pkt_bytes[0]", "pkt_bytes[1]", "pkt_bytes[2]", "ahb_hrdata[17]", "ahb_hrdata[20]", "ahb_hrdata[21]", "ahb_hrdata[23]", "ahb_hrdata[25]", "ahb_hrdata[27]", "ahb_hrdata[29]", "ahb_hrdata[31]"]
+reason = "pkt_bytes is 0, 8 or 16, so its low three bits are always 0; these read-data bits are 0 in every register of the register map (ID 0x554D0100 among them)"

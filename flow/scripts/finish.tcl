@@ -3,7 +3,12 @@
 source [file join [file dirname [info script]] stage_common.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_route.odb
+# the routed database, or a level's ECO of it (FINAL_INPUT)
+if { [info exists ::env(FINAL_INPUT)] } {
+  load_stage $::env(FINAL_INPUT)
+} else {
+  load_stage 5_route.odb
+}
 set_propagated_clock [all_clocks]
 
 set reports $level_dir/reports

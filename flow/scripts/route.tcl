@@ -32,16 +32,26 @@ foreach cell [[ord::get_db_block] getInsts] {
 }
 puts "route: [llength $held] registers and clock cells held in place"
 
-# repair slew, capacitance and fanout on the routed wires
+# Repair slew, capacitance and fanout on the routed wires. A level may keep a margin
+# (ROUTE_SLEW_MARGIN, percent) where extraction gives more slew than the global-route estimate.
 estimate_parasitics -global_routing
-repair_design -verbose
+if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
+  repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
+} else {
+  repair_design -verbose
+}
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 
-# repair setup, then hold at both corners
+# Repair setup, then hold at both corners. A level may set a wider setup margin
+# (ROUTE_SETUP_MARGIN) where extraction takes more than 10 ps from the global-route estimate.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 10 -verbose
+set setup_margin 10
+if { [info exists ::env(ROUTE_SETUP_MARGIN)] } {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
+repair_timing -setup -setup_margin $setup_margin -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental

@@ -39,6 +39,12 @@ export PARTITION_TOP_LAYER = M5
 # clock tree: one clock gate copy for every 40 um of its registers' spread along the band
 export CLOCK_GATE_MAX_SPAN = 40
 
+# Setup repair at global route keeps 40 ps: extraction took 31 ps from the estimate (run pcs_008).
+export ROUTE_SETUP_MARGIN = 40
+# Repair at global route keeps 20% of slew and capacitance: extraction put 30 data pins over the
+# 320 ps limit that the estimate had passed (run pcs_008).
+export ROUTE_SLEW_MARGIN = 20
+
 # placement
 # The band's rows start about 58% full once the south strip holds only the lane port buffers.
 # A target just above that fill spreads the cells evenly along the band, where a higher one

@@ -285,9 +285,23 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cut rows cut around [llength $keep_outs] keep-outs"
 
+# Under each SRAM, the row left between its keep-out and the partitions' has its rails fed
+# only from its ends: cells there dropped 7% on VSS (run pcs_008). A placement blockage keeps
+# cells out and leaves the row, so that the power grid still joins its rails.
+set partition_keep_out_top [ord::microns_to_dbu [expr { $strip + $lane_height + $::env(PARTITION_HALO_NORTH) }]]
+foreach sram $srams {
+  set box [$sram getBBox]
+  set south_edge [expr { [$box yMin] - [ord::microns_to_dbu $::env(SRAM_HALO_SOUTH)] }]
+  if { $south_edge > $partition_keep_out_top } {
+    set side [ord::microns_to_dbu $::env(SRAM_HALO_PINS)]
+    odb::dbBlockage_create $block [expr { [$box xMin] - $side }] $partition_keep_out_top \
+      [expr { [$box xMax] + $side }] $south_edge
+  }
+}
+
 # rows left to the band's own cells
 set sram_keep_out [expr { 2 * [llength $west] * ($sram_across + ($sram_gap / 2 + $::env(SRAM_HALO_PINS))) \
-  * ($sram_up + $::env(SRAM_HALO_SOUTH) + $core_top - $sram_y - $sram_up) }]
+  * ($core_top - $strip - $lane_height - $::env(PARTITION_HALO_NORTH)) }]
 set band_rows [expr { $width - 2 * $margin }]
 set band_rows [expr { $band_rows * ($band - $margin - $::env(PARTITION_HALO_NORTH)) - $sram_keep_out }]
 puts "floorplan: band rows outside the keep-outs [format %.1f $band_rows] um2,\
