@@ -90,7 +90,7 @@ Lane pins against the SerDes pitch
 Lanes 0 to 7 lie west to east on the south edge, each in a pitch segment of one eighth of the block's width, 53.568
 um. All lane pins are on M5, 24 nm wide. ``make lane-pins`` writes the measured table, with the position of each lane
 pin, to ``doc/lane_pins.csv`` from the top's floorplan database; the summary below is taken from that file (floorplan
-of commit 49f1b45), with x measured from the block's west edge. Within a lane the ``lane_rxd`` bits run in order west
+of commit 49f1b45, and unchanged by the die's growth north in commit 9f0c1fb), with x measured from the block's west edge. Within a lane the ``lane_rxd`` bits run in order west
 to east, bits 0 to 15 west of ``lane_clk[k]`` and 16 to 31 east of it, on every fourth M5 track that the partition's
 power straps leave free.
 

@@ -662,7 +662,8 @@ gate. A gated subtree that starts from one gate crosses the whole spread. Before
 therefore copied once for every 40 um of its registers' spread from west to east; each copy shares the gate's
 clock, enable and test enable and drives the registers of its stretch, so the logic is unchanged. The top's south
 strip holds only the lane port buffers, so that no register or clock branch of the band lies under the
-partitions.
+partitions. Every clock gate of the top is an ICGx4: an SRAM's gates drive one macro clock pin each, a net that the
+tree builder leaves unbuffered, and the other gates drive subtree roots up to 40 um away.
 
 Clock nets keep the default routing rule. A double-width rule cannot be drawn on ASAP7's M4 and M5, whose width table
 allows nothing between 24 and 120 nm, and double spacing alone left 722 router markers after two passes against 509
@@ -677,7 +678,9 @@ Power
 =====
 
 Each partition has M1 and M2 rails with M5 straps, and its supply pins on M5. The top adds M6 and M7 straps that join the
-partitions' M5 and the macros' M4 pins, and its supply pins are on M7. The static IR-drop limit of 2.5% per rail is
+partitions' M5 and the macros' M4 pins, and its supply pins are on M7. The standing macros' M4 rails run east-west, as
+M6 does, so M5 straps across each macro join the two. No row is left between the macros' keep-outs and the
+partitions': its rails would be fed only from their ends (a cell there dropped 7% on VSS in run pcs_008). The static IR-drop limit of 2.5% per rail is
 divided into 1.0% inside a partition and 1.5% in the top, because the drops add. Each SRAM macro is assumed to draw
 1.5 mW, which the top's limits add to each macro instance on top of its Liberty power.
 

@@ -6,13 +6,14 @@
 
 proc driver_has_load {name} {
   set pin [get_pins -quiet $name]
-  if {[llength $pin] == 0} {
-    set pin [get_ports -quiet $name]
-  }
-  if {[llength $pin] == 0} {
+  if {[llength $pin] > 0} {
+    set net [get_nets -quiet -of_objects $pin]
+  } elseif {[llength [get_ports -quiet $name]] > 0} {
+    # a port's net has the port's name at the top level
+    set net [get_nets -quiet $name]
+  } else {
     return 1
   }
-  set net [get_nets -quiet -of_objects $pin]
   if {[llength $net] == 0} {
     return 0
   }

@@ -191,6 +191,39 @@ if {[catch {
   source $sdc
   set_propagated_clock [all_clocks]
 
+  # The top's constraints see each partition as a block, so the crossings inside it carry no
+  # exception here. The partition's own (its set_max_delay and set_false_path lines on its
+  # cells and pins) are applied to each instance with the instance's path.
+  if {$top eq "unimak_pcs"} {
+    set partition_sdc [setting PARTITION_SDC $project_root/constraints/unimak_lane_common.sdc]
+    if {![file readable $partition_sdc]} {
+      fail "$partition_sdc cannot be read"
+      finish "flat_timing $mode $corner"
+    }
+    set handle [open $partition_sdc]
+    set exceptions {}
+    foreach line [split [read $handle] "\n"] {
+      if {[regexp {^set_(max_delay|false_path)\s} $line] && [regexp {get_(pins|cells) \{\*u_} $line]} {
+        lappend exceptions $line
+      }
+    }
+    close $handle
+    if {[llength $exceptions] == 0} {
+      fail "no crossing exception found in $partition_sdc"
+    }
+    set core_clock core_clk
+    set applied 0
+    foreach inst $partitions {
+      set path [get_full_name $inst]
+      foreach line $exceptions {
+        regsub -all {([\{ ])\*u_} $line "\\1$path/*u_" line
+        eval $line
+        incr applied
+      }
+    }
+    puts "  note [llength $exceptions] crossing exceptions of the partition applied to each instance ($applied in all)"
+  }
+
   # Setup and hold
   set setup [worst_slack -max]
   set hold [worst_slack -min]

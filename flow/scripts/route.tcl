@@ -28,9 +28,27 @@ foreach cell [[ord::get_db_block] getInsts] {
   if { $clocked && [$cell getPlacementStatus] eq "PLACED" } {
     $cell setPlacementStatus LOCKED
     lappend held $cell
+    set held_master($cell) [[$cell getMaster] getName]
   }
 }
 puts "route: [llength $held] registers and clock cells held in place"
+
+# A level that repairs with a wider setup margin (ROUTE_SETUP_MARGIN) may resize held
+# registers, and lets those move in legalization, since a locked cell that grew overlaps its
+# neighbours (run pcs_009).
+proc free_resized { } {
+  if { ![info exists ::env(ROUTE_SETUP_MARGIN)] } {
+    return
+  }
+  set freed 0
+  foreach cell $::held {
+    if { [$cell getPlacementStatus] eq "LOCKED" && [[$cell getMaster] getName] ne $::held_master($cell) } {
+      $cell setPlacementStatus PLACED
+      incr freed
+    }
+  }
+  puts "route: $freed resized registers and clock cells free to move"
+}
 
 # Repair slew, capacitance and fanout on the routed wires. A level may keep a margin
 # (ROUTE_SLEW_MARGIN, percent) where extraction gives more slew than the global-route estimate.
@@ -41,6 +59,7 @@ if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
   repair_design -verbose
 }
 global_route -start_incremental
+free_resized
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 
@@ -55,6 +74,7 @@ repair_timing -setup -setup_margin $setup_margin -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -verbose
 global_route -start_incremental
+free_resized
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 foreach cell $held {

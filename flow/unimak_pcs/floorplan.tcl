@@ -238,6 +238,25 @@ foreach sram $srams {
   }
 }
 
+# Under each end's SRAMs, the rows left between their keep-outs and the partitions' had their
+# rails fed only from their ends, and cells there dropped 7% on VSS (run pcs_008). One
+# keep-out spans each end's SRAMs and columns down to the partitions' keep-out, so that no row
+# is left there.
+set partition_keep_out_top [ord::microns_to_dbu [expr { $strip + $lane_height + $::env(PARTITION_HALO_NORTH) }]]
+foreach side [list $west $east] {
+  set x0 ""
+  set x1 ""
+  set y1 ""
+  foreach sram $side {
+    set box [$sram getBBox]
+    set x0 [expr { $x0 eq "" ? [$box xMin] : min($x0, [$box xMin]) }]
+    set x1 [expr { $x1 eq "" ? [$box xMax] : max($x1, [$box xMax]) }]
+    set y1 [expr { $y1 eq "" ? [$box yMin] : min($y1, [$box yMin]) }]
+  }
+  set halo [ord::microns_to_dbu $::env(SRAM_HALO_PINS)]
+  odb::dbBlockage_create $block [expr { $x0 - $halo }] $partition_keep_out_top [expr { $x1 + $halo }] $y1
+}
+
 # Cut the rows out of the keep-outs, so that the power stage's taps and end caps land at their
 # edges and not inside a blockage. Pieces under 1 um are dropped, because the power grid cannot
 # repair their rails (PDN-0179).
@@ -284,20 +303,6 @@ foreach row [$block getRows] {
   incr cut
 }
 puts "floorplan: $cut rows cut around [llength $keep_outs] keep-outs"
-
-# Under each SRAM, the row left between its keep-out and the partitions' has its rails fed
-# only from its ends: cells there dropped 7% on VSS (run pcs_008). A placement blockage keeps
-# cells out and leaves the row, so that the power grid still joins its rails.
-set partition_keep_out_top [ord::microns_to_dbu [expr { $strip + $lane_height + $::env(PARTITION_HALO_NORTH) }]]
-foreach sram $srams {
-  set box [$sram getBBox]
-  set south_edge [expr { [$box yMin] - [ord::microns_to_dbu $::env(SRAM_HALO_SOUTH)] }]
-  if { $south_edge > $partition_keep_out_top } {
-    set side [ord::microns_to_dbu $::env(SRAM_HALO_PINS)]
-    odb::dbBlockage_create $block [expr { [$box xMin] - $side }] $partition_keep_out_top \
-      [expr { [$box xMax] + $side }] $south_edge
-  }
-}
 
 # rows left to the band's own cells
 set sram_keep_out [expr { 2 * [llength $west] * ($sram_across + ($sram_gap / 2 + $::env(SRAM_HALO_PINS))) \
