@@ -153,6 +153,15 @@ ci:
 
 .PHONY: lane-place-checks pcs-place-checks ci
 
+# the layout pictures in doc/images, from the routed databases
+pictures:
+	QT_QPA_PLATFORM=offscreen ODB=$(PCS)/6_final.odb OUTPUT=doc/images/unimak_pcs_routed.png WIDTH=1000 \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+	QT_QPA_PLATFORM=offscreen ODB=$(LANE)/6_final.odb OUTPUT=doc/images/unimak_lane_routed.png WIDTH=320 \
+	  openroad -no_init -exit scripts/layout_picture.tcl
+
+.PHONY: pictures
+
 # router pin access of the SRAM in the floorplan's orientations (R90 fails: DR-14)
 sram-pin-access:
 	$(foreach orient,R0 MY,ORIENT=$(orient) openroad -no_init -exit scripts/sram_pin_access.tcl &&) true

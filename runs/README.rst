@@ -122,6 +122,26 @@ run with its diagnosis and fix is in the file named in the first column.
      - 
      - 
      - 
+   * - pcs_008_standing_srams.rst
+     - unimak_pcs
+     - 9f0c1fb
+     - SRAMs standing; detailed route (0 markers), GDS, whole sign-off run (six checks open)
+     - -18.3 (extracted)
+     - -41.1
+     - +2.9 (FF)
+     - 0
+     - 0
+     - 4,134
+   * - pcs_009_first_clean_route.rst
+     - unimak_pcs
+     - 6a2e735
+     - detailed route (0 markers), GDS, whole sign-off run with --record
+     - met (sign-off)
+     - 0
+     - -2.3 (FF, one path)
+     - 0
+     - 0
+     - see record
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the

@@ -7,62 +7,66 @@ write the codewords into elastic buffers. The top (`unimak_pcs`) reads the eight
 symbols to the link layer, packs packet data into 128-bit beats with a CRC-32 check, and buffers the packets in eight
 `fakeregfile_128x64` macros ahead of the switch fabric. An AHB-Lite slave holds lane status and error counts.
 
-![The top level after placement: eight lane partitions in a row at the SerDes pitch, the band with the eight SRAM macros above them](doc/images/unimak_pcs_placed.png)
+![The routed top level: eight lane partitions in a row at the SerDes pitch, the band above them with four standing SRAM macros at each end](doc/images/unimak_pcs_routed.png)
 
-The top after placement (run pcs_005, commit ada6443): the eight partitions `u_lane_0` to `u_lane_7` at the 53.6 um SerDes pitch, and the band above them with the four west and four east SRAM macros at the die's two ends.
+The routed top (run pcs_009, commit 6a2e735; `make pictures`): the eight partitions `u_lane_0` to `u_lane_7` at the
+53.568 um SerDes pitch, and the band above them with four standing SRAM macros at each end. The die is 428.544 x
+85.320 um.
 
-The design is **not signed off**. The lane partition passes every sign-off check (run lane_002); the top is placed
-and has its clock trees, but its routing stops at pin access on the SRAM macros, so it has no GDS and no whole
-sign-off run. What is closed and what is open is listed below, with the commit and run behind each figure.
+![The routed lane partition](doc/images/unimak_lane_routed.png)
+
+The routed lane partition, 52.416 x 46.440 um (run lane_002).
+
+The design is **not signed off**. The lane partition passes every sign-off check (SIGNOFF PASS, run lane_002). The top
+is routed to GDS and has a whole sign-off run (run pcs_009) that misses by one hold path of 2.3 ps at FF and five
+slew pins at SS (worst 365 ps against 320 ps), and its floorplan misses two targets that the standing SRAMs force
+(aspect 5.02:1 against 6:1, starting utilization 33.3% against 52%, DR-14). What is closed and what is open is listed
+below, with the commit and run behind each figure.
 
 ## Targets and results
 
 Figures are from the runs named, at the SS corner unless stated. Runs are recorded in `runs/`. "Est." marks a figure
-that rests on estimated parasitics or on the SRAM's typical-only Liberty. Sign-off figures of the partition are from
-`signoff run signoff/unimak_lane.toml` on commit d18ea16 (run lane_002).
+that rests on estimated parasitics or on the SRAM's typical-only Liberty. Sign-off figures are from `signoff run` on
+the databases of run lane_002 (commit d18ea16) and run pcs_009 (commit 6a2e735); "own" marks the project's scripts
+on the same databases.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 941.17 ps, setup met at SS | +94.3 ps (sign-off, extracted); shift mode +111.2 ps | lane_002 |
-| core clock, top | 941.17 ps | +11.2 ps placed; +11.1 ps after the tree and repair (est.); not routed | pcs_007 |
-| lane clocks | 3102.7 ps | +1516.0 ps partition (extracted); +1358.9 ps at the top placed (est.) | lane_002, pcs_007 |
-| AHB clock | 4000 ps | +1743.7 ps placed (est.) | pcs_007 |
-| hold at FF | no violation | partition +5.8 ps (sign-off); top +10.0 ps after repair (est.) | lane_002, pcs_007 |
-| Gray buses | 900 ps, spread 150 ps | partition routed: write pointer 311.4 ps, spread 48.0 ps; read pointer 200.5 ps, spread 18.9 ps (SS, clock latency in); the 16 buses and the AHB crossings at the top not measured | lane_002, scripts/gray_report.tcl |
-| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | partition 19.7 ps skew, 78.5 ps mean arrival (sign-off); top's own registers 327.8 to 474.2 ps, skew 146.4 ps before routing (open); flat not measured | lane_002, pcs_007 |
-| lane clock skew, insertion | 80 ps, 350 ps | partition 156.1 to 209.8 ps at SS with the port driver (53.7 ps) | lane_002 |
-| SLVT share | at most 25% of cells | 5.4% partition (routed), 0% top (placed) | lane_002, pcs_007 |
-| starting utilization | 58% partition, 52% top | 57.4% partition, 51.1% top region (56.4% of the band's free rows) | lane_002, pcs_007 |
-| channels | at most 12 um | 1.152 um | pcs_007 |
-| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.147% (sign-off); top not measured | lane_002 |
-| scan chains | at most 300 flops | 269 partition; top 293 (placement) | lane_002, pcs_005 |
+| core clock, partition | 941.17 ps, setup met at SS | +94.3 ps (sign-off); shift mode +111.2 ps | lane_002 |
+| core clock, top | 941.17 ps, setup met at SS | met at every corner and mode (sign-off); flat across the hierarchy: see below | pcs_009 |
+| hold | no violation at any corner | partition +5.8 ps at FF (sign-off); top -2.3 ps at FF on one path (`u_lane_6/evt_lock_loss` to `lock_loss_q[6]`), open | lane_002, pcs_009 |
+| slew | 320 ps | partition met; top 5 pins over at SS, worst 364.9 ps, open | lane_002, pcs_009 |
+| Gray buses | 900 ps, spread 150 ps | partition: write pointer 311.4 ps, spread 48.0 ps; read pointer 200.5 ps, spread 18.9 ps (SS, own); top: see `signoff/pending` | lane_002, pcs_009 |
+| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | partition 19.7 ps across its clocks (sign-off); top's own registers 230.7 to 388.2 ps after the tree (est.); flat: see `signoff/pending` | lane_002, pcs_009 |
+| lane clock skew, insertion | 80 ps, 350 ps | 156.1 to 209.8 ps at SS with the port driver (53.7 ps) | lane_002 |
+| SLVT share | at most 25% of cells | 5.4% partition, 3.9% top | lane_002, pcs_009 |
+| aspect ratio | 6:1 | 5.02:1 (428.544 x 85.320 um), open: standing SRAMs (DR-14) | pcs_009 |
+| starting utilization | 58% partition, 52% top | 57.4% partition; 33.3% top, open: standing SRAMs (DR-14) | lane_002, pcs_009 |
+| channels | at most 12 um | 1.152 um | pcs_009 |
+| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.147% (sign-off); top: see `signoff/pending` | lane_002, pcs_009 |
+| scan chains | at most 300 flops | partition 10 chains, longest 269; top 98 chains with the partitions', longest 298; shift simulation passes (own) | lane_002, pcs_009 |
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group | bench, run throughput |
 | latency | at most 16 core cycles | 13 core cycles | bench, run latency |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.3% / 98.5%, 26/30, 18/20 (7675657); partition 100% / 98.7%, 27/30, 19/20 (sign-off, lane_002) | signoff coverage and mutants |
-| north-edge ports | item 5 budgets at SS and FF | not measured (top not routed) | open |
-| sign-off | SIGNOFF PASS on both levels | partition: every check passes (see Status); top: no whole run | lane_002 |
+| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS; top: see Status | lane_002, pcs_009 |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of both levels with `EB_DEPTH` = 28 (frozen
 at commit 7675657, see the specification's "RTL freeze"), the self-checking testbench (11 runs, all passing, with
 coverage and mutants in CI), constraints of both levels in both modes, the partition from RTL to GDS and views with
-every sign-off check passing, and the project's own checks (floorplan and scan targets with the pins clear of the
-power straps, placement gate, Gray-bus report, flat timing, four-state and scan shift simulations, lane pin table in
-`doc/lane_pins.csv`). On the routed partition the floorplan check, the scan shift simulation (10 chains, longest 269
-flops), the four-state simulation of the final netlist and the Gray-bus report at SS and FF pass.
+SIGNOFF PASS, the top from RTL to GDS with a whole sign-off run, and the project's own checks (floorplan and scan
+targets with the pins clear of the power straps, SRAM pin access in the floorplan's orientations, placement gate,
+Gray-bus report, flat timing with the partitions' crossing exceptions, four-state and scan shift simulations, lane
+pin table in `doc/lane_pins.csv`). CI (`make ci`) passes on a clean clone of commit 6a2e735 (10 passed, 0 failed).
 
 Open, each listed in `signoff/pending` with its figure:
 
-* The top's route stops in the router's pin access (`DRT-0073`) on `rdata_out[0]` of the SRAM macros (run pcs_007).
-  That pin lies 24 nm from the macro's M4 VSS rail, so it can only leave on M4 straight out of the macro's edge,
-  which in the R90 and MXR90 orientations of the floorplan is M4's non-preferred direction. The top therefore has
-  no routing, GDS or whole sign-off run, and the flat timing, the Gray-bus report at the top, IR drop and the
-  north-edge port figures are not measured there. The placed top with its trees is kept as the restart point.
-* The top's core tree spans 327.8 to 474.2 ps at SS before routing: 146.4 ps among its own registers, over the
-  100 ps that the specification sets across the hierarchy. Clock-gate cloning took 42 ps off it (run pcs_007).
-* The partition's last whole run (with `--record`) failed only on the pending rows that had nothing left under
-  them; those rows were removed, and the run after that is the one named in the sign-off row above.
+* The SRAM macro's pins cannot be reached by the router in R90 (DR-14), so the macros stand in R0 and MY and the die
+  grows north: 5.02:1 against 6:1, and the top's starting utilization is 33.3% against 52%.
+* The top's whole sign-off run misses by one hold path of 2.3 ps at FF and five slew pins at SS. Both need an ECO
+  on the routed database that routes only the nets it touches; the ECO stage tried on run pcs_008 rerouted every net
+  and was stopped.
 * The locked `cells` of both levels is twice the requirements' estimate. The project's configurations tighten the size
   bar to 1.5 times the estimate. The partition is 7,951 cells against a planned 20,000.
 
@@ -79,8 +83,9 @@ project's sign-off: its checks are not repeated here.
 | `make ci` | the test command: `signoff` lock, design, bench, coverage and mutants on both levels, the case files against their generator, the partition through global placement with its floorplan and scan check, and `signoff --early` on both levels |
 | `make lane` / `make pcs` | synthesis, floorplan and placement of a level; a stage is redone when the content of its inputs changes |
 | `make lane-views` | the partition through clock tree, routing, GDS and its timing views |
-| `make pcs-route` | the top through clock tree and routing, on the partition's views (stops at pin access, see Status) |
-| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts on the routed databases (the top's stages stop at routing for now) |
+| `make pcs-final` | the top through clock tree, routing, GDS, on the partition's views |
+| `make sram-pin-access`, `make pictures` | the SRAM pin access check; the layout pictures in `doc/images` |
+| `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts on the routed databases |
 
 Build products go to `build/`, which you may link to a cache folder. The layout:
 
