@@ -33,12 +33,12 @@ on the same databases.
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.17 ps, setup met at SS | +94.3 ps (sign-off); shift mode +111.2 ps | lane_002 |
-| core clock, top | 941.17 ps, setup met at SS | met at every corner and mode (sign-off); flat across the hierarchy: see below | pcs_009 |
-| hold | no violation at any corner | partition +5.8 ps at FF (sign-off); top -2.3 ps at FF on one path (`u_lane_6/evt_lock_loss` to `lock_loss_q[6]`), open | lane_002, pcs_009 |
+| core clock, top | 941.17 ps, setup met at SS | met at every corner and mode (sign-off); flat across the hierarchy +22.4 ps at SS (own) | pcs_009 |
+| hold | no violation at any corner | partition +5.8 ps at FF (sign-off); top -2.3 ps at FF on one path (`u_lane_6/evt_lock_loss` to `lock_loss_q[6]`), -11.7 ps flat (own), open | lane_002, pcs_009 |
 | slew | 320 ps | partition met; top 5 pins over at SS, worst 364.9 ps, open | lane_002, pcs_009 |
-| Gray buses | 900 ps, spread 150 ps | partition: write pointer 311.4 ps, spread 48.0 ps; read pointer 200.5 ps, spread 18.9 ps (SS, own); top: see `signoff/pending` | lane_002, pcs_009 |
-| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | partition 19.7 ps across its clocks (sign-off); top's own registers 230.7 to 388.2 ps after the tree (est.); flat: see `signoff/pending` | lane_002, pcs_009 |
-| lane clock skew, insertion | 80 ps, 350 ps | 156.1 to 209.8 ps at SS with the port driver (53.7 ps) | lane_002 |
+| Gray buses | 900 ps, spread 150 ps | all 16 lane buses and the AHB crossings at SS and FF: largest 456.4 ps (AHB held read data), widest spread 66.7 ps (AHB held address), clock latency included (own) | pcs_009 |
+| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | flat: 9.7 ps inside each partition; 139.3 ps across the hierarchy at SS (93.1 ps at FF), open; insertion 403.3 ps (own) | pcs_009 |
+| lane clock skew, insertion | 80 ps, 350 ps | flat: 19.6 ps skew, 209.2 ps insertion from the partition's pin (own) | pcs_009 |
 | SLVT share | at most 25% of cells | 5.4% partition, 3.9% top | lane_002, pcs_009 |
 | aspect ratio | 6:1 | 5.02:1 (428.544 x 85.320 um), open: standing SRAMs (DR-14) | pcs_009 |
 | starting utilization | 58% partition, 52% top | 57.4% partition; 33.3% top, open: standing SRAMs (DR-14) | lane_002, pcs_009 |
@@ -64,9 +64,15 @@ Open, each listed in `signoff/pending` with its figure:
 
 * The SRAM macro's pins cannot be reached by the router in R90 (DR-14), so the macros stand in R0 and MY and the die
   grows north: 5.02:1 against 6:1, and the top's starting utilization is 33.3% against 52%.
-* The top's whole sign-off run misses by one hold path of 2.3 ps at FF and five slew pins at SS. Both need an ECO
-  on the routed database that routes only the nets it touches; the ECO stage tried on run pcs_008 rerouted every net
-  and was stopped.
+* The top's whole sign-off run misses by one hold path of 2.3 ps at FF (-11.7 ps flat), five slew pins at SS (worst
+  364.9 ps against 320 ps) and one scan port register clocked 63 ps from the mean (47.1 ps allowed). The first two
+  need an ECO on the routed database that routes only the nets it touches; the ECO stage tried on run pcs_008
+  rerouted every net and was stopped.
+* The core clock's skew across the hierarchy is 139.3 ps at SS against 100 ps (flat, run pcs_009). The top's tree
+  is the tree builder's, with each clock gate copied per 40 um of its registers' spread; its own registers span
+  230.7 to 388.2 ps after the tree.
+* `make signoff` chains every stage and check, but was not run from a clean checkout in this state; the figures
+  come from the stage and check runs named in the table.
 * The locked `cells` of both levels is twice the requirements' estimate. The project's configurations tighten the size
   bar to 1.5 times the estimate. The partition is 7,951 cells against a planned 20,000.
 
