@@ -135,13 +135,13 @@ run with its diagnosis and fix is in the file named in the first column.
    * - pcs_009_first_clean_route.rst
      - unimak_pcs
      - 6a2e735
-     - detailed route (0 markers), GDS, whole sign-off run with --record
-     - met (sign-off)
+     - detailed route (0 markers), GDS, whole sign-off run with --record (26 checks pass)
+     - +22.4 (sign-off)
      - 0
      - -2.3 (FF, one path)
      - 0
      - 0
-     - see record
+     - 4,221
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the

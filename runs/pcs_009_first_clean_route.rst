@@ -35,7 +35,19 @@ Flow figures
 Sign-off
 --------
 
-See the table of runs and ``signoff/pending`` for the verdict of each check. The misses left are small:
+The whole run (``--record``, which wrote the top's rows of ``runs/signoff.csv``) passed 26 checks, among them
+equiv, rtl, gatesim, lvs, drc, ir, power, crossings, macros, structure, routing, corners and levels, and failed
+slack, clocks and electrical, now listed in ``signoff/pending``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL unimak_pcs (not signed off): 26 passed; failed: slack, clocks, electrical
+   figures: synth_cells=23462 die_area_um2=36563 cell_area_um2=4221.3 wire_length_um=2.9125e+05 power_mw=36.916
+            setup_slack_ns=0.022366 hold_slack_ns=-0.002333 timed_endpoints=23271
+   fail port_skew/func/SS/core_clk: 0.063001 ns (at most 0.047059), u_compactor.group_codeword[92]$_DFF_P_/CLK at 0.2722, mean 0.3352; 1 of 226 port registers over
+   ir_drop_pct 0.863 (6.0 mV); power 36.9 mW, of which 26.3 mW the eight SRAMs; logic cells 21,729; 80,025 over all levels
+
+The hold and slew misses:
 
 .. code-block:: text
 
@@ -53,3 +65,8 @@ The project's own scripts on this run's databases (logs in ``build/own``):
 * four-state simulation of the final netlists (the top with the eight partitions): PASS, no control output unknown
   in 600 core cycles after reset;
 * scan shift simulation: PASS, 98 chains shift 96 random bits each, the longest 298 flops.
+* Gray-bus report at SS and FF: PASS; all 16 lane buses and the AHB crossings, largest 456.4 ps (AHB held read
+  data), widest spread 66.7 ps (AHB held address and write), clock latency included;
+* flat timing across the hierarchy: setup met in both modes at SS and FF (worst +22.4 ps at SS); hold -11.7 ps at FF
+  in both modes on the path that sign-off reads at -2.3 ps; core skew 139.3 ps at SS (93.1 ps at FF) against 100 ps;
+  insertion 403.3 ps; inside each partition 9.7 ps core and 19.6 ps lane skew, lane insertion 209.2 ps.

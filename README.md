@@ -43,12 +43,13 @@ on the same databases.
 | aspect ratio | 6:1 | 5.02:1 (428.544 x 85.320 um), open: standing SRAMs (DR-14) | pcs_009 |
 | starting utilization | 58% partition, 52% top | 57.4% partition; 33.3% top, open: standing SRAMs (DR-14) | lane_002, pcs_009 |
 | channels | at most 12 um | 1.152 um | pcs_009 |
-| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.147% (sign-off); top: see `signoff/pending` | lane_002, pcs_009 |
+| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.147%, top 0.863% (sign-off) | lane_002, pcs_009 |
 | scan chains | at most 300 flops | partition 10 chains, longest 269; top 98 chains with the partitions', longest 298; shift simulation passes (own) | lane_002, pcs_009 |
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group | bench, run throughput |
 | latency | at most 16 core cycles | 13 core cycles | bench, run latency |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | top 99.3% / 98.5%, 26/30, 18/20 (7675657); partition 100% / 98.7%, 27/30, 19/20 (sign-off, lane_002) | signoff coverage and mutants |
-| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS; top: see Status | lane_002, pcs_009 |
+| power (workload, TT) | | partition 1.632 mW; top 36.9 mW, of which 26.3 mW the eight SRAMs (sign-off) | lane_002, pcs_009 |
+| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS; top 26 checks pass, slack, clocks and electrical miss (see Status) | lane_002, pcs_009 |
 
 ## Status
 
