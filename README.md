@@ -66,7 +66,7 @@ Open, each listed in `signoff/pending` with its figure:
 * The SRAM macro's pins cannot be reached by the router in R90 (DR-14), so the macros stand in R0 and MY and the die
   grows north: 5.02:1 against 6:1, and the top's starting utilization is 33.3% against 52%.
 * The top's whole sign-off run misses by one hold path of 2.3 ps at FF (-11.7 ps flat), five slew pins at SS (worst
-  364.9 ps against 320 ps) and one scan port register clocked 63 ps from the mean (47.1 ps allowed). The first two
+  364.9 ps against 320 ps) and one port register (`u_compactor.group_codeword[92]`) clocked 63 ps from the mean (47.1 ps allowed). The first two
   need an ECO on the routed database that routes only the nets it touches; the ECO stage tried on run pcs_008
   rerouted every net and was stopped.
 * The core clock's skew across the hierarchy is 139.3 ps at SS against 100 ps (flat, run pcs_009). The top's tree
