@@ -1,8 +1,8 @@
 include = "signoff/unimak_lane.limits.toml"
 design = "designs/unimak_lane.json"
 
-# The locked cells figure is twice the requirements' estimate of 20,000, so the synthesized netlist is held to
-# 1.5 times the estimate instead of 1.5 times that figure.
+# The locked cells figure is twice the planned size of 8,000 cells. The synthesized netlist is held to
+# 1.5 times the planned size.
 [limits]
 size_ratio = 0.75
 

@@ -12,8 +12,8 @@ lane_views = "build/unimak_lane/views"
 name = "fakeregfile_128x64"
 model = ["tb/models/fakeregfile_128x64.sv"]
 
-# The locked cells figure is twice the requirements' estimate of 17,000, so the synthesized netlist is held to
-# 1.5 times the estimate instead of 1.5 times that figure.
+# The locked cells figure is twice the planned size of 17,000 cells. The synthesized netlist is held to
+# 1.5 times the planned size.
 [limits]
 size_ratio = 0.75
 
