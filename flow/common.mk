@@ -42,13 +42,11 @@ export LANE_COUNT = 8
 export PARTITION_MARGIN = 0.54
 export SOUTH_STRIP = 2.16
 
-# The top's cells all sit in the band. At 0.51 the die is the same as at 0.52, but the partition
-# snaps one 0.576 um step wider and 0.54 um lower, which the band gains. The top region then
-# starts 51% full.
-export TOP_UTILIZATION = 0.51
+export TOP_UTILIZATION = 0.52
 
-# The channels carry no cells and no routes that need them, so the partitions take the width.
-export PARTITION_CHANNEL = 0.576
+# Each pitch segment holds a partition and one SRAM column. The space between two partitions
+# above an SRAM is a plain channel, so the column is held to the channel limit.
+export SRAM_COLUMN_MAX = 12.0
 
 # The partition's width follows the pitch, and so the die, which holds the top's own cells too.
 # This is the top's synthesized standard cell area. The top's floorplan reports its own measure
