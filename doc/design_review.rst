@@ -4,7 +4,7 @@ Unimak-PCS design review
 
 Before design work began, the plan was worked through with concrete cases and its budgets were recomputed. The fixed
 plan was then checked again in the same way. DR-1 to DR-11 come from the first pass and DR-12 and DR-13 from the
-second. DR-14 was found by the top's first route (run pcs_007). The fixes are part of *Unimak-PCS specification*. The runs named below are the testbench runs listed in its
+second. DR-14 was found by the top's first route (run pcs_007). DR-15 to DR-20 come from the same kind of review of the revised floorplan and core clock plan, which DR-14 made necessary. The fixes are part of *Unimak-PCS specification*. The runs named below are the testbench runs listed in its
 section "Verification".
 
 .. list-table::
@@ -128,3 +128,53 @@ section "Verification".
        utilization then miss their targets, a conflict recorded under DR-1's rule.
      - pin access of the route stage; orientation check in the floorplan script; a one-macro pin access test in
        each orientation (run pcs_008)
+   * - DR-15
+     - At 6:1 the top's region above and below the partition row is about 11 um tall with the strip and keep-outs.
+       If the reader, decoder, compaction and queues are left to the placer, they spread over about 240 um of the
+       band, over the slot registers and both write buses, and their own nets cross the centre cut, which the
+       460-net count leaves out.
+     - serious
+     - The band is planned per module from the synthesized areas: the slot registers of lane k above partition k,
+       the centre flops (reader, decoder, compaction, CRC, output queue, buffer control) in a centre area sized
+       from their measured area at 60%, the control-symbol and descriptor queues in the teeth nearest the centre,
+       the counters and the AHB bridge at the east end. The centre cut is counted with every net that crosses it.
+     - top placement and global route on the new floorplan, with module areas, cut counts and congestion (run
+       pcs_010)
+   * - DR-16
+     - With bits 63:0 in teeth 0 to 3 and bits 127:64 in teeth 4 to 7, bank 0's low half is four teeth from the
+       centre and its high half one. The halves of one beat then arrive in different cycles if the read chains are
+       registered per tooth.
+     - serious
+     - Bank k stands in teeth 3-k (bits 63:0) and 4+k (bits 127:64), so both halves lie at the same distance from
+       the centre. Every bank read has one fixed latency of two core cycles, and the four-entry output queue under
+       ``pkt_ready`` is sized from it.
+     - floorplan check of each macro's segment and distance; ``stalls`` and ``line_rate`` runs
+   * - DR-17
+     - With a 53.56 um pitch and 41 um partitions the space between partitions is 12.56 um, and above a macro it is
+       a plain channel 0.56 um over the 12 um limit.
+     - minor
+     - The SRAM column is at most 12.0 um (11.52 um measured: back gap 0.576 um, macro 8.36 um, pin column
+       2.584 um), and the partition takes the rest of the pitch, rounded up to the 0.576 um grid.
+     - channel and column widths in the floorplan check
+   * - DR-18
+     - M4 and M6 both run east-west, so only vertical straps join a macro's M4 supply pins. At an M7 pitch above
+       8.36 um a macro gets one crossing or none, and the short rows of the pin columns may get no strap at all.
+     - minor
+     - Three pairs of M5 straps cross every macro and land on M6, and the pin columns get straps from the top's
+       grid, completed by the power grid's channel repair where the pitch misses one net.
+     - strap count per macro in the floorplan check, the placement gate's unconnected-supply check and the top's
+       IR-drop check
+   * - DR-19
+     - At 500 ps of core insertion, the ``pkt_*`` outputs would reach the port after their 470 ps budget.
+     - none
+     - No fix. Port budgets count from the mean clock arrival at the port registers, so the insertion does not use
+       them. The port registers must stay within 5% of the period of their mean, which the sign-off command checks.
+     - port budget and port-register skew checks of the sign-off command
+   * - DR-20
+     - "Less its launch clock's insertion budget (about 500 ps lane-launched, 300 ps core-launched)" can be read
+       as a 300 ps insertion budget for core-launched buses, which would allow a 600 ps bound and an arrival of
+       about 1,050 ps.
+     - minor
+     - The bounds themselves are stated: 500 ps on lane-launched buses and 300 ps on core-launched ones, and the
+       Gray-bus report measures arrival with clock latency included. The constraints already used these bounds.
+     - Gray-bus report at SS and FF

@@ -6,8 +6,12 @@ load_stage 2_floorplan.odb
 set block [ord::get_db_block]
 set chain_limit $::env(SCAN_CHAIN_LIMIT)
 
-# place by wirelength to find where the flops go
+# place by wirelength to find where the flops go, then follow the level's module plan if it has one
 global_placement -density $::env(PLACE_DENSITY)
+set plan [file join [file dirname [info script]] .. $design module_plan.tcl]
+if { [file exists $plan] } {
+  source $plan
+}
 
 # Return the flop that drives a D pin through buffers and inverters only, or "".
 proc launching_flop { cell } {

@@ -23,13 +23,15 @@ SLOW_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_slow.lib
 FAST_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_fast.lib
 TYPICAL_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_typical.lib
 
-# floorplan keep-outs in um, the SRAMs' south side being their pin side
+# floorplan keep-outs in um
 export PARTITION_HALO_NORTH = 1.08
 export PARTITION_HALO_SOUTH = 0.54
-export SRAM_HALO_SOUTH = 1.08
-# the standing SRAMs' pin side, and the column between two SRAMs whose pins face each other
+export SRAM_HALO_SOUTH = 0.54
+export SRAM_HALO_NORTH = 0.54
+# the standing SRAMs' pin side, and the gap behind them that keeps the core margin at the
+# die's ends
 export SRAM_HALO_PINS = 1.2
-export SRAM_COLUMN = 12
+export SRAM_BACK_GAP = 0.576
 
 # routing, the partitions' own layers ending at M5
 export MIN_ROUTING_LAYER = M2
@@ -52,6 +54,8 @@ export ROUTE_SLEW_MARGIN = 20
 # the strip.
 export PLACE_DENSITY = 0.62
 export PLACE_REPAIR_TIMING = 1
+# flop density of the centre's planned area in the band
+export PLAN_DENSITY = 0.6
 export PLACE_REPAIR_ITERATIONS = 1000
 
 # M7 straps of the power grid, a VSS and VDD pair each pitch, which reach the outline. The

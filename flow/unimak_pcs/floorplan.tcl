@@ -99,52 +99,66 @@ set sram_area [expr { $::env(SRAM_COUNT) * $sram_width * $sram_height }]
 set top_region_area [expr { ($cell_area + $sram_area) / $::env(TOP_UTILIZATION) }]
 set die_area [expr { $lanes * $lane_width * $lane_height + $top_region_area }]
 
-# Derive the die at DIE_ASPECT:1 and snap the SerDes pitch to the partition's 0.576 um grid.
+# Derive the die. Its width is eight SerDes pitches, each holding a partition and one SRAM
+# column, with the pitch snapped up to the partition's 0.576 um grid. Its height is the largest
+# whole number of rows at which the top's region, the core less the partition outlines, still
+# starts TOP_UTILIZATION full.
 set grid_x 0.576
-set grid_y 2.16
+set margin $::env(PARTITION_MARGIN)
 set die_width [expr { sqrt($::env(DIE_ASPECT) * $die_area) }]
 set pitch [expr { ceil($die_width / $lanes / $grid_x) * $grid_x }]
 set width [expr { $lanes * $pitch }]
-set height [expr { ceil($width / $::env(DIE_ASPECT) / 0.54) * 0.54 }]
-set channel [expr { $pitch - $lane_width }]
+set core_needed [expr { $top_region_area + $lanes * $lane_width * $lane_height }]
+set height [expr { floor(($core_needed / ($width - 2 * $margin) + 2 * $margin) / 0.54) * 0.54 }]
+set core_area [expr { ($width - 2 * $margin) * ($height - 2 * $margin) }]
+set region_area [expr { $core_area - $lanes * $lane_width * $lane_height }]
+set column [expr { $pitch - $lane_width }]
 set strip $::env(SOUTH_STRIP)
-
-# The band must hold the standing SRAMs with their south keep-out above the partitions' own
-# and the core margin above them. Where the derived height falls short, the die grows north
-# and its aspect ratio falls below the target.
-set band_needed [expr { $::env(PARTITION_HALO_NORTH) + $::env(SRAM_HALO_SOUTH) + $sram_up \
-  + $::env(PARTITION_MARGIN) }]
-set height_needed [expr { ceil(($strip + $lane_height + $band_needed) / 0.54) * 0.54 }]
-if { $height < $height_needed } {
-  puts "floorplan: CONFLICT the band of [format %.2f [expr { $height - $strip - $lane_height }]] um\
-at $::env(DIE_ASPECT):1 does not hold the standing SRAMs; the die grows to [format %.2f $height_needed] um,\
-[format %.2f [expr { $width / $height_needed }]]:1"
-  set height $height_needed
-}
 set band [expr { $height - $strip - $lane_height }]
 
 puts "floorplan: top cell area [format %.1f $cell_area] um2 (partition budget $::env(TOP_CELL_AREA_BUDGET) um2)"
 puts "floorplan: SRAMs [llength $srams] x [format %.2f $sram_width] x [format %.2f $sram_height] um = [format %.1f $sram_area] um2"
 puts "floorplan: top region ([format %.1f $cell_area] + [format %.1f $sram_area]) / $::env(TOP_UTILIZATION) = [format %.1f $top_region_area] um2"
 puts "floorplan: partitions $lanes x [format %.3f $lane_width] x [format %.3f $lane_height] um"
-puts "floorplan: die [format %.1f $die_area] um2 at $::env(DIE_ASPECT):1, [format %.3f $width] x [format %.3f $height] um"
-puts "floorplan: SerDes pitch [format %.3f $pitch] um, channel [format %.3f $channel] um"
+puts "floorplan: die [format %.3f $width] x [format %.3f $height] um ([format %.1f [expr { $width * $height }]] um2),\
+[format %.3f [expr { $width / $height }]]:1"
+puts "floorplan: top region [format %.1f $region_area] um2, starting [format %.2f [expr { 100.0 * ($cell_area + $sram_area) / $region_area }]]% full"
+puts "floorplan: SerDes pitch [format %.3f $pitch] um, SRAM column [format %.3f $column] um"
 puts "floorplan: south strip $strip um, top band [format %.3f $band] um"
-if { $channel < 0 || $channel > 12 } {
-  puts "floorplan: CONFLICT the channel of [format %.2f $channel] um is outside 0 to 12 um"
+if { $column < $sram_across || $column > $::env(SRAM_COLUMN_MAX) } {
+  puts "floorplan: CONFLICT the SRAM column of [format %.3f $column] um is outside\
+[format %.2f $sram_across] to $::env(SRAM_COLUMN_MAX) um"
+}
+if { abs($width / $height / $::env(DIE_ASPECT) - 1.0) > 0.02 } {
+  puts "floorplan: CONFLICT the aspect ratio [format %.3f [expr { $width / $height }]]:1 is off $::env(DIE_ASPECT):1"
 }
 
-set margin $::env(PARTITION_MARGIN)
 initialize_floorplan -die_area [list 0 0 $width $height] \
   -core_area [list $margin $margin [expr { $width - $margin }] [expr { $height - $margin }]] \
   -site $::env(PLACE_SITE)
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Partitions u_lane_0 to u_lane_7 west to east, one in each pitch segment above the south strip.
+# Each pitch segment holds a partition and an SRAM column. In the west half the column lies at
+# the segment's west side and in the east half at its east side, so that the layout mirrors
+# about the centre, u_lane_3 and u_lane_4 abut there, and each column sits between two
+# partitions or between a partition and the die's short end.
+set half [expr { $lanes / 2 }]
+proc column_x { segment } {
+  global pitch column half
+  if { $segment < $half } {
+    return [expr { $segment * $pitch }]
+  }
+  return [expr { ($segment + 1) * $pitch - $column }]
+}
 foreach partition $partitions {
   regexp {([0-9]+)$} [$partition getName] -> lane
-  set x [expr { round(($lane * $pitch + $channel / 2) / $grid_x) * $grid_x }]
+  if { $lane < $half } {
+    set x [expr { $lane * $pitch + $column }]
+  } else {
+    set x [expr { $lane * $pitch }]
+  }
+  set x [expr { round($x / $grid_x) * $grid_x }]
   place_macro -macro_name [$partition getName] -location [list $x $strip] -orientation R0 -exact
 }
 
@@ -159,28 +173,18 @@ foreach partition $partitions {
   }
 }
 
-# SRAMs stand at the band's two ends, four at each, the west ones holding bits 63:0 and the
-# east ones bits 127:64, so that the centre keeps the band's full height for the compactor and
-# the queues. Each end holds two pairs: in a pair two SRAMs face each other across a column of
-# SRAM_COLUMN um that holds their write-data buffers and read multiplexers, and the pairs stand
-# back to back. R0 puts the pins on the west edge and MY on the east edge.
+# An SRAM stands at the south end of each column, just above the strip, with its pins toward
+# the column's partition across a pin column for the buffers and multiplexers that serve it.
+# Bank k's low half (bits 63:0, the west macros) stands in segment 3-k and its high half in
+# segment 4+k, so that both halves of a bank lie at the same distance from the centre. MY puts
+# the pins on the east edge, R0 on the west edge.
 set centre [expr { $width / 2 }]
 set port_half $::env(CENTRE_PORT_HALF_WIDTH)
-set sram_gap $::env(SRAM_GAP)
-set column $::env(SRAM_COLUMN)
-set sram_y [expr { floor(($height - $margin - $sram_up) / 0.048) * 0.048 }]
-set west {}
-set east {}
-foreach sram [by_name $srams] {
-  if { [string match *west* [$sram getName]] } {
-    lappend west $sram
-  } elseif { [string match *east* [$sram getName]] } {
-    lappend east $sram
-  }
-}
-if { [llength $west] != 4 || [llength $east] != 4 } {
-  error "floorplan: SRAM names do not split into four west and four east"
-}
+set back_gap $::env(SRAM_BACK_GAP)
+set pin_column [expr { $column - $back_gap - $sram_across }]
+set sram_y $strip
+puts "floorplan: SRAM column [format %.3f $column] um = back gap $back_gap + SRAM [format %.2f $sram_across]\
++ pin column [format %.3f $pin_column] um"
 
 # place_macro checks the core against the unrotated outline, so the SRAMs go in by odb
 proc place_sram { sram x y orientation } {
@@ -192,26 +196,32 @@ proc place_sram { sram x y orientation } {
 [ord::dbu_to_microns [$box yMin]]) to ([ord::dbu_to_microns [$box xMax]], [ord::dbu_to_microns [$box yMax]])"
 }
 
-# West end, from the die edge inward: bank 3 (pins east), column, bank 2 (pins west), bank 1
-# (pins east), column, bank 0 (pins west). The east end mirrors it.
-set offsets [list 0 [expr { $sram_across + $column }] [expr { 2 * $sram_across + $column + $sram_gap }] \
-  [expr { 3 * $sram_across + 2 * $column + $sram_gap }]]
-set start [expr { $margin + $sram_gap / 2 }]
-foreach sram [lreverse $west] offset $offsets orientation { MY R0 MY R0 } {
-  set x [expr { round(($start + $offset) / 0.048) * 0.048 }]
+set placed_srams 0
+foreach sram $srams {
+  if { ![regexp {u_bank_([0-9]+)_(west|east)} [$sram getName] -> bank side] } {
+    error "floorplan: [$sram getName] names no bank and half"
+  }
+  if { $side eq "west" } {
+    set segment [expr { $half - 1 - $bank }]
+    set x [expr { [column_x $segment] + $back_gap }]
+    set orientation MY
+  } else {
+    set segment [expr { $half + $bank }]
+    set x [expr { [column_x $segment] + $column - $back_gap - $sram_across }]
+    set orientation R0
+  }
+  set x [expr { round($x / 0.048) * 0.048 }]
   place_sram $sram $x $sram_y $orientation
+  incr placed_srams
 }
-set start [expr { $width - $margin - $sram_gap / 2 - $sram_across }]
-foreach sram [lreverse $east] offset $offsets orientation { R0 MY R0 MY } {
-  set x [expr { round(($start - $offset) / 0.048) * 0.048 }]
-  place_sram $sram $x $sram_y $orientation
+if { $placed_srams != $lanes } {
+  error "floorplan: $placed_srams SRAMs placed for $lanes columns"
 }
-set sram_row [lindex $offsets end]
 
 # Keep-outs. Each partition and SRAM gets a halo, and a hard placement blockage covers it,
-# because the placers keep out of blockages. The partitions' east and west halos meet in the
-# channels, which stay empty. North of the partitions the halo leaves room for their pin
-# escapes, and south of the SRAMs for the 150 pins that face the band.
+# because the placers keep out of blockages. North of the partitions the halo leaves room for
+# their pin escapes. The SRAM's pin side keeps room for its escapes on M4, its back side
+# reaches the neighbouring partition or the core's edge, and its north side is the tooth's floor.
 proc keep_out { inst left bottom right top } {
   set box [$inst getBBox]
   set margins [lmap value [list $left $bottom $right $top] { ord::microns_to_dbu $value }]
@@ -221,40 +231,17 @@ proc keep_out { inst left bottom right top } {
     [expr { [$box yMax] + [lindex $margins 3] }]
 }
 
-set side [expr { $channel / 2 }]
 foreach partition $partitions {
-  keep_out $partition $side $::env(PARTITION_HALO_SOUTH) $side $::env(PARTITION_HALO_NORTH)
+  keep_out $partition 0 $::env(PARTITION_HALO_SOUTH) 0 $::env(PARTITION_HALO_NORTH)
 }
 set core_top [expr { $height - $margin }]
+set pin_side $::env(SRAM_HALO_PINS)
 foreach sram $srams {
-  set north [expr { $core_top - [ord::dbu_to_microns [[$sram getBBox] yMax]] }]
-  # the pin side keeps room for the pins' escapes on M4, the back side meets its neighbour's
-  set pin_side $::env(SRAM_HALO_PINS)
-  set back [expr { $sram_gap / 2 }]
   if { [$sram getOrient] eq "R0" } {
-    keep_out $sram $pin_side $::env(SRAM_HALO_SOUTH) $back $north
+    keep_out $sram $pin_side $::env(SRAM_HALO_SOUTH) $back_gap $::env(SRAM_HALO_NORTH)
   } else {
-    keep_out $sram $back $::env(SRAM_HALO_SOUTH) $pin_side $north
+    keep_out $sram $back_gap $::env(SRAM_HALO_SOUTH) $pin_side $::env(SRAM_HALO_NORTH)
   }
-}
-
-# Under each end's SRAMs, the rows left between their keep-outs and the partitions' had their
-# rails fed only from their ends, and cells there dropped 7% on VSS (run pcs_008). One
-# keep-out spans each end's SRAMs and columns down to the partitions' keep-out, so that no row
-# is left there.
-set partition_keep_out_top [ord::microns_to_dbu [expr { $strip + $lane_height + $::env(PARTITION_HALO_NORTH) }]]
-foreach side [list $west $east] {
-  set x0 ""
-  set x1 ""
-  set y1 ""
-  foreach sram $side {
-    set box [$sram getBBox]
-    set x0 [expr { $x0 eq "" ? [$box xMin] : min($x0, [$box xMin]) }]
-    set x1 [expr { $x1 eq "" ? [$box xMax] : max($x1, [$box xMax]) }]
-    set y1 [expr { $y1 eq "" ? [$box yMin] : min($y1, [$box yMin]) }]
-  }
-  set halo [ord::microns_to_dbu $::env(SRAM_HALO_PINS)]
-  odb::dbBlockage_create $block [expr { $x0 - $halo }] $partition_keep_out_top [expr { $x1 + $halo }] $y1
 }
 
 # Cut the rows out of the keep-outs, so that the power stage's taps and end caps land at their
@@ -304,13 +291,25 @@ foreach row [$block getRows] {
 }
 puts "floorplan: $cut rows cut around [llength $keep_outs] keep-outs"
 
-# rows left to the band's own cells
-set sram_keep_out [expr { 2 * [llength $west] * ($sram_across + ($sram_gap / 2 + $::env(SRAM_HALO_PINS))) \
-  * ($core_top - $strip - $lane_height - $::env(PARTITION_HALO_NORTH)) }]
-set band_rows [expr { $width - 2 * $margin }]
-set band_rows [expr { $band_rows * ($band - $margin - $::env(PARTITION_HALO_NORTH)) - $sram_keep_out }]
-puts "floorplan: band rows outside the keep-outs [format %.1f $band_rows] um2,\
-[format %.1f [expr { 100.0 * $cell_area / $band_rows }]]% filled by the synthesized cells"
+# rows left to the top's own cells, by zone
+set strip_top [ord::microns_to_dbu $strip]
+set band_bottom [ord::microns_to_dbu [expr { $strip + $lane_height }]]
+set row_area [dict create strip 0 columns 0 band 0]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set area [expr { [ord::dbu_to_microns [$box dx]] * [ord::dbu_to_microns [$box dy]] }]
+  if { [$box yMax] <= $strip_top } {
+    dict set row_area strip [expr { [dict get $row_area strip] + $area }]
+  } elseif { [$box yMin] >= $band_bottom } {
+    dict set row_area band [expr { [dict get $row_area band] + $area }]
+  } else {
+    dict set row_area columns [expr { [dict get $row_area columns] + $area }]
+  }
+}
+set rows_total [expr { [dict get $row_area band] + [dict get $row_area columns] }]
+puts "floorplan: rows of the band [format %.1f [dict get $row_area band]] um2, of the teeth and pin columns\
+[format %.1f [dict get $row_area columns]] um2, of the south strip [format %.1f [dict get $row_area strip]] um2"
+puts "floorplan: band and teeth [format %.1f [expr { 100.0 * $cell_area / $rows_total }]]% filled by the synthesized cells"
 
 # Give each tie cell its own load, once the SRAMs that take most of them are in place.
 foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {

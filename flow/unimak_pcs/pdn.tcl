@@ -22,10 +22,12 @@ add_pdn_connect -grid top -layers { M6 M7 } -cut_pitch { 0.08 0.08 }
 define_pdn_grid -name lanes -voltage_domains CORE -macro -cells unimak_lane -halo { 0 0 0 0 }
 add_pdn_connect -grid lanes -layers { M5 M6 }
 
-# SRAMs: their M4 rails run east-west in R0 and MY, as M6 does, so M5 straps across each SRAM
-# join the two.
+# SRAMs: their M4 rails run east-west in R0 and MY, as M6 does, so three pairs of M5 straps
+# across each SRAM join the two. The pin columns beside the SRAMs get their straps from the top
+# grid, and pdngen adds one of the missing net where the pitch leaves a column without it. The
+# halo stays within the strip's edge, so that the strip's rows keep their own straps.
 define_pdn_grid -name srams -voltage_domains CORE -macro -cells $::env(SRAM_MASTER) \
-  -halo { 1.0 1.0 1.0 1.0 }
+  -halo { 0.5 0.54 0.5 0.54 }
 add_pdn_stripe -grid srams -layer M5 -width 0.12 -spacing 0.072 -pitch 2.88 -offset 1.2
 add_pdn_connect -grid srams -layers { M4 M5 }
 add_pdn_connect -grid srams -layers { M5 M6 }

@@ -58,3 +58,6 @@ foreach cell [$block getInsts] {
   }
 }
 puts "place hints: $moved other cells moved from the strip to the band's south edge"
+
+# the band's module plan, which the scan stitching followed too
+source [file join [file dirname [info script]] module_plan.tcl]

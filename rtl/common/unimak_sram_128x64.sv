@@ -11,8 +11,10 @@ module unimak_sram_128x64 (
   output logic [63:0] read_data
 );
 
-  logic write_clk;
-  logic read_clk;
+  logic        write_clk;
+  logic        read_clk;
+  logic        read_taken;
+  logic [63:0] macro_data;
 
   // The macro's Liberty charges every clock edge, so each port's clock runs only when it is used.
   unimak_clock_gate u_write_gate (
@@ -38,7 +40,17 @@ module unimak_sram_128x64 (
     .rclk(read_clk),
     .ren_in(read_en),
     .raddr_in(read_addr),
-    .rdata_out(read_data)
+    .rdata_out(macro_data)
   );
+
+  // The data leave the wrapper only in the cycle after a read, so the bank multiplexer is a plain
+  // OR. The register sits beside the macro and keeps the select off the long wires to the centre.
+  // It is kept apart from its twin in the other half of the bank, which has the same input.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    read_taken <= read_en;
+  end
+
+  assign read_data = macro_data & {64{read_taken}};
 
 endmodule

@@ -114,7 +114,6 @@ module unimak_pcs_pkt_buffer
   logic [3:0]                         read_bank;
   logic [6:0]                         read_row;
   logic [1:0]                         read_index;
-  logic [3:0]                         read_bank_late;
   logic [1:0]                         read_index_late;
   logic                               read_pending;
   logic [3:0][63:0]                   read_west;
@@ -286,7 +285,6 @@ module unimak_pcs_pkt_buffer
       read_bank <= '0;
       read_row <= '0;
       read_index <= '0;
-      read_bank_late <= '0;
       read_index_late <= '0;
       read_pending <= 1'b0;
     end else begin
@@ -295,7 +293,6 @@ module unimak_pcs_pkt_buffer
       read_bank <= {4{fetch_read}} & (4'b0001 << read_ptr[8:7]);
       read_row <= read_ptr[6:0];
       read_index <= queue_alloc_index;
-      read_bank_late <= read_bank;
       read_index_late <= read_index;
       read_pending <= |read_bank;
     end
@@ -398,14 +395,14 @@ module unimak_pcs_pkt_buffer
     .read_data(read_east[3])
   );
 
-  // Each side's bank multiplexer sits beside its macros. Read data holds between reads, so
-  // the bank read in the previous cycle selects it.
+  // Each SRAM wrapper passes its data only in the cycle after its read, so each side's bank
+  // multiplexer is an OR along the macros toward the centre.
   always_comb begin
     fill_west = '0;
     fill_east = '0;
     for (int bank = 0; bank < 4; bank++) begin
-      fill_west = fill_west | (read_west[bank] & {64{read_bank_late[bank]}});
-      fill_east = fill_east | (read_east[bank] & {64{read_bank_late[bank]}});
+      fill_west = fill_west | read_west[bank];
+      fill_east = fill_east | read_east[bank];
     end
   end
 
