@@ -90,10 +90,10 @@ pcs-floorplan: pcs-synth lane-views
 
 define place_stages
 $(STAGE) $(2)/3_1_scan_stitch.hash $(2)/3_1_scan_stitch.odb -- $(2)/2_floorplan.odb \
-  flow/scripts/scan_stitch.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  flow/scripts/scan_stitch.tcl $(wildcard flow/$(1)/module_plan.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
   $(call openroad_stage,$(1),flow/scripts/scan_stitch.tcl,3_1_scan_stitch)
 $(STAGE) $(2)/3_2_global_place.hash $(2)/3_2_global_place.odb -- $(2)/3_1_scan_stitch.odb \
-  flow/scripts/global_place.tcl $(wildcard flow/$(1)/place_hints.tcl flow/$(1)/place_after.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  flow/scripts/global_place.tcl $(wildcard flow/$(1)/place_hints.tcl flow/$(1)/module_plan.tcl flow/$(1)/place_after.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
   $(call openroad_stage,$(1),flow/scripts/global_place.tcl,3_2_global_place)
 $(STAGE) $(2)/3_3_resize.hash $(2)/3_3_resize.odb -- $(2)/3_2_global_place.odb \
   flow/scripts/resize.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
@@ -168,9 +168,41 @@ sram-pin-access:
 
 .PHONY: sram-pin-access
 
-# lane pin order against the SerDes pitch, for the hand-off
-lane-pins: pcs-floorplan
-	ODB=$(PCS)/2_floorplan.odb OUTPUT=doc/lane_pins.csv openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl
+# The hand-off and its tables read the routed build as it stands, which make signoff builds, so
+# that BUILD can name a kept build of an earlier run. RUN names that run in what they write.
+RUN ?= the final database $(shell cut -c1-12 $(PCS)/6_final.hash 2>/dev/null)
+HANDOFF = $(BUILD)/handoff
+
+# lane pin order against the SerDes pitch, from the final layout
+lane-pins:
+	ODB=$(PCS)/6_final.odb OUTPUT=doc/lane_pins.csv RUN="$(RUN)" \
+	  openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl
+
+# north-edge port budgets in the functional mode at SS and FF, timed flat
+port-budgets:
+	env $(FLAT) RUN="$(RUN)" OUTPUT=doc/port_budgets.rst REPORT_DIR=$(BUILD)/reports \
+	  sta -no_init -threads 1 -exit scripts/port_budgets.tcl
+
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels
+handoff:
+	$(STAGE) $(PCS)/views.hash $(PCS)/views/unimak_pcs_typical.lib -- $(PCS)/6_final.odb \
+	  $(PCS)/6_final.spef $(PCS_VIEW_FILES) flow/scripts/views.tcl $(PCS_SDC) $(STAGE_TCL) -- \
+	  $(MAKE) --no-print-directory views-unimak_pcs
+	rm -rf $(HANDOFF)
+	mkdir -p $(HANDOFF)/unimak_pcs $(HANDOFF)/unimak_lane
+	$(foreach level,unimak_lane unimak_pcs,$(foreach mode,func shift, \
+	  $(call openroad_stage,$(level),flow/scripts/handoff_sdc.tcl,8_sdc_$(mode)) SDC_MODE=$(mode) \
+	  SDC_OUTPUT=$(abspath $(HANDOFF))/$(level)/$(level)_$(mode).sdc LANE_ABSTRACT=$(abspath $(LANE_VIEWS)) &&)) true
+	ODB=$(PCS)/6_final.odb OUTPUT=$(HANDOFF)/lane_pins.csv RUN="$(RUN)" \
+	  openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl
+	scripts/handoff_pack $(BUILD) "$(RUN)"
+
+# timing views of the routed top, one corner a session as for the partition
+views-unimak_pcs:
+	mkdir -p $(PCS)/views
+	rm -f $(PCS)/views/*.lib
+	$(foreach corner,$(VIEW_CORNERS),$(call openroad_stage,unimak_pcs,flow/scripts/views.tcl,7_views_$(corner)) \
+	  FLOW_CORNERS=$(corner) LANE_ABSTRACT=$(abspath $(LANE_VIEWS)) &&) true
 
 # every level to GDS, then the sign-off command and the project's own scripts on both levels.
 # Each step runs even when an earlier one fails, and the target fails if any did.
@@ -191,7 +223,10 @@ signoff: lane-views pcs-final
 	run scripts/scan_shift_sim pcs $(PCS)/6_final.odb $(LANE)/6_final.odb; \
 	run env LEVEL=lane NETLISTS=$(LANE)/6_final.v SPEF=$(LANE)/6_final.spef sta -no_init -exit scripts/gray_report.tcl; \
 	run env LEVEL=pcs $(FLAT) sta -no_init -exit scripts/gray_report.tcl; \
-	run env $(FLAT) sta -no_init -exit scripts/flat_timing.tcl; \
+	run env -u CORNER $(FLAT) sta -no_init -exit scripts/flat_timing.tcl; \
+	run env $(FLAT) REPORT_DIR=$(BUILD)/reports sta -no_init -exit scripts/port_budgets.tcl; \
+	run env ODB=$(PCS)/6_final.odb OUTPUT=$(BUILD)/reports/lane_pins.csv \
+	  openroad -no_init -exit scripts/lane_pin_table.tcl; \
 	echo "signoff: $$failed steps failed"; [ $$failed -eq 0 ]
 
-.PHONY: lane-pins signoff
+.PHONY: lane-pins port-budgets handoff views-unimak_pcs signoff

@@ -48,8 +48,14 @@ set channel_max_um 12.0
 # The spacing that a 120 nm M5 strap needs beside another shape (the router's rule on ASAP7)
 set strap_clearance_um 0.072
 set chain_max_flops 300
-# R0 and MY only: in R90 and its mirrors the router finds no access to 52 of the SRAM's pins
-set macro_orients {R0 MY}
+set lane_count 8
+# The router reaches every SRAM pin only in the unturned orientations. In R90 and its mirrors
+# it found no access to 52 of them.
+set macro_orients {R0 MX MY R180}
+# Only vertical straps join the SRAM's horizontal M4 supply pins to the grid above.
+set sram_supply_layer M4
+set strap_min_layer M5
+set straps_per_supply_pin 2
 
 proc sequential_master {master} {
   return [expr {[$master isSequential] || [regexp {^(DFF|SDF|DHL|DLL|ICG|ASYNC)} [$master getName]]}]
@@ -185,6 +191,79 @@ proc pin_layers {bterm} {
     }
   }
   return $layers
+}
+
+# A supply via of the net with its bottom on the level, touching the box
+proc has_via {net level x0 y0 x1 y1} {
+  global supply_vias via_bin
+  for {set bin [expr {$x0 / $via_bin}]} {$bin <= $x1 / $via_bin} {incr bin} {
+    if {![dict exists $supply_vias "$net $level $bin"]} { continue }
+    foreach box [dict get $supply_vias "$net $level $bin"] {
+      lassign $box vx0 vy0 vx1 vy1
+      if {$vx0 < $x1 && $vx1 > $x0 && $vy0 < $y1 && $vy1 > $y0} { return 1 }
+    }
+  }
+  return 0
+}
+
+# Straps stacked over one another reach the pin through the same vias, so they count once
+proc separate_spans {spans} {
+  set count 0
+  set reach {}
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$reach eq "" || $low >= $reach} {
+      incr count
+      set reach $high
+    } else {
+      set reach [expr {max($reach, $high)}]
+    }
+  }
+  return $count
+}
+
+# Edge of a macro that its signal pins face
+proc macro_pin_side {inst} {
+  set box [$inst getBBox]
+  set sum_x 0.0
+  set sum_y 0.0
+  set count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} { continue }
+    foreach geometry [$iterm getGeometries] {
+      set rect [lindex $geometry 1]
+      set sum_x [expr {$sum_x + ([$rect xMin] + [$rect xMax]) / 2.0}]
+      set sum_y [expr {$sum_y + ([$rect yMin] + [$rect yMax]) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} { return none }
+  set x [expr {$sum_x / $count}]
+  set y [expr {$sum_y / $count}]
+  set distances [list \
+    [list west [expr {$x - [$box xMin]}]] [list east [expr {[$box xMax] - $x}]] \
+    [list south [expr {$y - [$box yMin]}]] [list north [expr {[$box yMax] - $y}]]]
+  return [lindex [lsort -real -index 1 $distances] 0 0]
+}
+
+# Vertical straps of each supply whose centre line lies in the region
+proc strap_presence {label x0 y0 x1 y1} {
+  global supply_straps
+  set counts {}
+  set missing {}
+  dict for {net straps} $supply_straps {
+    set count 0
+    foreach strap $straps {
+      lassign $strap - sx0 sy0 sx1 sy1
+      set middle [expr {($sx0 + $sx1) / 2.0}]
+      if {$middle > $x0 && $middle < $x1 && $sy0 < $y1 && $sy1 > $y0} { incr count }
+    }
+    lappend counts "$net $count"
+    if {$count == 0} { lappend missing $net }
+  }
+  set message [format "%s x %.3f to %.3f um, y %.3f to %.3f um: vertical straps %s" \
+    $label [um $x0] [um $x1] [um $y0] [um $y1] [join $counts {, }]]
+  if {[llength $missing] > 0} { fail "$message, none of [join $missing { and }]" } else { pass $message }
 }
 
 # Flow settings: make-style assignments, following includes
@@ -375,15 +454,15 @@ if {[catch {
     if {[dict exists $settings $name]} { puts "  flow setting $name = [dict get $settings $name]" }
   }
 
-  # Aspect ratio and channels of the top
+  # Outline, channels and SRAM columns of the top
   if {$level eq "pcs"} {
     puts "outline"
     set aspect [expr {$die_width / $die_height}]
     set message [format "die aspect ratio %.3f:1 (%.3f x %.3f um), target %.0f:1 +/- %.0f%%" $aspect $die_width $die_height $aspect_target $aspect_tolerance_pct]
     if {abs($aspect / $aspect_target - 1.0) * 100.0 <= $aspect_tolerance_pct} { pass $message } else { fail $message }
 
-    if {[llength $partitions] != 8} {
-      fail "[llength $partitions] partitions of $partition_master, 8 expected"
+    if {[llength $partitions] != $lane_count} {
+      fail "[llength $partitions] partitions of $partition_master, $lane_count expected"
     }
     set by_x [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
     set order {}
@@ -406,17 +485,85 @@ if {[catch {
     } else {
       fail "partitions west to east are $order, lane order expected"
     }
-    set widest 0.0
+
+    # Measure the channels between neighbouring partitions
+    puts "channels"
+    set channels {}
     for {set k 0} {$k < [llength $by_x] - 1} {incr k} {
-      set west [[lindex $by_x $k] getBBox]
-      set east [[lindex $by_x [expr {$k + 1}]] getBBox]
+      set west_inst [lindex $by_x $k]
+      set east_inst [lindex $by_x [expr {$k + 1}]]
+      set west [$west_inst getBBox]
+      set east [$east_inst getBBox]
       set gap [um [expr {[$east xMin] - [$west xMax]}]]
-      set widest [expr {max($widest, $gap)}]
-      if {$gap < 0 || $gap > $channel_max_um} {
-        fail [format "channel between %s and %s is %.3f um, at most %.0f allowed" [[lindex $by_x $k] getName] [[lindex $by_x [expr {$k + 1}]] getName] $gap $channel_max_um]
+      set message [format "channel between %s and %s %.3f um, at most %.1f allowed" [$west_inst getName] [$east_inst getName] $gap $channel_max_um]
+      if {$gap < 0 || $gap > $channel_max_um} { fail $message } else { pass $message }
+      if {[$east xMin] > [$west xMax]} {
+        lappend channels [list "channel between [$west_inst getName] and [$east_inst getName]" \
+          [$west xMax] [expr {max([$west yMin], [$east yMin])}] [$east xMin] [expr {min([$west yMax], [$east yMax])}]]
       }
     }
-    if {[llength $by_x] > 1} { puts [format "  widest channel between partitions %.3f um" $widest] }
+
+    # Find the column that holds each SRAM
+    puts "SRAM columns"
+    set row_bottom [$die yMax]
+    set row_top [$die yMin]
+    foreach inst $partitions {
+      set row_bottom [expr {min($row_bottom, [[$inst getBBox] yMin])}]
+      set row_top [expr {max($row_top, [[$inst getBBox] yMax])}]
+    }
+    foreach inst [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $macros] {
+      set name [$inst getName]
+      set box [$inst getBBox]
+      set west_edge [$die xMin]
+      set east_edge [$die xMax]
+      set bottom [$die yMin]
+      set top [$die yMax]
+      set beside 0
+      set overlap {}
+      foreach partition $partitions {
+        set pbox [$partition getBBox]
+        if {[$pbox yMax] <= [$box yMin] || [$pbox yMin] >= [$box yMax]} { continue }
+        incr beside
+        if {[$pbox xMax] <= [$box xMin]} {
+          set west_edge [expr {max($west_edge, [$pbox xMax])}]
+        } elseif {[$pbox xMin] >= [$box xMax]} {
+          set east_edge [expr {min($east_edge, [$pbox xMin])}]
+        } else {
+          lappend overlap [$partition getName]
+          continue
+        }
+        set bottom [expr {max($bottom, [$pbox yMin])}]
+        set top [expr {min($top, [$pbox yMax])}]
+      }
+      if {$beside == 0} {
+        fail [format "%s at y %.3f to %.3f um stands outside the partition row (y %.3f to %.3f um), so in no column" \
+          $name [um [$box yMin]] [um [$box yMax]] [um $row_bottom] [um $row_top]]
+        continue
+      }
+      if {[llength $overlap] > 0} {
+        fail "$name overlaps [join $overlap {, }]"
+        continue
+      }
+      set width [um [expr {$east_edge - $west_edge}]]
+      set message [format "%s column x %.3f to %.3f um, %.3f um wide, at most %.1f allowed" $name [um $west_edge] [um $east_edge] $width $channel_max_um]
+      if {$width > $channel_max_um} { fail $message } else { pass $message }
+      if {$west_edge == [$die xMin] || $east_edge == [$die xMax]} {
+        lappend channels [list "column of $name at the die edge" $west_edge $bottom $east_edge $top]
+      }
+    }
+
+    # Hold each partition to its pitch segment
+    puts "pitch segments"
+    set pitch [expr {double([$die dx]) / $lane_count}]
+    puts [format "  SerDes pitch %.3f um, one eighth of the die width" [um $pitch]]
+    foreach inst $by_x {
+      if {![regexp {(\d+)\D*$} [$inst getName] -> lane]} { continue }
+      set low [expr {[$die xMin] + $lane * $pitch}]
+      set high [expr {$low + $pitch}]
+      set box [$inst getBBox]
+      set message [format "%s at x %.3f to %.3f um against segment %d, x %.3f to %.3f um" [$inst getName] [um [$box xMin]] [um [$box xMax]] $lane [um $low] [um $high]]
+      if {[$box xMin] >= $low && [$box xMax] <= $high} { pass $message } else { fail $message }
+    }
   }
 
   # Keep-outs around macros and partitions
@@ -478,7 +625,7 @@ if {[catch {
 
   # Pin sides
   puts "pins"
-  set pitch [expr {[$die dx] / 8.0}]
+  set pitch [expr {double([$die dx]) / $lane_count}]
   set pin_failures 0
   set pin_count 0
   foreach bterm [$block getBTerms] {
@@ -583,10 +730,49 @@ if {[catch {
     puts "macros"
     if {[llength $macros] != 8} { fail "[llength $macros] macros, 8 expected" }
     set centre [expr {([$die xMin] + [$die xMax]) / 2.0}]
+
+    # Place each bank's halves in mirrored segments
+    set rows [$block getRows]
+    if {[llength $rows] == 0} {
+      fail "the block has no rows, so no placement site"
+      set site_width 0
+    } else {
+      set site_width [[[lindex $rows 0] getSite] getWidth]
+    }
+    set distances [dict create]
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+      set name [$inst getName]
+      if {![regexp {u_bank_(\d+)_(west|east)\.} $name -> bank half]} {
+        fail "macro $name is named as no bank half"
+        continue
+      }
+      set segment [expr {$half eq "west" ? $lane_count / 2 - 1 - $bank : $lane_count / 2 + $bank}]
+      set low [expr {[$die xMin] + $segment * $pitch}]
+      set high [expr {$low + $pitch}]
+      set box [$inst getBBox]
+      set message [format "%s at x %.3f to %.3f um against segment %d, x %.3f to %.3f um" $name [um [$box xMin]] [um [$box xMax]] $segment [um $low] [um $high]]
+      if {[$box xMin] >= $low && [$box xMax] <= $high} { pass $message } else { fail $message }
+      dict set distances $bank $half [expr {abs(([$box xMin] + [$box xMax]) / 2.0 - $centre)}]
+    }
+    foreach bank [lsort -integer [dict keys $distances]] {
+      set halves [dict get $distances $bank]
+      if {![dict exists $halves west] || ![dict exists $halves east]} {
+        fail "bank $bank has only its [dict keys $halves] half"
+        continue
+      }
+      set west_distance [dict get $halves west]
+      set east_distance [dict get $halves east]
+      set difference [expr {abs($west_distance - $east_distance)}]
+      set message [format "bank %d halves %.3f and %.3f um from the centre, %.3f um apart, at most one site (%.3f um)" \
+        $bank [um $west_distance] [um $east_distance] [um $difference] [um $site_width]]
+      if {$difference <= $site_width} { pass $message } else { fail $message }
+    }
+
+    # Check each macro's orientation and data half
     foreach inst $macros {
       set orient [$inst getOrient]
       if {$orient ni $macro_orients} {
-        fail "macro [$inst getName] is in $orient, only [join $macro_orients { or }] allowed"
+        fail "macro [$inst getName] is in $orient, only [join $macro_orients {, }] allowed"
       }
       set box [$inst getBBox]
       set west [expr {([$box xMin] + [$box xMax]) / 2.0 < $centre}]
@@ -637,6 +823,183 @@ if {[catch {
       } else {
         pass "macro [$inst getName] $side, $orient, feeds pkt_data bits $low to $high"
       }
+    }
+  }
+
+  # Vertical straps over the SRAMs' supply pins, the pin columns and the channels
+  if {$level eq "pcs"} {
+    puts "power straps"
+    set strap_level [[$tech findLayer $strap_min_layer] getRoutingLevel]
+    set supply_level [[$tech findLayer $sram_supply_layer] getRoutingLevel]
+    set supplies [dict create]
+    set supply_straps [dict create]
+    set supply_vias [dict create]
+    set via_bin [$block getDefUnits]
+    foreach net [$block getNets] {
+      if {[$net getSigType] ni {POWER GROUND}} { continue }
+      set name [$net getName]
+      dict lappend supplies [$net getSigType] $name
+      dict set supply_straps $name {}
+      foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+          if {[$sbox isVia]} {
+            set via [$sbox getTechVia]
+            if {$via eq "NULL"} { set via [$sbox getBlockVia] }
+            set bottom [[$via getBottomLayer] getRoutingLevel]
+            if {$bottom < $supply_level} { continue }
+            for {set bin [expr {[$sbox xMin] / $via_bin}]} {$bin <= [$sbox xMax] / $via_bin} {incr bin} {
+              dict lappend supply_vias "$name $bottom $bin" [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+            }
+            continue
+          }
+          set layer [$sbox getTechLayer]
+          if {[$layer getRoutingLevel] < $strap_level || [$layer getDirection] ne "VERTICAL" || [$sbox getDY] <= [$sbox getDX]} { continue }
+          dict lappend supply_straps $name [list [$layer getRoutingLevel] [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax] [$layer getName]]
+        }
+      }
+    }
+    set strap_count 0
+    dict for {name straps} $supply_straps { incr strap_count [llength $straps] }
+    puts "  $strap_count vertical supply straps on $strap_min_layer and above, nets [join [dict keys $supply_straps] {, }]"
+
+    # Count the joined straps across each SRAM supply pin
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+      set box [$inst getBBox]
+      set pins 0
+      set short 0
+      set first_short {}
+      set least {}
+      set most 0
+      set unjoined 0
+      set layers [dict create]
+      foreach iterm [$inst getITerms] {
+        set type [[$iterm getMTerm] getSigType]
+        if {$type ni {POWER GROUND}} { continue }
+        if {[$iterm getNet] ne "NULL"} {
+          set names [list [[$iterm getNet] getName]]
+        } elseif {[dict exists $supplies $type]} {
+          set names [dict get $supplies $type]
+        } else {
+          fail "[$inst getName]/[[$iterm getMTerm] getName] has no $type net"
+          continue
+        }
+        foreach geometry [$iterm getGeometries] {
+          lassign $geometry layer rect
+          if {[$layer getName] ne $sram_supply_layer} { continue }
+          incr pins
+          set px0 [$rect xMin]
+          set py0 [$rect yMin]
+          set px1 [$rect xMax]
+          set py1 [$rect yMax]
+          set joined_spans {}
+          foreach name $names {
+            foreach strap [dict get $supply_straps $name] {
+              lassign $strap top_level sx0 sy0 sx1 sy1 layer_name
+              if {$sx0 >= $px1 || $sx1 <= $px0 || $sy0 >= $py1 || $sy1 <= $py0} { continue }
+              set rx0 [expr {max($sx0, $px0)}]
+              set ry0 [expr {max($sy0, $py0)}]
+              set rx1 [expr {min($sx1, $px1)}]
+              set ry1 [expr {min($sy1, $py1)}]
+              set joined 1
+              for {set cut $supply_level} {$cut < $top_level} {incr cut} {
+                if {![has_via $name $cut $rx0 $ry0 $rx1 $ry1]} {
+                  set joined 0
+                  break
+                }
+              }
+              if {$joined} {
+                lappend joined_spans [list $sx0 $sx1]
+                dict incr layers $layer_name
+              } else {
+                incr unjoined
+              }
+            }
+          }
+          set count [separate_spans $joined_spans]
+          set least [expr {$least eq "" ? $count : min($least, $count)}]
+          set most [expr {max($most, $count)}]
+          if {$count < $straps_per_supply_pin} {
+            incr short
+            if {$first_short eq ""} {
+              set first_short [format "%s at y %.3f um with %d" [[$iterm getMTerm] getName] [um [expr {($py0 + $py1) / 2}]] $count]
+            }
+          }
+        }
+      }
+      if {$pins == 0} {
+        fail "[$inst getName] has no $sram_supply_layer supply pin"
+        continue
+      }
+      set by_layer [join [lmap {layer_name count} $layers {format "%s %d" $layer_name $count}] {, }]
+      set message [format "%s: %d %s supply pins, each joined to %s to %d straps in separate columns (joined crossings %s)" \
+        [$inst getName] $pins $sram_supply_layer $least $most [expr {$by_layer eq "" ? "none" : $by_layer}]]
+      if {$unjoined > 0} { append message ", $unjoined crossings without a via stack" }
+      if {$short > 0} {
+        fail "$message, $short pins under $straps_per_supply_pin, first $first_short"
+      } else {
+        pass "$message, at least $straps_per_supply_pin needed"
+      }
+    }
+
+    # Find a strap of every supply in each pin column
+    foreach inst [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $macros] {
+      set box [$inst getBBox]
+      set side [macro_pin_side $inst]
+      set obstacles [concat $partitions $macros]
+      if {$side eq "west"} {
+        set x0 [$core xMin]
+        foreach other $obstacles {
+          set obox [$other getBBox]
+          if {$other ne $inst && [$obox xMax] <= [$box xMin] && [$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
+            set x0 [expr {max($x0, [$obox xMax])}]
+          }
+        }
+        set region [list $x0 [$box yMin] [$box xMin] [$box yMax]]
+      } elseif {$side eq "east"} {
+        set x1 [$core xMax]
+        foreach other $obstacles {
+          set obox [$other getBBox]
+          if {$other ne $inst && [$obox xMin] >= [$box xMax] && [$obox yMax] > [$box yMin] && [$obox yMin] < [$box yMax]} {
+            set x1 [expr {min($x1, [$obox xMin])}]
+          }
+        }
+        set region [list [$box xMax] [$box yMin] $x1 [$box yMax]]
+      } else {
+        fail "[$inst getName] has its pins on its $side side, so no pin column beside it"
+        continue
+      }
+      strap_presence "pin column of [$inst getName] ($side)" {*}$region
+    }
+
+    # Find a strap of every supply in each channel, beside any SRAM in it
+    foreach channel $channels {
+      lassign $channel label x0 y0 x1 y1
+      set covered {}
+      foreach inst $macros {
+        set box [$inst getBBox]
+        if {[$box xMax] <= $x0 || [$box xMin] >= $x1 || [$box yMax] <= $y0 || [$box yMin] >= $y1} { continue }
+        lappend covered [list [expr {max([$box yMin], $y0)}] [expr {min([$box yMax], $y1)}]]
+      }
+      set free_bottom $y0
+      set free_top $y0
+      set from $y0
+      foreach span [lsort -integer -index 0 $covered] {
+        lassign $span low high
+        if {$low - $from > $free_top - $free_bottom} {
+          set free_bottom $from
+          set free_top $low
+        }
+        set from [expr {max($from, $high)}]
+      }
+      if {$y1 - $from > $free_top - $free_bottom} {
+        set free_bottom $from
+        set free_top $y1
+      }
+      if {$free_top <= $free_bottom} {
+        note "$label is filled by SRAMs, so no strap is needed there"
+        continue
+      }
+      strap_presence $label $x0 $free_bottom $x1 $free_top
     }
   }
 
