@@ -90,10 +90,10 @@ pcs-floorplan: pcs-synth lane-views
 
 define place_stages
 $(STAGE) $(2)/3_1_scan_stitch.hash $(2)/3_1_scan_stitch.odb -- $(2)/2_floorplan.odb \
-  flow/scripts/scan_stitch.tcl $(wildcard flow/$(1)/module_plan.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  flow/scripts/scan_stitch.tcl flow/scripts/scan_chains.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
   $(call openroad_stage,$(1),flow/scripts/scan_stitch.tcl,3_1_scan_stitch)
 $(STAGE) $(2)/3_2_global_place.hash $(2)/3_2_global_place.odb -- $(2)/3_1_scan_stitch.odb \
-  flow/scripts/global_place.tcl $(wildcard flow/$(1)/place_hints.tcl flow/$(1)/module_plan.tcl flow/$(1)/place_after.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl $(wildcard flow/$(1)/place_hints.tcl flow/$(1)/module_plan.tcl flow/$(1)/place_after.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
   $(call openroad_stage,$(1),flow/scripts/global_place.tcl,3_2_global_place)
 $(STAGE) $(2)/3_3_resize.hash $(2)/3_3_resize.odb -- $(2)/3_2_global_place.odb \
   flow/scripts/resize.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
@@ -116,7 +116,7 @@ pcs-place: pcs-floorplan
 
 pcs-groute: pcs-place
 	$(STAGE) $(PCS)/5_1_grt.hash $(PCS)/5_1_grt.odb -- $(PCS)/3_place.odb $(PCS_VIEW_FILES) \
-	  flow/unimak_pcs/global_route.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  flow/unimak_pcs/global_route.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/global_route.tcl,5_1_global_route)
 
 # early abstract of the placed partition for the top

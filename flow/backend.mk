@@ -6,7 +6,7 @@ BACKEND_CORNERS = slow fast
 VIEW_CORNERS = slow fast typical
 LANE_VIEWS = $(LANE)/views
 
-.PHONY: lane-cts lane-route lane-final lane-views pcs-cts pcs-route pcs-restored pcs-final
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views pcs-cts pcs-route pcs-eco pcs-restored pcs-final
 
 # clock trees, then setup and hold repair
 
@@ -22,12 +22,24 @@ lane-route: lane-cts
 	  flow/scripts/route.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_lane,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
+# The ECO repairs slew and hold of the routed database on extracted wires and routes only the
+# nets that it changed. Its settings are the hold margin in ps, the slew margin in percent and
+# the most nets that it may reroute.
+ECO_SETTINGS = ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_REROUTE_LIMIT=100
+
+lane-eco: lane-route
+	$(STAGE) $(LANE)/5_eco.hash $(LANE)/5_eco.odb -- $(LANE)/5_route.odb \
+	  flow/scripts/eco.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_lane,flow/scripts/eco.tcl,5_eco) FLOW_CORNERS='$(BACKEND_CORNERS)' \
+	  $(ECO_SETTINGS)
+
 # final database, DEF, netlist, parasitics and reports, then the GDS
 
-lane-final: lane-route
-	$(STAGE) $(LANE)/6_final.hash $(LANE)/6_final.odb -- $(LANE)/5_route.odb \
+lane-final: lane-eco
+	$(STAGE) $(LANE)/6_final.hash $(LANE)/6_final.odb -- $(LANE)/5_eco.odb \
 	  flow/scripts/finish.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
-	  $(call openroad_stage,unimak_lane,flow/scripts/finish.tcl,6_final) FLOW_CORNERS='$(BACKEND_CORNERS)'
+	  $(call openroad_stage,unimak_lane,flow/scripts/finish.tcl,6_final) FLOW_CORNERS='$(BACKEND_CORNERS)' \
+	  FINAL_INPUT=5_eco.odb
 	$(STAGE) $(LANE)/6_gds.hash $(LANE)/6_final.gds -- $(LANE)/6_final.def flow/unimak_lane/config.mk -- \
 	  $(call orfs,unimak_lane) RESULTS_DIR=$(abspath $(LANE)) do-gds
 
@@ -53,12 +65,21 @@ pcs-cts: pcs-place
 
 pcs-route: pcs-cts
 	$(STAGE) $(PCS)/5_route.hash $(PCS)/5_route.odb -- $(PCS)/4_cts.odb $(PCS_VIEW_FILES) \
-	  flow/scripts/route.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  flow/scripts/route.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
+# The ECO routes under the route stage's own obstructions, so it comes before the restore. The
+# partition's views read hold on its outputs up to 9.4 ps better than flat timing (run pcs_009),
+# so paths that a partition launches keep a wider margin.
+pcs-eco: pcs-route
+	$(STAGE) $(PCS)/5_eco.hash $(PCS)/5_eco.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
+	  flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco) FLOW_CORNERS='$(BACKEND_CORNERS)' \
+	  $(ECO_SETTINGS) ECO_PARTITION_HOLD_MARGIN=15
+
 # the partition's abstract with its M5 obstruction back, once routing is done
-pcs-restored: pcs-route
-	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
+pcs-restored: pcs-eco
+	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_eco.odb $(PCS_VIEW_FILES) \
 	  flow/unimak_pcs/restore_abstract.tcl flow/unimak_pcs/config.mk $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored)
 

@@ -23,6 +23,11 @@ if { [file exists $after] } {
   source $after
 }
 
+# chains stitched on the placed flops, where the level asks for it
+if { [info exists ::env(STITCH_AFTER_PLACEMENT)] } {
+  source [file join [file dirname [info script]] scan_chains.tcl]
+}
+
 # connect the supplies of the buffers that the port and timing repair added
 global_connect
 

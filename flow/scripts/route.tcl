@@ -12,6 +12,10 @@ file mkdir $reports
 
 # route signals on M2 to M5 and clocks on M4 and M5
 source $::env(PLATFORM_DIR)/fastroute.tcl
+set route_layers [file join [file dirname [info script]] .. $design route_layers.tcl]
+if { [file exists $route_layers] } {
+  source $route_layers
+}
 pin_access
 global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 

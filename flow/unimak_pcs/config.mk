@@ -37,6 +37,9 @@ export SRAM_BACK_GAP = 0.576
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PARTITION_TOP_LAYER = M5
+# routing reserve of M6 over the partitions (flow/unimak_pcs/route_layers.tcl), against the
+# platform's 0.25
+export PARTITION_M6_ADJUSTMENT = 0.10
 
 # clock tree: one clock gate copy for every 40 um of its registers' spread along the band
 export CLOCK_GATE_MAX_SPAN = 40
@@ -54,6 +57,10 @@ export ROUTE_SLEW_MARGIN = 20
 # the strip.
 export PLACE_DENSITY = 0.62
 export PLACE_REPAIR_TIMING = 1
+# Chains are stitched after the timing-driven placement, on the flops where they end up. Formed
+# on the wirelength placement, they held the control-symbol queue at the die's west end
+# (run pcs_011); formed on the module plan, the placer pulled them apart (run pcs_012).
+export STITCH_AFTER_PLACEMENT = 1
 # flop density of the centre's planned area in the band
 export PLAN_DENSITY = 0.6
 export PLACE_REPAIR_ITERATIONS = 1000

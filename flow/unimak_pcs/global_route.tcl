@@ -8,6 +8,10 @@ file mkdir $reports
 
 # route with the platform's adjustments on every layer the top owns
 source $::env(PLATFORM_DIR)/fastroute.tcl
+set route_layers [file join [file dirname [info script]] route_layers.tcl]
+if { [file exists $route_layers] } {
+  source $route_layers
+}
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
   -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congestion -verbose

@@ -55,7 +55,7 @@ proc flop_area { pattern } {
   }
   return $area
 }
-set centre_patterns { u_reader.* u_decoder.* u_compactor.* u_crc32.* u_output.* u_pkt_buffer.* }
+set centre_patterns { u_reader.* u_decoder.* u_compactor.* u_crc32.* u_output.* u_pkt_buffer.* u_slots.group_* u_slots.slot_* }
 set centre_area 0
 foreach pattern $centre_patterns {
   set centre_area [expr { $centre_area + [flop_area $pattern] }]

@@ -1,0 +1,297 @@
+# Engineering change on the routed database
+
+source [file join [file dirname [info script]] stage_common.tcl]
+
+set start [clock seconds]
+set ::clock_tree_built 1
+load_stage 5_route.odb
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+set reports $level_dir/reports
+file mkdir $reports
+
+# Extraction orders every net's wires in the database and drops the router's patches, and the
+# router then takes up every net again (the ECO tried on run pcs_008 stopped at 584,170
+# markers). The routed database is therefore extracted in a session of its own.
+set extract_script [file join [file dirname [info script]] extract.tcl]
+proc read_extraction { odb spef } {
+  set ::env(EXTRACT_INPUT) $odb
+  set ::env(EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_init -exit -threads $::env(NUM_CORES) $::extract_script \
+    >@ stdout 2>@ stderr
+  # With one read for all corners, hold at the fast corner came out 6 ps off sign-off.
+  foreach corner $::env(FLOW_CORNERS) {
+    read_spef -corner $corner $::level_dir/$spef
+  }
+}
+
+proc report_state { when } {
+  foreach corner $::env(FLOW_CORNERS) {
+    puts "eco: worst paths at $corner $when"
+    report_checks -path_delay min_max -group_path_count 1 -format end -scenes $corner -digits 1
+  }
+  report_worst_slack -max -digits 1
+  report_worst_slack -min -digits 1
+  report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 1
+  puts "eco: $when [sta::max_slew_violation_count] slew, [sta::max_capacitance_violation_count]\
+capacitance and [sta::max_fanout_violation_count] fanout violations"
+}
+
+# Each net's wiring as a sorted list of the router's path points, to see which nets it routed.
+proc wire_signatures { } {
+  set decoder [odb::dbWireDecoder]
+  set signatures [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire eq "NULL" } {
+      dict set signatures [$net getName] {}
+      continue
+    }
+    $decoder begin $wire
+    set items {}
+    while { [set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE } {
+      lappend items "$opcode [$decoder getPoint]"
+    }
+    dict set signatures [$net getName] [lsort $items]
+  }
+  return $signatures
+}
+
+proc net_pins { } {
+  set pins [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if { [$net isSpecial] } {
+      continue
+    }
+    set names [lmap bterm [$net getBTerms] { $bterm getName }]
+    foreach iterm [$net getITerms] {
+      lappend names [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    dict set pins [$net getName] [lsort $names]
+  }
+  return $pins
+}
+
+# A threshold voltage swap keeps the outline and every pin shape, and so the wires.
+proc same_footprint { old new } {
+  if { [$old getWidth] != [$new getWidth] || [$old getHeight] != [$new getHeight] } {
+    return 0
+  }
+  foreach mterm [$old getMTerms] {
+    set twin [$new findMTerm [$mterm getName]]
+    if { $twin eq "NULL" } {
+      return 0
+    }
+    set shapes {}
+    foreach pin [list $mterm $twin] {
+      set boxes {}
+      foreach mpin [$pin getMPins] {
+        foreach box [$mpin getGeometry] {
+          lappend boxes "[[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]"
+        }
+      }
+      lappend shapes [lsort $boxes]
+    }
+    if { [lindex $shapes 0] ne [lindex $shapes 1] } {
+      return 0
+    }
+  }
+  return 1
+}
+
+# time the routed database on its extracted wires
+read_extraction 5_route.odb 5_eco_before.spef
+report_state before
+
+# record cells, connections and wires as routed
+remove_fillers
+set cells_before [dict create]
+foreach inst [$block getInsts] {
+  dict set cells_before [$inst getName] [list [$inst getMaster] [$inst getLocation]]
+}
+set pins_before [net_pins]
+set wires_before [wire_signatures]
+
+# Let the global router follow the edits, on the layers and adjustments of the route stage.
+source $::env(PLATFORM_DIR)/fastroute.tcl
+set route_layers [file join [file dirname [info script]] .. $design route_layers.tcl]
+if { [file exists $route_layers] } {
+  source $route_layers
+}
+global_route -start_incremental
+
+# Repair slew, capacitance and fanout at the slow corner and hold at the fast one, each with
+# the level's margin. Setup is left as routed, and hold repair keeps it.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# A partition's timing view reads hold on its outputs better than flat timing does (run pcs_009:
+# -2.3 ps against -11.7 ps), so a level may give paths launched by a partition a wider margin
+# (ECO_PARTITION_HOLD_MARGIN). Their capture registers get that much more hold uncertainty
+# while hold is repaired.
+set widened {}
+if { [info exists ::env(ECO_PARTITION_HOLD_MARGIN)] } {
+  set partition_margin $::env(ECO_PARTITION_HOLD_MARGIN)
+  set masters [lmap lef $::env(BLOCK_LEFS) { file rootname [file tail $lef] }]
+  set partitions {}
+  foreach inst [$block getInsts] {
+    if { [lsearch -exact $masters [[$inst getMaster] getName]] >= 0 } {
+      lappend partitions [$inst getName]
+    }
+  }
+  # Path ends go stale once the constraints change, so their pins and slack are copied first.
+  set close {}
+  foreach path_end [find_timing_paths -from [get_cells $partitions] -path_delay min \
+    -slack_max $partition_margin -group_path_count 10000 -endpoint_path_count 1] {
+    lappend close [list [$path_end pin] [[$path_end target_clk_path] pin] [$path_end slack]]
+  }
+  foreach path $close {
+    lassign $path endpoint clock_pin slack
+    if { [lsearch -exact $widened $clock_pin] >= 0 } {
+      continue
+    }
+    # the clock's own uncertainty, read from the slack without it
+    set_clock_uncertainty -hold 0 $clock_pin
+    set bare [[lindex [find_timing_paths -to $endpoint -path_delay min] 0] slack]
+    set uncertainty [sta::time_sta_ui [expr { $bare - $slack }]]
+    set_clock_uncertainty -hold [expr { $uncertainty + $partition_margin - $::env(ECO_HOLD_MARGIN) }] \
+      $clock_pin
+    lappend widened $clock_pin
+    puts "eco: [get_full_name $endpoint] at [format %.1f [sta::time_sta_ui $slack]] ps is launched by a\
+partition and gets $partition_margin ps of hold margin"
+  }
+}
+unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+foreach clock_pin $widened {
+  unset_clock_uncertainty -hold $clock_pin
+}
+
+# Legalize new and regrown cells only. Every other cell is locked where it was routed.
+set held {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { [$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name] } {
+    continue
+  }
+  set master [lindex [dict get $cells_before $name] 0]
+  if { $master eq [$inst getMaster] || [same_footprint $master [$inst getMaster]] } {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+
+# list the cells that the edits added, resized, moved or removed
+set added {}
+set resized {}
+set moved {}
+set rewired_cells {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [$inst getMaster]
+  if { ![dict exists $cells_before $name] } {
+    lappend added "$name [$master getName]"
+    lappend rewired_cells $inst
+    continue
+  }
+  lassign [dict get $cells_before $name] old_master location
+  if { $old_master ne $master } {
+    lappend resized "$name [$old_master getName] -> [$master getName]"
+    if { ![same_footprint $old_master $master] } {
+      lappend rewired_cells $inst
+    }
+  }
+  if { $location ne [$inst getLocation] } {
+    lappend moved "$name by [lmap now [$inst getLocation] was $location { ord::dbu_to_microns [expr { $now - $was }] }] um"
+    lappend rewired_cells $inst
+  }
+}
+set removed [lmap name [dict keys $cells_before] {
+  if { [$block findInst $name] ne "NULL" } { continue }
+  set name
+}]
+foreach group { added resized moved removed } {
+  puts "eco: [llength [set $group]] cells $group"
+  foreach line [set $group] {
+    puts "eco:   $line"
+  }
+}
+
+# Take up the wires of every net whose pins changed or moved, so that the router routes them
+# again. The wires of all other nets stay.
+set pins_after [net_pins]
+set touched [dict create]
+dict for {name pins} $pins_after {
+  if { ![dict exists $pins_before $name] || [dict get $pins_before $name] ne $pins } {
+    dict set touched $name 1
+  }
+}
+foreach inst $rewired_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net ne "NULL" && ![$net isSpecial] } {
+      dict set touched [$net getName] 1
+    }
+  }
+}
+foreach name [dict keys $touched] {
+  set wire [[$block findNet $name] getWire]
+  if { $wire ne "NULL" } {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: wires of [dict size $touched] nets taken up"
+global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+
+filler_placement $::env(FILL_CELLS)
+check_placement -verbose
+global_connect
+
+if { [dict size $touched] > 0 } {
+  detailed_route \
+    -output_drc $reports/5_eco_drc.rpt \
+    -output_maze $reports/5_eco_maze.log \
+    -drc_report_iter_step 5 \
+    -verbose 1
+  set drc_count [drt::detailed_route_num_drvs]
+} else {
+  puts "eco: no net to route"
+  set drc_count 0
+}
+
+# Count the nets whose wires differ from the routed database, the router's neighbours included.
+set wires_after [wire_signatures]
+set rerouted {}
+dict for {name signature} $wires_after {
+  if { ![dict exists $wires_before $name] || [dict get $wires_before $name] ne $signature } {
+    lappend rerouted $name
+  }
+}
+set neighbours [llength [lmap name $rerouted { if { [dict exists $touched $name] } { continue }; set name }]]
+puts "eco: [llength $rerouted] nets rerouted, [dict size $touched] of them touched by the edits and\
+$neighbours moved by the router"
+puts "eco: $drc_count router DRC violations"
+
+# The router must leave no violation, and the change must stay small. Otherwise the database
+# is kept apart for a look, and the stage fails.
+set limit $::env(ECO_REROUTE_LIMIT)
+if { $drc_count > 0 || ![design_is_routed] || [llength $rerouted] > $limit } {
+  write_db $level_dir/5_eco_failed.odb
+  error "eco: $drc_count DRC violations and [llength $rerouted] nets rerouted (at most $limit),\
+or nets left unrouted, see $level_dir/5_eco_failed.odb"
+}
+
+save_stage 5_eco.odb
+
+# time the result on its own extraction
+read_extraction 5_eco.odb 5_eco_after.spef
+report_state after
+report_design_area
+puts "eco: done in [expr { [clock seconds] - $start }] s"

@@ -1,0 +1,26 @@
+# Top level routing reserve over the partitions
+
+# M6 over the partition row carries only straight east-west runs: no pin of the top lies there
+# and M5 below is the partitions', so no via lands on it. It keeps a reserve of
+# PARTITION_M6_ADJUSTMENT of its tracks, where the band's layers keep the platform's, because
+# they meet the pins and vias of the band's cells.
+set row ""
+foreach inst [[ord::get_db_block] getInsts] {
+  if { [[$inst getMaster] getName] ne "unimak_lane" } {
+    continue
+  }
+  set box [$inst getBBox]
+  if { $row eq "" } {
+    set row [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $row x0 y0 x1 y1
+    set row [list [expr { min($x0, [$box xMin]) }] [expr { min($y0, [$box yMin]) }] \
+      [expr { max($x1, [$box xMax]) }] [expr { max($y1, [$box yMax]) }]]
+  }
+}
+if { $row eq "" } {
+  error "route layers: no partition found"
+}
+set row [lmap value $row { ord::dbu_to_microns $value }]
+set_global_routing_region_adjustment $row -layer M6 -adjustment $::env(PARTITION_M6_ADJUSTMENT)
+puts "route layers: M6 over the partitions \[$row\] keeps $::env(PARTITION_M6_ADJUSTMENT) of its tracks"

@@ -92,6 +92,7 @@ project's sign-off: its checks are not repeated here.
 | `make lane-views` | the partition through clock tree, routing, GDS and its timing views |
 | `make pcs-final` | the top through clock tree, routing, GDS, on the partition's views |
 | `make sram-pin-access`, `make pictures` | the SRAM pin access check; the layout pictures in `doc/images` |
+| `make handoff`, `make port-budgets`, `make lane-pins` | from the routed build as it stands (`BUILD=` may name a kept one): the hand-off views in `build/handoff`, the north-edge port budget table and the lane pin table in `doc/` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts on the routed databases |
 
 Build products go to `build/`, which you may link to a cache folder. The layout:
