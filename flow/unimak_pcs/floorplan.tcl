@@ -108,7 +108,13 @@ set margin $::env(PARTITION_MARGIN)
 set die_width [expr { sqrt($::env(DIE_ASPECT) * $die_area) }]
 set pitch [expr { ceil($die_width / $lanes / $grid_x) * $grid_x }]
 set width [expr { $lanes * $pitch }]
-set core_needed [expr { $top_region_area + $lanes * $lane_width * $lane_height }]
+# BAND_UTILIZATION, where set, lowers the top region's starting fill for the height alone, so
+# that the band grows north while the pitch and the partitions stay as derived.
+set height_region_area $top_region_area
+if { [info exists ::env(BAND_UTILIZATION)] } {
+  set height_region_area [expr { ($cell_area + $sram_area) / $::env(BAND_UTILIZATION) }]
+}
+set core_needed [expr { $height_region_area + $lanes * $lane_width * $lane_height }]
 set height [expr { floor(($core_needed / ($width - 2 * $margin) + 2 * $margin) / 0.54) * 0.54 }]
 set core_area [expr { ($width - 2 * $margin) * ($height - 2 * $margin) }]
 set region_area [expr { $core_area - $lanes * $lane_width * $lane_height }]

@@ -1,9 +1,14 @@
-# Top level routing reserve over the partitions
+# Top level routing reserve
+
+# The band's layers keep 15% of their tracks as the router's reserve. At the platform's 25% the
+# global route of run pcs_015 ended with 440 overflowed edges after 30 iterations, and the
+# router itself proposed 12%.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
 
 # M6 over the partition row carries only straight east-west runs: no pin of the top lies there
 # and M5 below is the partitions', so no via lands on it. It keeps a reserve of
-# PARTITION_M6_ADJUSTMENT of its tracks, where the band's layers keep the platform's, because
-# they meet the pins and vias of the band's cells.
+# PARTITION_M6_ADJUSTMENT of its tracks, less than the band's layers, which meet the pins and
+# vias of the band's cells.
 set row ""
 foreach inst [[ord::get_db_block] getInsts] {
   if { [[$inst getMaster] getName] ne "unimak_lane" } {
