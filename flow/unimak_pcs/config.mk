@@ -40,6 +40,9 @@ export PARTITION_TOP_LAYER = M5
 # routing reserve of M6 over the partitions (flow/unimak_pcs/route_layers.tcl), against the
 # platform's 0.25
 export PARTITION_M6_ADJUSTMENT = 0.10
+# At 52% the band has 9.72 um of rows, and no placement of the top routed in it (runs pcs_010 to
+# pcs_014). The band is grown north to the height at which the top region starts 45% full.
+export BAND_UTILIZATION = 0.45
 
 # clock tree: one clock gate copy for every 40 um of its registers' spread along the band
 export CLOCK_GATE_MAX_SPAN = 40
