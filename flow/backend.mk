@@ -60,7 +60,8 @@ views-unimak_lane:
 
 pcs-cts: pcs-place
 	$(STAGE) $(PCS)/4_cts.hash $(PCS)/4_cts.odb -- $(PCS)/3_place.odb $(PCS_VIEW_FILES) \
-	  flow/scripts/cts.tcl flow/scripts/clone_clock_gates.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  flow/scripts/cts.tcl flow/scripts/clone_clock_gates.tcl flow/unimak_pcs/clock_trunk.tcl flow/unimak_pcs/config.mk \
+	  $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/cts.tcl,4_cts) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
 pcs-route: pcs-cts

@@ -28,7 +28,13 @@ proc place_at_centre { cell iterms } {
   $cell setPlacementStatus PLACED
 }
 
-proc clone_clock_gates { span_um } {
+proc stretch_index { x origin_um span } {
+  return [expr { int(floor(($x - [ord::microns_to_dbu $origin_um]) / double($span))) }]
+}
+
+# Given an origin, the stretches are cut at every span from it instead, so that no copy's
+# registers cross a boundary of that grid.
+proc clone_clock_gates { span_um { origin_um "" } } {
   set block [ord::get_db_block]
   set span [ord::microns_to_dbu $span_um]
   set gates {}
@@ -60,7 +66,12 @@ proc clone_clock_gates { span_um } {
     set start [lindex $loads 0 0]
     foreach load $loads {
       lassign $load x iterm
-      if { $x - $start > $span } {
+      if { $origin_um eq "" } {
+        set cut [expr { $x - $start > $span }]
+      } else {
+        set cut [expr { [stretch_index $x $origin_um $span] != [stretch_index $start $origin_um $span] }]
+      }
+      if { $cut } {
         lappend stretches $stretch
         set stretch {}
         set start $x

@@ -24,12 +24,20 @@ set_wire_rc -clock -layer M5
 # keep the default rule: M4 and M5 allow no width between 24 and 120 nm, and double spacing
 # alone left 722 router violations after two passes against 509 without, in five times the time.
 repair_clock_inverters
-clock_tree_synthesis \
-  -root_buf BUFx12f_ASAP7_75t_SL \
-  -buf_list { BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL } \
-  -sink_clustering_enable \
-  -repair_clock_nets \
-  -apply_ndr none
+
+# A level with a scripted trunk (CLOCK_TRUNK, the clock that it carries) builds the trunk and
+# runs the tree builder below it in its own script.
+if { [info exists ::env(CLOCK_TRUNK)] } {
+  source [file join [file dirname [info script]] clone_clock_gates.tcl]
+  source [file join [file dirname [info script]] .. $design clock_trunk.tcl]
+} else {
+  clock_tree_synthesis \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -buf_list { BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL } \
+    -sink_clustering_enable \
+    -repair_clock_nets \
+    -apply_ndr none
+}
 report_cts -out_file $reports/4_cts_tree.rpt
 
 # legalize the clock buffers

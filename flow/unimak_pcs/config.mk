@@ -44,8 +44,9 @@ export PARTITION_M6_ADJUSTMENT = 0.10
 # pcs_014). The band is grown north to the height at which the top region starts 45% full.
 export BAND_UTILIZATION = 0.45
 
-# clock tree: one clock gate copy for every 40 um of its registers' spread along the band
-export CLOCK_GATE_MAX_SPAN = 40
+# clock tree: core_clk runs on a scripted binary trunk to one tap per pitch segment
+# (clock_trunk.tcl), and its clock gates are split at the segment boundaries
+export CLOCK_TRUNK = core_clk
 
 # Setup repair at global route keeps 40 ps: extraction took 31 ps from the estimate (run pcs_008).
 export ROUTE_SETUP_MARGIN = 40
