@@ -138,8 +138,9 @@ section "Verification".
        the centre flops (reader, decoder, compaction, CRC, output queue, buffer control) in a centre area sized
        from their measured area at 60%, the control-symbol and descriptor queues in the teeth nearest the centre,
        the counters and the AHB bridge at the east end. The centre cut is counted with every net that crosses it.
-     - top placement and global route on the new floorplan, with module areas, cut counts and congestion (run
-       pcs_010)
+     - top placements and global routes on the new floorplan with module spreads and congestion (runs pcs_010 to
+       pcs_015); the plan held only for the slot registers and the counters, and at 6:1 and 52% no placement
+       routed, which is an open item
    * - DR-16
      - With bits 63:0 in teeth 0 to 3 and bits 127:64 in teeth 4 to 7, bank 0's low half is four teeth from the
        centre and its high half one. The halves of one beat then arrive in different cycles if the read chains are
@@ -147,7 +148,8 @@ section "Verification".
      - serious
      - Bank k stands in teeth 3-k (bits 63:0) and 4+k (bits 127:64), so both halves lie at the same distance from
        the centre. Every bank read has one fixed latency of two core cycles, and the four-entry output queue under
-       ``pkt_ready`` is sized from it.
+       ``pkt_ready`` is sized from it. Each SRAM wrapper registers its read enable beside its macro, so no bank
+       select crosses the die.
      - floorplan check of each macro's segment and distance; ``stalls`` and ``line_rate`` runs
    * - DR-17
      - With a 53.56 um pitch and 41 um partitions the space between partitions is 12.56 um, and above a macro it is

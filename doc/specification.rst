@@ -414,6 +414,14 @@ queue and one at the port) before the first beat is refused, and the 512th buffe
 With short packets the descriptor queue limits first: at most 31 end beats wait in the buffer, and the 32nd descriptor
 is kept for an errored end.
 
+Every bank read has the same latency. A fetch in cycle t registers the bank's read enable and row, the macros read at
+the edge that ends cycle t+1, and the SRAM wrapper, which registers its read enable at that edge beside the macro,
+passes the data into the output queue entry at the end of cycle t+2. Outside that cycle a wrapper's data are zero, so
+each half's bank multiplexer is an OR of its four wrappers. The entry is allocated at the fetch, so a fetch needs only a free entry and never waits
+for the data. With ``pkt_ready`` held high, one entry leaves per cycle and at most two are waiting for their data, so
+the four entries keep one beat per cycle, and a stall of ``pkt_ready`` only stops the fetches. Both halves of a bank
+lie at the same distance from the centre (see Floorplan), so both halves reach the queue in the same cycle.
+
 The ``pkt_*`` outputs come from flops, and ``pkt_valid`` does not depend on ``pkt_ready`` within a cycle.
 
 
@@ -522,112 +530,121 @@ Floorplan
 =========
 
 The outline is derived from area. Each partition is its cell area over 58% utilization, and the top's region, which is
-the die less the eight partitions, is its cell area plus the macros over 52%. The die has an aspect ratio of 6:1, and
-the SerDes pitch is one eighth of its width. The floorplan stage of each level computes the outline from the
-synthesized cell area (``flow/unimak_lane/floorplan.tcl`` and ``flow/unimak_pcs/floorplan.tcl``), and the table
-gives the planning estimate beside the figures that the stages measured on the RTL with ``EB_DEPTH`` = 28
-(runs pcs_005 and lane_002 in ``runs/``).
+the core less the eight partition outlines, is its cell area plus the macros over 52%. The die has an aspect ratio of
+6:1, and the SerDes pitch is one eighth of its width. Each pitch segment holds one partition and one SRAM column, so
+the macros stand in the partition row and the top's region is a comb: a thin band above the partitions with a tooth
+above each macro. The floorplan stage of each level computes the outline from the synthesized cell area
+(``flow/unimak_lane/floorplan.tcl`` and ``flow/unimak_pcs/floorplan.tcl``). The table gives the derivation with the
+figures that the stages measured on the RTL with ``EB_DEPTH`` = 28 (runs lane_003 and pcs_015 in ``runs/``).
 
 .. list-table::
    :header-rows: 1
-   :widths: 22 38 20 20
+   :widths: 22 50 28
 
    * - Item
      - Derivation
-     - Planning estimate
      - Measured
-   * - partition
+   * - partition core
      - synthesized cell area / 0.58
-     - 1,800 / 0.58 = 3,100 um2
-     - 1,336.5 / 0.58 = 2,304 um2
+     - 1,336.5 / 0.58 = 2,304.3 um2
    * - top region
-     - (top cell area + 8 SRAMs) / 0.51, the top's cell area budget being 3,255 um2
-     - (1,530 + 2,247) / 0.52 = 7,260 um2
-     - (3,255 + 2,247) / 0.51 = 10,789 um2
-   * - outline
-     - width sqrt(6 x die area), snapped to the 0.576 um grid across; height one sixth of it in 0.54 um rows, or
-       more where the band must hold the standing SRAMs (DR-14)
-     - 439 x 73 um at 6:1
-     - 428.544 x 85.320 um, 5.02:1 (at 6:1 the height would be 71.820 um)
+     - (top cell area + 8 SRAMs) / 0.52
+     - (3,271.3 + 2,247.2) / 0.52 = 10,612.4 um2
    * - SerDes pitch
-     - die width / 8
-     - 54.9 um
+     - sqrt(6 x (8 partition outlines + top region)) / 8, rounded up to the 0.576 um grid
      - 53.568 um
+   * - SRAM column
+     - at most 12.0 um (DR-17): back gap 0.576 um, macro 8.36 um, pin column
+     - 11.520 um (pin column 2.584 um)
    * - partition outline
-     - pitch less the channel across; its area over the width, plus the 0.54 um core margin on each side, up
-     - 54 x 57 um
-     - 52.416 x 46.440 um
+     - pitch less the column, rounded up to the 0.576 um grid; height from the core area plus the 0.54 um core margin,
+       rounded up to 0.54 um rows
+     - 42.048 x 57.780 um (2,429.5 um2, starting 57.5% full)
+   * - die
+     - width 8 pitches; height the largest number of 0.54 um rows at which the top region starts at least 52% full
+     - 428.544 x 71.280 um, 6.01:1 (30,546.6 um2), 52.2% full; not routed (see below)
+   * - die as built
+     - height at which the top region starts 45% full (``BAND_UTILIZATION``)
+     - 428.544 x 75.060 um, 5.71:1 (32,166.5 um2)
+   * - top region as built
+     - core less the eight outlines
+     - 12,187.5 um2, starting 45.3% full
    * - south strip, band
-     - 2.16 um for the lane input and clock buffers; the band takes the rest of the height, at least the SRAM's
-       33.6 um with the keep-outs and the core margin
-     - 2 um, 14 um
-     - 2.16 um, 36.72 um
-   * - channels between partitions
-     - pitch less partition width
-     - about 1 um
-     - 1.152 um
-   * - SRAM rows
-     - four macros standing at each end of the band, in R0 and MY, two pairs facing a 12 um column each
-     - beside the central port region, lying in R90
-     - x 1.1 to 59.7 um and 368.8 to 427.4 um, y 51.2 to 84.8 um
+     - 2.16 um for the lane input and clock buffers; the band takes the rest of the height
+     - 2.16 um, 15.12 um above the partitions (13.5 um of rows above their keep-out)
 
-The planning estimate put the SRAM rows beside the central port region. There they left the compactor and the queues
-only 13 um of the band under them, which stretched each module along the band and put 1,049 nets across the busiest
-cut; at the die's ends they leave the central region 149 um wide at the band's full height, and the busiest cut
-carries 917 nets (run pcs_005).
+From south to north the die holds the strip with the lane input buffers, the partition row and the band. In the west
+half each segment holds its SRAM column at its west side and its partition east of it, and the east half mirrors
+this, so ``u_lane_3`` and ``u_lane_4`` abut at the centre and every other pair of partitions is separated by one
+column. Each macro stands at the south end of its column, on the strip, with its pins toward its own partition across
+the pin column: MY in the west half and R0 in the east half. R90 and its mirrors cannot be used (DR-14). Bank k stands in
+segment 3-k for bits 63:0 and in segment 4+k for bits 127:64, so both halves of a bank lie 48.8 um plus k pitches from
+the centre (DR-16).
 
-Channels may be at most 12 um wide. If the measured areas cannot meet 6:1, 58% and 52% together, the conflict is
-recorded as an open item with its figures (DR-1).
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
 
-The standing SRAMs break that derivation: the band at 6:1 is 23.22 um, and a standing macro with its keep-outs
-needs 36.3 um. The die keeps its width, so the SerDes pitch and the partitions stay as derived, and grows north to
-85.32 um. The aspect ratio becomes 5.02:1 against 6:1, and the top's band rows start 26.7% full against 52%. Both
-are open items. Lying in R90, the macros fit the 6:1 outline, but the router reaches 52 of their pins in no
-orientation turned by 90 degrees (DR-14).
+   * - Bank
+     - bits 63:0 (segment, x)
+     - bits 127:64 (segment, x)
+     - distance from the centre
+   * - 0
+     - 3, 161.28 to 169.64 um
+     - 4, 258.91 to 267.27 um
+     - 48.8 um
+   * - 1
+     - 2, 107.71 to 116.07 um
+     - 5, 312.48 to 320.84 um
+     - 102.4 um
+   * - 2
+     - 1, 54.14 to 62.50 um
+     - 6, 366.05 to 374.41 um
+     - 155.9 um
+   * - 3
+     - 0, 0.58 to 8.94 um
+     - 7, 419.62 to 427.98 um
+     - 209.5 um
 
-From south to north the die holds the strip with the lane input and clock buffers, the row of eight partitions at the
-SerDes pitch (lanes 0 to 7 west to east, lane k in pitch segment k), and the top's band. The band holds the lane
-slot registers above each partition, the reader, decoder and compaction at the centre under the core clock pin and the
-``pkt_*`` and ``csym_*`` ports, and the AHB bridge and counters at the east end. The eight macros lie along the band's
-north side, four standing at the west end and four at the east end, flush with the core. At each end two pairs
-stand back to back, and in each pair an R0 macro (pins on its west edge) and an MY macro (pins on its east edge) face
-each other across a 12 um column that holds their write-data buffers and read multiplexer (DR-14). The west macros hold bits 63:0 and the east ones bits 127:64, and
-each side's bank read multiplexer sits beside its macros. R270 is never used, because it turns the pins against the die
-edge (DR-7). The short ends of the die carry no pins, because neighbouring ports abut there.
+The outline at 6:1 and 52% leaves the band 9.72 um of rows. Four placements of it did not route (runs pcs_010 to
+pcs_014): the east-west nets that meet at the centre, the codewords of four lanes, each half's macro buses, the
+queues and the compaction network, need more M2, M4 and M6 tracks across the cuts beside the centre than the band
+and M6 over the partitions give, and the last global route ended with 1,830 overflowed edges. The die is therefore
+grown north, with the pitch and the partitions unchanged, until the top region starts 45% full: the band gains
+3.78 um of rows, and the route stage's global route ends with 0 overflowed edges (run pcs_015). The aspect ratio (5.71:1 against 6:1), the top's
+starting utilization (45.3% against 52%) and the die area (32,166.5 um2 against the goal of 31,000 um2) are open
+items.
+
+The space between neighbouring partitions, which is the column with its tooth above the macro, is 11.52 um, within the
+12 um channel limit. The partitions carry keep-outs of 1.08 um to the north for their pin escapes and 0.54 um to the
+south, the macros 1.2 um on their pin side and 0.54 um north and south.
+
+The band is planned per module from the synthesized areas (DR-15). Before the timing-driven global placement, the
+placement hints (``flow/unimak_pcs/place_hints.tcl``) move each planned group of flops into its area: the slot
+registers of lane k above partition k, the reader, decoder, compaction, CRC, output queue and buffer control into a
+centre area of 142 um at the band's full height (826.7 um2 of flops at 60%), the control-symbol and descriptor
+queues into the teeth nearest the centre, the counters and the AHB bridge to the east end, and each SRAM wrapper's
+cells into its pin column. A region fence was tried and is not used: with a region for the centre's flops the global
+placer diverged at its first step (GPL-0305). The timing-driven placement keeps the slot registers and the counters
+in their areas but spreads the centre's modules over about 230 um of the band, and it moves the control-symbol queue
+to wherever the band has room (run pcs_012). The scan chains are stitched after that placement, on the flops where
+they end up: formed earlier, they either held the queue at the die's west end (run pcs_011) or were pulled along the
+band by the placer (run pcs_013, a third more wire).
 
 Inside each partition the lane logic sits south near ``lane_clk``, the storage in the middle, and the read multiplexer
 and core logic north near ``core_clk``. The Gray pointer registers and their synchronizers sit together on the line
 between the lane and core regions.
 
 Partitions route on M1 to M5 and the top on M1 to M7. In ASAP7, M2, M4 and M6 run east-west and M3, M5 and M7
-north-south, so the only east-west layer over the partitions is M6. At its 64 nm pitch the 46.44 um partition row
-gives 726 M6 tracks (measured in run pcs_005; the plan estimated about 800 usable on a 57 um partition). East-west wiring is budgeted cut by cut (DR-6). The cut
-beside the centre carries the following.
+north-south, so the only east-west layer over the partitions is M6, about 900 tracks at its 64 nm pitch over the
+57.78 um row. The band adds M2, M4 and M6 over its 9.72 um of rows. East-west wiring is budgeted cut by cut (DR-6), and
+the global route stage (``flow/unimak_pcs/global_route.tcl``) counts the nets across each cut on every horizontal
+layer. M6 over the partition row keeps a routing reserve of 10% of its tracks and the band's layers 15%, where the
+platform keeps 25%: no pin or via of the top lies on M6 over the partitions, and at 25% the global route of the
+taller band ended with 440 overflowed edges (run pcs_015).
 
-.. list-table::
-   :header-rows: 1
-   :widths: 75 25
-
-   * - Nets across the cut beside the centre
-     - Count (est.)
-   * - codewords of lanes 0 to 3, with their four flags and valid
-     - 276
-   * - west macros: write data, read data, addresses and enables
-     - 150
-   * - status and event lines of lanes 0 to 3, going east to the counters
-     - 32
-   * - ``rd_en`` and ``rd_aligned``
-     - 2
-   * - total, 58% of the usable tracks
-     - 460
-
-Scan never runs east-west, because each chain's ports sit above the partition it serves, and M7 carries north-south drops
-only. If the first global route shows more than 70% use on a cut, the macro paths move to the band's M4 and M6 and only
-the codewords stay over the partitions.
-
-With the SRAM rows at the die's ends, the global route of run pcs_005 put 917 nets across the busiest cut (161 um),
-spread over the band's M2, M4 and M6 (56%, 55% and 56% of their tracks) and M6 over the partitions (15%). No cut
-passed 70% on any layer, and the route had no overflow.
+Scan never runs east-west, because each chain's ports sit above the partition it serves, and M7 carries north-south
+drops only.
 
 
 Clock trees
@@ -642,8 +659,8 @@ Clock trees
      - Insertion delay
      - Skew
    * - core
-     - enters at the north centre; the tree builder's H-tree to the eight partition ``core_clk`` pins and the top's
-       own leaf clusters, each clock gate copied for every 40 um of its registers' spread along the band
+     - enters at the north centre; a scripted binary trunk to one tap per pitch segment, each tap driving its
+       partition's ``core_clk`` pin and the leaf clusters of its segment
      - within 600 ps from the block pin, the partition's own tree included. The top's registers are balanced to
        the same total.
      - 80 ps within a partition, 100 ps across the hierarchy, measured flat
@@ -656,14 +673,25 @@ Clock trees
      - about 300 ps (est.)
      -
 
-The top's clock gates each serve a register or a row of registers (a slot, a queue entry, the compactor's group
-registers), and the placer spreads those registers along the band with the logic they feed: up to 269 um for one
-gate. A gated subtree that starts from one gate crosses the whole spread. Before the tree is built, each gate is
-therefore copied once for every 40 um of its registers' spread from west to east; each copy shares the gate's
-clock, enable and test enable and drives the registers of its stretch, so the logic is unchanged. The top's south
-strip holds only the lane port buffers, so that no register or clock branch of the band lies under the
-partitions. Every clock gate of the top is an ICGx4: an SRAM's gates drive one macro clock pin each, a net that the
-tree builder leaves unbuffered, and the other gates drive subtree roots up to 40 um away.
+The core clock enters at the centre of the north edge. In the flow from commit aa9ff07 it reaches the partitions
+through a balanced binary trunk that the project's script builds (``flow/unimak_pcs/clock_trunk.tcl``), not the tree
+builder. The root buffer stands in the band below the pin and drives two buffers a quarter of the die's width to
+each side, which drive four, which drive eight taps, one at the centre of each pitch segment, so every tap is reached
+through four BUFx16f buffers and 3.5 pitches (187.5 um) of trunk wire along the band. Each tap drives its
+partition's ``core_clk`` pin, the clock gates of its segment and one leaf buffer for the segment's ungated registers.
+The clock gates are split at the segment boundaries, so no gate reaches into a neighbouring segment, and the tree
+builder builds only the trees below the leaf buffers and the clock gates. Every branch below a tap starts with a
+chain of delay buffers, whose length the script sets so that the branch's mean clock arrival at SS meets that of the
+latest branch. A partition counts as its pin arrival plus the mean internal insertion of its timing view, 50.7 to
+71.9 ps at SS, well below the 200 ps that the plan assumed.
+
+The trunk was measured only with global-route parasitics, on the placement of run pcs_012 (the partitions of run
+lane_003): taps reached at 88 to 93 ps, the registers at about 220 ps, insertion 251 ps from the pin at SS and 163 ps
+at FF, core skew 55.4 ps across the hierarchy at SS (46.3 ps at FF) and 18.5 ps inside each partition, and the port
+registers within 17.9 ps of their mean at SS. The tree builder's tree on a placement of the same floorplan gave
+148.7 ps of skew (placement of run pcs_011). These figures are estimates until a routed top with the trunk is extracted. The routed top of run
+pcs_015 was built before the trunk and has the tree builder's tree, with each clock gate copied for every 40 um of
+its registers' spread along the band (``CLOCK_GATE_MAX_SPAN``).
 
 Clock nets keep the default routing rule. A double-width rule cannot be drawn on ASAP7's M4 and M5, whose width table
 allows nothing between 24 and 120 nm, and double spacing alone left 722 router markers after two passes against 509
@@ -679,10 +707,12 @@ Power
 
 Each partition has M1 and M2 rails with M5 straps, and its supply pins on M5. The top adds M6 and M7 straps that join the
 partitions' M5 and the macros' M4 pins, and its supply pins are on M7. The standing macros' M4 rails run east-west, as
-M6 does, so M5 straps across each macro join the two. No row is left between the macros' keep-outs and the
-partitions': its rails would be fed only from their ends (a cell there dropped 7% on VSS in run pcs_008). The static IR-drop limit of 2.5% per rail is
-divided into 1.0% inside a partition and 1.5% in the top, because the drops add. Each SRAM macro is assumed to draw
-1.5 mW, which the top's limits add to each macro instance on top of its Liberty power.
+M6 does, so only vertical straps can join them (DR-18). Three pairs of M5 straps, 2.88 um apart, cross every macro
+with a via to each M4 supply rail and land on M6. The pin columns get their straps from the top's M5 grid, and where
+its pitch leaves a column without a strap of one net the power grid adds one there (pdngen's channel repair). The
+static IR-drop limit of 2.5% per rail is divided into 1.0% inside a partition and 1.5% in the top, because the drops
+add. Each SRAM macro is assumed to draw 1.5 mW, which the top's limits add to each macro instance on top of its
+Liberty power.
 
 
 Test
@@ -854,7 +884,9 @@ Gray-bus report.
 RTL freeze
 ==========
 
-The RTL is frozen at commit 7675657, the last commit that changed ``rtl/``. The partition is signed off on it
-(run lane_002), and the top meets the core clock on it after placement and after the clock tree and repair (run
-pcs_007); the runs and the review table call for no further change. A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+The RTL was frozen at commit 7675657. One change followed, for the floorplan with the SRAMs in the partition row
+(DR-16, run pcs_011): each SRAM wrapper registers its read enable beside its macro and passes its data only in the
+cycle after a read, so the bank multiplexers are plain ORs and no bank select runs from the centre out to the far
+macros and back. The read latency, the 16-cycle bound and the throughput are unchanged (``first_beat_cycles`` 13,
+``cycles_per_group`` 4.016). A later RTL change needs a reason from a report, a review finding or a failing test,
+named in its commit.

@@ -143,6 +143,77 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0
      - 4,221
 
+   * - lane_003_column_outline.rst
+     - unimak_lane
+     - 431bfc2
+     - outline beside the SRAM column; GDS, views, whole sign-off run with --record (SIGNOFF PASS), release run (PASS)
+     - +98.6 (sign-off)
+     - 0
+     - +8.0 (FF)
+     - 0
+     - 0
+     - 1,669
+   * - pcs_010_partition_row_srams.rst
+     - unimak_pcs
+     - working tree after 5c3882a
+     - 6:1 with the SRAMs in the partition row; placement, global route stopped
+     - -13.3 (placement)
+     - -73.6
+     - 
+     - 2,947 (3 iterations)
+     - 
+     - 
+   * - pcs_011_density_and_stitching.rst
+     - unimak_pcs
+     - working tree after 5c3882a
+     - placement at density 0.75, global route stopped
+     - -50.2 (placement)
+     - -197.8
+     - 
+     - 2,231 (3 iterations)
+     - 
+     - 
+   * - pcs_012_plan_before_stitching.rst
+     - unimak_pcs
+     - 0100bfa
+     - placement with the plan before stitching
+     - -41.8 (placement)
+     - -355.7
+     - 
+     - 30,499 (3 iterations)
+     - 
+     - 
+   * - pcs_013_stitch_on_wirelength.rst
+     - unimak_pcs
+     - working tree after 146b861
+     - global placement (stage failed at its end)
+     - 
+     - 
+     - 
+     - 26,863 (3 iterations, before legalization)
+     - 
+     - 
+   * - pcs_014_stitch_after_placement.rst
+     - unimak_pcs
+     - 926f134
+     - placement, clock tree, route stage's global route (failed)
+     - -42.3 (placement); met after the tree
+     - 0 (tree)
+     - 
+     - 1,830 (30 iterations)
+     - 
+     - 
+   * - pcs_015_taller_band.rst
+     - unimak_pcs
+     - d8706a8
+     - band grown north to 45%; placement, clock tree, global route (0 overflow), detailed route started
+     - -54.8 (placement); met after the tree
+     - 0 (tree)
+     - 
+     - 0 (15% reserve)
+     - 
+     - 
+
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the
 first synthesis of the top, before the RTL change of commit 7675657 that shortens its core paths. Run pcs_005 is the

@@ -1,0 +1,37 @@
+Top with the band grown north, routed to GDS
+============================================
+
+Four placements of the 6:1 floorplan at 52% did not route (runs pcs_010 to pcs_014). This run keeps the pitch, the
+partitions of run lane_003 and the SRAM columns, and grows the die north until the top region starts 45% full
+(``BAND_UTILIZATION``), which gives the band 13.5 um of rows instead of 9.72 um. It was built with ``make -o
+lane-views pcs-final NUM_CORES=7`` in a clean clone of commit d8706a8 with its own build folder, on the partition's
+database and views of run lane_003 (views written by the script of commit 431bfc2). The chains are stitched after
+placement, and the route stage keeps a reserve of 15% on the band's layers and 10% on M6 over the partitions.
+
+.. code-block:: text
+
+   floorplan: die 428.544 x 75.060 um (32166.5 um2), 5.709:1
+   floorplan: top region 12187.5 um2, starting 45.28% full
+   floorplan: CONFLICT the aspect ratio 5.709:1 is off 6:1
+   place report: core_clk wns -54.8 ps, tns -356.2 ps, 20 failing endpoints
+   place report: region utilization 50.6%
+   cts: setup met at SS after the tree and repair (tns 0)
+
+Global route. With the platform's reserve of 25% on every layer the route stage's global route ended with 440
+overflowed edges after 30 iterations (M2 22, M4 75, M6 341) and ``GRT-0116``, and the router proposed a reserve of
+12%. At 15% on the band's layers it ended with 0 overflowed edges, M6 at 28% of its tracks.
+
+Detailed route. The router's first pass ended with about 14,450 violations, against 11,561 in run pcs_009, and it was
+still working through its passes when this state was committed. The stages after it (the ECO, the partition
+abstract's restore, the final database and GDS) had not run.
+
+Sign-off
+--------
+
+No sign-off run and none of the project's own scripts on the routed database were run in this state. The floorplan
+check on the database after the clock tree fails two items and passes the others:
+
+.. code-block:: text
+
+   FAIL starting utilization 45.3% (synthesized cells and macros 5518.5 um2 over 12187.5 um2 of core less the partition outlines), target 52% +/- 2
+   FAIL die aspect ratio 5.709:1 (428.544 x 75.060 um), target 6:1 +/- 2%
