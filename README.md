@@ -7,11 +7,12 @@ write the codewords into elastic buffers. The top (`unimak_pcs`) reads the eight
 symbols to the link layer, packs packet data into 128-bit beats with a CRC-32 check, and buffers the packets in eight
 `fakeregfile_128x64` macros ahead of the switch fabric. An AHB-Lite slave holds lane status and error counts.
 
-![The routed top level: eight lane partitions in a row at the SerDes pitch with an SRAM column beside each, and the band above them](doc/images/unimak_pcs_routed.png)
+![The placed top level: eight lane partitions in a row at the SerDes pitch with an SRAM column beside each, and the band above them](doc/images/unimak_pcs_placed.png)
 
-The routed top (run pcs_015, commit d8706a8; `make pictures`): the eight partitions `u_lane_0` to `u_lane_7` at the
-53.568 um SerDes pitch, each beside a column that holds one standing SRAM macro, and the band of the top's logic
-above them. The die is 428.544 x 75.060 um.
+The placed top after its clock tree (run pcs_015, commit d8706a8, drawn by `scripts/layout_picture.tcl`): the eight
+partitions `u_lane_0` to `u_lane_7` at the 53.568 um SerDes pitch, each beside a column that holds one standing SRAM
+macro (yellow), the teeth above the macros and the band of the top's logic along the north edge. The die is
+428.544 x 75.060 um.
 
 ![The routed lane partition](doc/images/unimak_lane_routed.png)
 
