@@ -37,7 +37,7 @@ c3c5553); "own" marks the project's scripts on the same databases.
 | core clock, top | 941.17 ps, setup met at SS | met after the clock tree and its repair, on placement estimates (tns 0); not yet measured after routing | pcs_015 |
 | hold | no violation at any corner | partition +8.0 ps at FF (sign-off); top not yet measured on this floorplan | lane_003, pcs_015 |
 | slew, capacitance | 320 ps | partition met; top not yet measured on this floorplan | lane_003, pcs_015 |
-| Gray buses | 900 ps, spread 150 ps | not yet measured on this floorplan (earlier die, run pcs_009: largest 456.4 ps, widest spread 66.7 ps, own) | pcs_015 |
+| Gray buses | 900 ps, spread 150 ps | partition alone, clock latency from its pins: largest 312.8 ps, widest spread 48.1 ps at SS (own); with the top's trees not yet measured on this floorplan | lane_003 |
 | core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | scripted trunk: 55.4 ps across the hierarchy at SS (46.3 ps at FF), 18.5 ps in a partition, insertion 251 ps (est., global route on the placement of run pcs_012, own); the tree builder's tree gave 148.7 ps; not yet measured after routing | pcs_015 |
 | lane clock skew, insertion | 80 ps, 350 ps | partition: 16.6 ps skew, lane clock mean arrival 191.2 ps at SS (sign-off) | pcs_015 |
 | SLVT share | at most 25% of cells | 5.7% partition; top 0.3% after placement | lane_003, pcs_015 |
@@ -46,7 +46,7 @@ c3c5553); "own" marks the project's scripts on the same databases.
 | die area goal | at most 2,460 um2 partition, 31,000 um2 top | 2,429.5 um2 partition; 32,166.5 um2 top, open (same cause) | lane_003, pcs_015 |
 | channels, SRAM columns | at most 12 um | 11.52 um between partitions, partitions 3 and 4 abut | pcs_015 |
 | static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.187%; top not yet measured on this floorplan (sign-off) | lane_003, pcs_015 |
-| scan chains | at most 300 flops | partition 10 chains; top 18 chains of its own, longest 298, stitched after placement (run pcs_015); shift simulation not yet run on this floorplan | lane_003, pcs_015 |
+| scan chains | at most 300 flops | partition 10 chains, longest 269, shift simulation passes (own); top 18 chains of its own, longest 298, stitched after placement; its shift simulation not yet run on this floorplan | lane_003, pcs_015 |
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group | bench, run throughput |
 | latency | at most 16 core cycles | 13 core cycles | bench, run latency |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 90% of mutants, 100% of control mutants (sign-off, lane_003); top 99.3% / 98.5%, 26 of 30, 18 of 20 on the RTL with the registered SRAM read enable (sign-off coverage and mutants) | lane_003, pcs_015 |
