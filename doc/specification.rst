@@ -685,11 +685,12 @@ chain of delay buffers, whose length the script sets so that the branch's mean c
 latest branch. A partition counts as its pin arrival plus the mean internal insertion of its timing view, 50.7 to
 71.9 ps at SS, well below the 200 ps that the plan assumed.
 
-The trunk was measured only with global-route parasitics, on the placement of run pcs_012 (the partitions of run
-lane_003): taps reached at 88 to 93 ps, the registers at about 220 ps, insertion 251 ps from the pin at SS and 163 ps
-at FF, core skew 55.4 ps across the hierarchy at SS (46.3 ps at FF) and 18.5 ps inside each partition, and the port
-registers within 17.9 ps of their mean at SS. The tree builder's tree on a placement of the same floorplan gave
-148.7 ps of skew (placement of run pcs_011). These figures are estimates until a routed top with the trunk is extracted. The routed top of run
+The trunk was measured only with global-route parasitics, on the placement of run pcs_015 (428.544 x 75.060 um, the
+partitions of run lane_003), with ``scripts/flat_timing.tcl``: taps reached at 89 to 94 ps, the registers at 212 to
+219 ps on average per segment, insertion 252 ps from the pin at SS and 154 ps at FF, core skew 55.4 ps across the
+hierarchy at SS (36.7 ps at FF) and 18.5 ps inside each partition, and the port registers within 19.8 ps of their
+mean at SS. The tree builder's tree on a placement of the same floorplan gave 148.7 ps of skew (placement of run
+pcs_011). These figures are estimates until a routed top with the trunk is extracted. The routed top of run
 pcs_015 was built before the trunk and has the tree builder's tree, with each clock gate copied for every 40 um of
 its registers' spread along the band (``CLOCK_GATE_MAX_SPAN``).
 

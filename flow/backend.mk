@@ -70,8 +70,9 @@ pcs-route: pcs-cts
 	  $(call openroad_stage,unimak_pcs,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
 # The ECO routes under the route stage's own obstructions, so it comes before the restore. The
-# partition's views read hold on its outputs up to 9.4 ps better than flat timing (run pcs_009),
-# so paths that a partition launches keep a wider margin.
+# partition's views of run lane_002 read hold on its outputs up to 9.4 ps better than flat timing,
+# so paths that a partition launches keep a wider margin until flat timing on the corrected views
+# agrees.
 pcs-eco: pcs-route
 	$(STAGE) $(PCS)/5_eco.hash $(PCS)/5_eco.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
 	  flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \

@@ -213,6 +213,16 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0 (15% reserve)
      - 
      - 
+   * - eco_001_routed_repair.rst
+     - unimak_pcs
+     - 926f134
+     - ECO stage on a copy of the routed database of run pcs_009 (57 nets rerouted, 0 markers)
+     - +21.3 (sign-off)
+     - 0
+     - +5.28 (FF)
+     - 0
+     - 0
+     - 
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the

@@ -38,7 +38,7 @@ c3c5553); "own" marks the project's scripts on the same databases.
 | hold | no violation at any corner | partition +8.0 ps at FF (sign-off); top not yet measured on this floorplan | lane_003, pcs_015 |
 | slew, capacitance | 320 ps | partition met; top not yet measured on this floorplan | lane_003, pcs_015 |
 | Gray buses | 900 ps, spread 150 ps | partition alone, clock latency from its pins: largest 312.8 ps, widest spread 48.1 ps at SS (own); with the top's trees not yet measured on this floorplan | lane_003 |
-| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | scripted trunk: 55.4 ps across the hierarchy at SS (46.3 ps at FF), 18.5 ps in a partition, insertion 251 ps (est., global route on the placement of run pcs_012, own); the tree builder's tree gave 148.7 ps; not yet measured after routing | pcs_015 |
+| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | scripted trunk: 55.4 ps across the hierarchy at SS (36.7 ps at FF), 18.5 ps in a partition, insertion 252 ps, port registers within 19.8 ps of their mean (est., global route on the placement of run pcs_015, own); the tree builder's tree gave 148.7 ps; not yet measured after routing | pcs_015 |
 | lane clock skew, insertion | 80 ps, 350 ps | partition: 16.6 ps skew, lane clock mean arrival 191.2 ps at SS (sign-off) | pcs_015 |
 | SLVT share | at most 25% of cells | 5.7% partition; top 0.3% after placement | lane_003, pcs_015 |
 | aspect ratio | 6:1 | 5.71:1 (428.544 x 75.060 um), open: at 6:1 the band's 9.72 um of rows did not route | pcs_014, pcs_015 |
@@ -74,8 +74,8 @@ Open, each listed in `signoff/pending` with its figure:
   this floorplan, and the hand-off (`make handoff`) has not been built from it.
 * The core clock trunk that the plan asks for (a scripted binary trunk to one tap per pitch segment, with leaf
   clusters matched to the partition's insertion) is in the flow (`flow/unimak_pcs/clock_trunk.tcl`, commit
-  aa9ff07) and was measured only at global route on an earlier placement: 55.4 ps of core skew at SS across
-  the hierarchy against 148.7 ps for the tree builder's tree. The routed top of run pcs_015 still has the tree
+  aa9ff07) and was measured only at global route on the placement of run pcs_015: 55.4 ps of core skew at SS
+  across the hierarchy against 148.7 ps for the tree builder's tree. The routed top of run pcs_015 still has the tree
   builder's tree, because the trunk came after its clock tree stage.
 * `make signoff` chains every stage and check, but was not run from a clean checkout in this state, and `signoff run
   --release` was run on the partition only. The figures come from the stage and check runs named in the table.
