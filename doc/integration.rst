@@ -251,9 +251,10 @@ Each input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and each output as load
      - held at 0
      - held at 1
 
-Sign-off times every port path in both modes at SS, TT and FF. The table *North-edge port budgets* gives, for each
-group of north-edge ports, the worst setup and hold slack at SS and FF in the ``func`` mode, timed flat on both levels
-against the mean arrival at the group's own port registers.
+Sign-off times every port path in both modes at SS, TT and FF. ``make port-budgets`` writes the table *North-edge port
+budgets* (``doc/port_budgets.rst``), which gives, for each group of north-edge ports, the worst setup and hold slack at
+SS and FF in the ``func`` mode, timed flat on both levels against the mean arrival at the group's own port registers.
+It needs the routed top and has not been written for the current outline.
 
 
 Power
