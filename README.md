@@ -19,17 +19,18 @@ macro (yellow), the teeth above the macros and the band of the top's logic along
 The routed lane partition, 42.048 x 57.780 um (run lane_003).
 
 The design is **not signed off**. The lane partition passes every sign-off check, also with the release bars
-(SIGNOFF PASS, run lane_003). The top is routed to GDS on a floorplan that misses three of the specification's
-floorplan targets: at 6:1 and 52% no placement of the top routed (runs pcs_010 to pcs_014), so its band was grown
-north to 5.71:1 and 45.3% (run pcs_015). The top's detailed route on that floorplan had not finished when this state was committed, so the top has no GDS and no sign-off run on it; the routed top of run pcs_009 belongs to the earlier 85.32 um die. What is closed and what is open is listed below, with the
-commit and run behind each figure.
+(SIGNOFF PASS, run lane_003). The top is placed, with its clock tree and global route, on a floorplan that misses three of the
+specification's floorplan targets: at 6:1 and 52% no placement of the top routed (runs pcs_010 to pcs_014), so its band was grown
+north to 5.71:1 and 45.3% (run pcs_015). Its detailed route had not finished when this state was committed, so the top has no GDS
+and no sign-off run on this floorplan; the routed top of run pcs_009 belongs to the earlier 85.32 um die. What is
+closed and what is open is listed below, with the commit and run behind each figure.
 
 ## Targets and results
 
 Figures are from the runs named, at the SS corner unless stated. Runs are recorded in `runs/`. "Est." marks a figure
 that rests on estimated parasitics or on the SRAM's typical-only Liberty. Sign-off figures are from `signoff run` on
-the databases of run lane_003 (commit 431bfc2) and run pcs_015 (commit d8706a8, the partition's views of commit
-c3c5553); "own" marks the project's scripts on the same databases.
+the databases of run lane_003 (commit 431bfc2); the top's figures come from the stage reports of run pcs_015 (commit
+d8706a8) and are estimates; "own" marks the project's scripts.
 
 | target | requirement | measured | run |
 |---|---|---|---|
@@ -39,7 +40,7 @@ c3c5553); "own" marks the project's scripts on the same databases.
 | slew, capacitance | 320 ps | partition met; top not yet measured on this floorplan | lane_003, pcs_015 |
 | Gray buses | 900 ps, spread 150 ps | partition alone, clock latency from its pins: largest 312.8 ps, widest spread 48.1 ps at SS (own); with the top's trees not yet measured on this floorplan | lane_003 |
 | core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | scripted trunk: 55.4 ps across the hierarchy at SS (36.7 ps at FF), 18.5 ps in a partition, insertion 252 ps, port registers within 19.8 ps of their mean (est., global route on the placement of run pcs_015, own); the tree builder's tree gave 148.7 ps; not yet measured after routing | pcs_015 |
-| lane clock skew, insertion | 80 ps, 350 ps | partition: 16.6 ps skew, lane clock mean arrival 191.2 ps at SS (sign-off) | pcs_015 |
+| lane clock skew, insertion | 80 ps, 350 ps | partition: 16.6 ps skew, lane clock mean arrival 191.2 ps at SS (sign-off) | lane_003 |
 | SLVT share | at most 25% of cells | 5.7% partition; top 0.3% after placement | lane_003, pcs_015 |
 | aspect ratio | 6:1 | 5.71:1 (428.544 x 75.060 um), open: at 6:1 the band's 9.72 um of rows did not route | pcs_014, pcs_015 |
 | starting utilization | 58% partition, 52% top | 57.5% partition; 45.3% top, open (same cause) | lane_003, pcs_015 |
@@ -58,15 +59,15 @@ c3c5553); "own" marks the project's scripts on the same databases.
 Closed: the specification and interface, the reference model, the RTL of both levels with `EB_DEPTH` = 28 (frozen
 at commit 7675657, with one change for the floorplan, see the specification's "RTL freeze"), the self-checking
 testbench (coverage and mutants in CI), constraints of both levels in both modes, the partition from RTL to GDS and
-views with SIGNOFF PASS (also with the release bars), the top from RTL to GDS with a whole sign-off run, and the
-project's own checks (floorplan and scan targets with the SRAM columns, bank distances and straps, SRAM pin access,
+views with SIGNOFF PASS (also with the release bars), the top through placement, clock tree and global route on the
+SRAM-column floorplan, an ECO stage that routes only the nets it touches (run eco_001), and the project's own checks (floorplan and scan targets with the SRAM columns, bank distances and straps, SRAM pin access,
 placement gate, Gray-bus report, flat timing, north-edge port budgets, four-state and scan shift simulations, lane
-pin table in `doc/lane_pins.csv`). CI (`make ci`) passes on a clean clone of commit d8706a8 (10 passed, 0 failed).
+pin table in `doc/lane_pins.csv`), of which the partition's pass on run lane_003. CI (`make ci`) passes on a clean clone of commit d8706a8 (10 passed, 0 failed).
 
 Open, each listed in `signoff/pending` with its figure:
 
 * The floorplan at 6:1 and 52% did not route in four placements (runs pcs_010 to pcs_014): the east-west nets that
-  meet at the centre need more tracks than the 9.72 um band and M6 over the partitions give. The routed top has its
+  meet at the centre need more tracks than the 9.72 um band and M6 over the partitions give. The top has its
   band grown north: 5.71:1 against 6:1, 45.3% against 52%, 32,166.5 um2 against the goal of 31,000 um2.
 * The top on the taller band (run pcs_015) reached global route with 0 overflowed edges and met setup after its clock
   tree, but its detailed route had not finished when this state was committed. The top therefore has no GDS, no
