@@ -206,7 +206,7 @@ run with its diagnosis and fix is in the file named in the first column.
    * - pcs_015_taller_band.rst
      - unimak_pcs
      - d8706a8
-     - band grown north to 45%; placement, clock tree, global route (0 overflow), detailed route started
+     - band grown north to 45%; placement, clock tree, global route (0 overflow), detailed route in its fourth pass (5,505 markers after the third)
      - -54.8 (placement); met after the tree
      - 0 (tree)
      - 

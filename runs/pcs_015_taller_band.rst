@@ -21,9 +21,11 @@ Global route. With the platform's reserve of 25% on every layer the route stage'
 overflowed edges after 30 iterations (M2 22, M4 75, M6 341) and ``GRT-0116``, and the router proposed a reserve of
 12%. At 15% on the band's layers it ended with 0 overflowed edges, M6 at 28% of its tracks.
 
-Detailed route. The router's first pass ended with about 14,450 violations, against 11,561 in run pcs_009, and it was
-still working through its passes when this state was committed. The stages after it (the ECO, the partition
-abstract's restore, the final database and GDS) had not run.
+Detailed route. The router's passes ended with 22,078, 6,188 and 5,505 violations, against 11,561, 1,780 and 1,364
+in run pcs_009, whose route reached 0 in its seventh pass. It was in its fourth pass when this state was committed,
+so the stages after it (the ECO, the partition abstract's restore, the final database and GDS) had not run. The
+global route had left M2 at 47.6% and M4 at 43.0% of their tracks over the die. Where the markers lie and why they
+fall more slowly than in run pcs_009 was not analysed in this state.
 
 Sign-off
 --------

@@ -62,7 +62,7 @@ testbench (coverage and mutants in CI), constraints of both levels in both modes
 views with SIGNOFF PASS (also with the release bars), the top through placement, clock tree and global route on the
 SRAM-column floorplan, an ECO stage that routes only the nets it touches (run eco_001), and the project's own checks (floorplan and scan targets with the SRAM columns, bank distances and straps, SRAM pin access,
 placement gate, Gray-bus report, flat timing, north-edge port budgets, four-state and scan shift simulations, lane
-pin table in `doc/lane_pins.csv`), of which the partition's pass on run lane_003. CI (`make ci`) passes on a clean clone of commit d8706a8 (10 passed, 0 failed).
+pin table in `doc/lane_pins.csv`), of which the partition's pass on run lane_003. CI (`make ci`) passes on a clean clone of commit 15a02b0 (10 passed, 0 failed).
 
 Open, each listed in `signoff/pending` with its figure:
 
