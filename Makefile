@@ -211,8 +211,8 @@ FLAT = NETLISTS="$(PCS)/6_final.v $(LANE)/6_final.v" SPEF=$(PCS)/6_final.spef PA
 signoff: lane-views pcs-final
 	@failed=0; \
 	run() { echo "signoff: $$*"; "$$@" || { echo "signoff: FAILED: $$*"; failed=$$((failed + 1)); }; }; \
-	run signoff run signoff/unimak_lane.toml --out $(SIGNOFF_OUT)/unimak_lane -j $(NUM_CORES); \
-	run signoff run signoff/unimak_pcs.toml --out $(SIGNOFF_OUT)/unimak_pcs -j $(NUM_CORES); \
+	run signoff run signoff/unimak_lane.toml --out $(SIGNOFF_OUT)/unimak_lane -j $(NUM_CORES) --record; \
+	run signoff run signoff/unimak_pcs.toml --out $(SIGNOFF_OUT)/unimak_pcs -j $(NUM_CORES) --record; \
 	run env LEVEL=lane ODB=$(LANE)/6_final.odb SETTINGS=flow/unimak_lane/config.mk \
 	  openroad -no_init -exit scripts/check_floorplan.tcl; \
 	run env LEVEL=pcs ODB=$(PCS)/6_final.odb SETTINGS=flow/unimak_pcs/config.mk \

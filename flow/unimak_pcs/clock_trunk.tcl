@@ -82,19 +82,29 @@ proc move_loads { iterms net } {
 # pin, the clock gates of its segment and one leaf buffer for the other registers.
 set tap_nets {}
 set leaf_nets {}
-proc trunk_node { input lo hi } {
+proc trunk_node { input from lo hi } {
   global trunk_clock trunk_master leaf_master trunk_y die pitch segments
   set width [expr { $hi - $lo }]
   set x [expr { [$die xMin] + ($lo + $hi) * $pitch / 2 }]
+  set name [expr { $width > 1 ? "trunk_[expr { int(round(log(double($segments) / $width) / log(2))) }]_[expr { $lo / $width }]" : "tap_$lo" }]
+
+  # Repeat the wire from the node above every half pitch, so that no trunk net is longer than
+  # a tap's. A single net across a quarter of the die took up to 118 ps more on the congested
+  # side at global route than on the other, where the router had detoured it (run pcs_016).
+  set hops [expr { int(ceil(abs($x - $from) / ($pitch / 2) - 0.01)) }]
+  for { set hop 1 } { $hop < $hops } { incr hop } {
+    set input [add_buffer "${trunk_clock}_${name}_repeat_$hop" $trunk_master $input \
+      [expr { $from + ($x - $from) * $hop / $hops }] $trunk_y]
+  }
+
   if { $width > 1 } {
-    set level [expr { int(round(log(double($segments) / $width) / log(2))) }]
-    set net [add_buffer "${trunk_clock}_trunk_${level}_[expr { $lo / $width }]" $trunk_master $input $x $trunk_y]
+    set net [add_buffer "${trunk_clock}_$name" $trunk_master $input $x $trunk_y]
     set middle [expr { ($lo + $hi) / 2 }]
-    trunk_node $net $lo $middle
-    trunk_node $net $middle $hi
+    trunk_node $net $x $lo $middle
+    trunk_node $net $x $middle $hi
     return
   }
-  set tap [add_buffer "${trunk_clock}_tap_$lo" $trunk_master $input $x $trunk_y]
+  set tap [add_buffer "${trunk_clock}_$name" $trunk_master $input $x $trunk_y]
   move_loads [lindex $::tap_loads $lo] $tap
   lappend ::tap_nets $tap
   if { [llength [lindex $::leaf_loads $lo]] > 0 } {
@@ -103,7 +113,7 @@ proc trunk_node { input lo hi } {
     lappend ::leaf_nets $leaf
   }
 }
-trunk_node $root_net 0 $segments
+trunk_node $root_net [expr { [$die xMin] + [$die dx] / 2.0 }] 0 $segments
 for { set k 0 } { $k < $segments } { incr k } {
   puts "clock trunk: tap $k drives [llength [lindex $tap_loads $k]] pins and a leaf of [llength [lindex $leaf_loads $k]] registers"
 }
