@@ -205,28 +205,36 @@ views-unimak_pcs:
 	  FLOW_CORNERS=$(corner) LANE_ABSTRACT=$(abspath $(LANE_VIEWS)) &&) true
 
 # every level to GDS, then the sign-off command and the project's own scripts on both levels.
-# Each step runs even when an earlier one fails, and the target fails if any did.
+# The three groups run side by side, and every step runs even when another one fails.
 SIGNOFF_OUT = $(BUILD)/signoff
 FLAT = NETLISTS="$(PCS)/6_final.v $(LANE)/6_final.v" SPEF=$(PCS)/6_final.spef PARTITION_SPEF=$(LANE)/6_final.spef
 signoff: lane-views pcs-final
+	$(MAKE) --no-print-directory -j 3 -k signoff-lane signoff-pcs signoff-own
+
+# The partition's run is the shorter one and takes half the threads.
+signoff-lane:
+	signoff run signoff/unimak_lane.toml --out $(SIGNOFF_OUT)/unimak_lane -j $$(( ($(NUM_CORES) + 1) / 2 )) --record
+
+signoff-pcs:
+	signoff run signoff/unimak_pcs.toml --out $(SIGNOFF_OUT)/unimak_pcs -j $(NUM_CORES) --record
+
+signoff-own:
 	@failed=0; \
 	run() { echo "signoff: $$*"; "$$@" || { echo "signoff: FAILED: $$*"; failed=$$((failed + 1)); }; }; \
-	run signoff run signoff/unimak_lane.toml --out $(SIGNOFF_OUT)/unimak_lane -j $(NUM_CORES) --record; \
-	run signoff run signoff/unimak_pcs.toml --out $(SIGNOFF_OUT)/unimak_pcs -j $(NUM_CORES) --record; \
 	run env LEVEL=lane ODB=$(LANE)/6_final.odb SETTINGS=flow/unimak_lane/config.mk \
-	  openroad -no_init -exit scripts/check_floorplan.tcl; \
+	  openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl; \
 	run env LEVEL=pcs ODB=$(PCS)/6_final.odb SETTINGS=flow/unimak_pcs/config.mk \
-	  openroad -no_init -exit scripts/check_floorplan.tcl; \
+	  openroad -no_init -threads 1 -exit scripts/check_floorplan.tcl; \
 	run scripts/xprop_sim lane $(LANE)/6_final.v; \
 	run scripts/xprop_sim pcs $(PCS)/6_final.v $(LANE)/6_final.v; \
 	run scripts/scan_shift_sim lane $(LANE)/6_final.odb; \
 	run scripts/scan_shift_sim pcs $(PCS)/6_final.odb $(LANE)/6_final.odb; \
-	run env LEVEL=lane NETLISTS=$(LANE)/6_final.v SPEF=$(LANE)/6_final.spef sta -no_init -exit scripts/gray_report.tcl; \
-	run env LEVEL=pcs $(FLAT) sta -no_init -exit scripts/gray_report.tcl; \
-	run env -u CORNER $(FLAT) sta -no_init -exit scripts/flat_timing.tcl; \
-	run env $(FLAT) REPORT_DIR=$(BUILD)/reports sta -no_init -exit scripts/port_budgets.tcl; \
+	run env LEVEL=lane NETLISTS=$(LANE)/6_final.v SPEF=$(LANE)/6_final.spef sta -no_init -threads 1 -exit scripts/gray_report.tcl; \
+	run env LEVEL=pcs $(FLAT) sta -no_init -threads 1 -exit scripts/gray_report.tcl; \
+	run env -u CORNER $(FLAT) sta -no_init -threads 1 -exit scripts/flat_timing.tcl; \
+	run env $(FLAT) REPORT_DIR=$(BUILD)/reports sta -no_init -threads 1 -exit scripts/port_budgets.tcl; \
 	run env ODB=$(PCS)/6_final.odb OUTPUT=$(BUILD)/reports/lane_pins.csv \
-	  openroad -no_init -exit scripts/lane_pin_table.tcl; \
-	echo "signoff: $$failed steps failed"; [ $$failed -eq 0 ]
+	  openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl; \
+	echo "signoff: $$failed of the project's own steps failed"; [ $$failed -eq 0 ]
 
-.PHONY: lane-pins port-budgets handoff views-unimak_pcs signoff
+.PHONY: lane-pins port-budgets handoff views-unimak_pcs signoff signoff-lane signoff-pcs signoff-own

@@ -254,12 +254,41 @@ filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
 
-if { [dict size $touched] > 0 } {
+proc route_touched { } {
   detailed_route \
-    -output_drc $reports/5_eco_drc.rpt \
-    -output_maze $reports/5_eco_maze.log \
+    -output_drc $::reports/5_eco_drc.rpt \
+    -output_maze $::reports/5_eco_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1
+}
+
+# The router can stop with DRT-1231 on a pin of an untouched net beside a moved cell, whose
+# old wire leaves the pin no access point. Take up the wires of every net on that cell too, and
+# route again.
+if { [dict size $touched] > 0 } {
+  for { set attempt 1 } { 1 } { incr attempt } {
+    if { ![catch { tee -variable route_log route_touched } message] } {
+      break
+    }
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    if { $attempt >= 3 || ![string match *DRT-1231* $message] || [llength $pins] == 0 } {
+      error "eco: detailed route failed: $message"
+    }
+    foreach { line pin } $pins {
+      set inst [$block findInst [file dirname [string map {\\ {}} $pin]]]
+      if { $inst eq "NULL" } {
+        error "eco: no cell for the pin $pin in DRT-1231"
+      }
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if { $net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL" } {
+          odb::dbWire_destroy [$net getWire]
+          dict set touched [$net getName] 1
+        }
+      }
+      puts "eco: wires of the nets on [$inst getName] taken up for DRT-1231 on $pin"
+    }
+  }
   set drc_count [drt::detailed_route_num_drvs]
 } else {
   puts "eco: no net to route"
