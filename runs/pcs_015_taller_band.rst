@@ -25,7 +25,25 @@ Detailed route. The router's passes ended with 22,078, 6,188 and 5,505 violation
 in run pcs_009, whose route reached 0 in its seventh pass. It was in its fourth pass when this state was committed,
 so the stages after it (the ECO, the partition abstract's restore, the final database and GDS) had not run. The
 global route had left M2 at 47.6% and M4 at 43.0% of their tracks over the die. Where the markers lie and why they
-fall more slowly than in run pcs_009 was not analysed in this state.
+fall more slowly than in run pcs_009 was not analysed in that state.
+
+Detailed route, completed later. The run's saved global route (``5_1_grt.odb``) was routed again in a session of its
+own with the route stage's detailed-route commands and six threads, with a marker report after every pass. The
+passes ended with 22,347, 6,421, 5,612, 1,297, 456, 225, 115, 84, 77, 77, 45, 39, 39, 12, 1, 1 and 0 violations (97
+minutes, load and pin access included). After the third pass 5,038 of the 5,612 markers lay in the band above
+segments 1 to 5 and 3,690 of them above segments 2 and 3, just west of the centre. The last 39 lay in the band between x = 126 and 186 um. The route is clean, so the slow start is the cost of the dense centre-west band and
+not a fault.
+
+ECO stage on this route. The ECO stage (``flow/scripts/eco.tcl`` of commit 19b8f13) found 45 slew pins and the hold
+paths from the partitions, added 13 buffers and resized 6 cells for slew, took up the wires of 236 nets and stopped
+in the router's first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_slots.g_lane\[4\].codeword\[62\]$_DFF_P_/SE does not have access point
+
+The pin's net (scan enable) was not touched. Its old wire left the pin no access point once a neighbouring cell had
+moved. The ECO stage now takes up the wires of every net on such a cell and routes again (commit 3763c3b).
 
 Sign-off
 --------

@@ -275,7 +275,7 @@ if { [dict size $touched] > 0 } {
       error "eco: detailed route failed: $message"
     }
     foreach { line pin } $pins {
-      set inst [$block findInst [file dirname [string map {\\ {}} $pin]]]
+      set inst [$block findInst [file dirname $pin]]
       if { $inst eq "NULL" } {
         error "eco: no cell for the pin $pin in DRT-1231"
       }
