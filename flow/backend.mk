@@ -72,12 +72,15 @@ pcs-route: pcs-cts
 # The ECO routes under the route stage's own obstructions, so it comes before the restore. The
 # partition's views of run lane_002 read hold on its outputs up to 9.4 ps better than flat timing,
 # so paths that a partition launches keep a wider margin until flat timing on the corrected views
-# agrees.
+# agrees. The top also balances its clock trunk and repairs setup on its extraction (run
+# pcs_017), which takes more nets than the partition's ECO.
 pcs-eco: pcs-route
 	$(STAGE) $(PCS)/5_eco.hash $(PCS)/5_eco.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
-	  flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/trunk_balance.tcl \
+	  flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(ECO_SETTINGS) ECO_PARTITION_HOLD_MARGIN=15
+	  $(filter-out ECO_REROUTE_LIMIT=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 ECO_PARTITION_HOLD_MARGIN=15 \
+	  ECO_SETUP_MARGIN=5
 
 # the partition's abstract with its M5 obstruction back, once routing is done
 pcs-restored: pcs-eco

@@ -103,8 +103,21 @@ proc same_footprint { old new } {
   return 1
 }
 
+# Rename every net that has the name of a cell. In a SPEF of such a net the reader takes the
+# cell's pins for nodes of the net, so the net's loads stay unannotated and its wires count
+# nothing (the scripted clock trunk of run pcs_017 names each buffer and its output net alike).
+set renamed 0
+foreach net [$block getNets] {
+  if { [$block findInst [$net getName]] ne "NULL" } {
+    $net rename "[$net getName]_net"
+    incr renamed
+  }
+}
+puts "eco: $renamed nets renamed apart from their cells"
+write_db $level_dir/5_eco_input.odb
+
 # time the routed database on its extracted wires
-read_extraction 5_route.odb 5_eco_before.spef
+read_extraction 5_eco_input.odb 5_eco_before.spef
 report_state before
 
 # record cells, connections and wires as routed
@@ -124,9 +137,21 @@ if { [file exists $route_layers] } {
 }
 global_route -start_incremental
 
+# A level with a scripted clock trunk balances its taps on the extraction first.
+set trunk_balance [file join [file dirname [info script]] .. $design trunk_balance.tcl]
+if { [info exists ::env(CLOCK_TRUNK)] && [file exists $trunk_balance] } {
+  source $trunk_balance
+}
+
 # Repair slew, capacitance and fanout at the slow corner and hold at the fast one, each with
-# the level's margin. Setup is left as routed, and hold repair keeps it.
+# the level's margin, and setup where the level sets a margin for it (ECO_SETUP_MARGIN).
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
+
+# The route stage repairs setup on global-route parasitics. Paths whose margin came from the
+# trunk's skew there lose it once the taps are balanced.
+if { [info exists ::env(ECO_SETUP_MARGIN)] } {
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+}
 
 # A partition's timing view reads hold on its outputs better than flat timing does (run pcs_009:
 # -2.3 ps against -11.7 ps), so a level may give paths launched by a partition a wider margin
