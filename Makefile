@@ -205,7 +205,9 @@ views-unimak_pcs:
 	  FLOW_CORNERS=$(corner) LANE_ABSTRACT=$(abspath $(LANE_VIEWS)) &&) true
 
 # every level to GDS, then the sign-off command and the project's own scripts on both levels.
-# The three groups run side by side, and every step runs even when another one fails.
+# The project's steps run beside the sign-off runs, and every step runs even when another one
+# fails. The top's run comes after the partition's, whose verdict on the same GDS its levels
+# check reads.
 SIGNOFF_OUT = $(BUILD)/signoff
 FLAT = NETLISTS="$(PCS)/6_final.v $(LANE)/6_final.v" SPEF=$(PCS)/6_final.spef PARTITION_SPEF=$(LANE)/6_final.spef
 signoff: lane-views pcs-final
@@ -215,7 +217,7 @@ signoff: lane-views pcs-final
 signoff-lane:
 	signoff run signoff/unimak_lane.toml --out $(SIGNOFF_OUT)/unimak_lane -j $$(( ($(NUM_CORES) + 1) / 2 )) --record
 
-signoff-pcs:
+signoff-pcs: signoff-lane
 	signoff run signoff/unimak_pcs.toml --out $(SIGNOFF_OUT)/unimak_pcs -j $(NUM_CORES) --record
 
 signoff-own:

@@ -673,26 +673,30 @@ Clock trees
      - about 300 ps (est.)
      -
 
-The core clock enters at the centre of the north edge. In the flow from commit aa9ff07 it reaches the partitions
-through a balanced binary trunk that the project's script builds (``flow/unimak_pcs/clock_trunk.tcl``), not the tree
-builder. The root buffer stands in the band below the pin and drives two buffers a quarter of the die's width to
-each side, which drive four, which drive eight taps, one at the centre of each pitch segment, so every tap is reached
-through four BUFx16f buffers and 3.5 pitches (187.5 um) of trunk wire along the band. Each tap drives its
-partition's ``core_clk`` pin, the clock gates of its segment and one leaf buffer for the segment's ungated registers.
-The clock gates are split at the segment boundaries, so no gate reaches into a neighbouring segment, and the tree
-builder builds only the trees below the leaf buffers and the clock gates. Every branch below a tap starts with a
-chain of delay buffers, whose length the script sets so that the branch's mean clock arrival at SS meets that of the
-latest branch. A partition counts as its pin arrival plus the mean internal insertion of its timing view, 50.7 to
-71.9 ps at SS, well below the 200 ps that the plan assumed.
+The core clock enters at the centre of the north edge and reaches the partitions through a balanced binary trunk
+that the project's script builds (``flow/unimak_pcs/clock_trunk.tcl``), not the tree builder. The root buffer stands
+in the band below the pin and drives two branches a quarter of the die's width to each side, which drive four, which
+drive eight taps, one at the centre of each pitch segment. Every trunk net is repeated at each half pitch (26.8 um),
+so every tap is reached through eight BUFx16f buffers and 3.5 pitches (187.5 um) of trunk wire along the band, and no
+trunk net is longer than a tap's. Each tap drives its partition's ``core_clk`` pin, the clock gates of its segment
+and one leaf buffer for the segment's ungated registers. The clock gates are split at the segment boundaries, so no
+gate reaches into a neighbouring segment, and the tree builder builds only the trees below the leaf buffers and the
+clock gates. Every branch below a tap starts with a chain of delay buffers, whose length the script sets so that the
+branch's mean clock arrival at SS meets that of the latest branch. A partition counts as its pin arrival plus the
+mean internal insertion of its timing view, 50.7 to 71.9 ps at SS, well below the 200 ps that the plan assumed.
 
-The trunk was measured only with global-route parasitics, on the placement of run pcs_015 (428.544 x 75.060 um, the
-partitions of run lane_003), with ``scripts/flat_timing.tcl``: taps reached at 89 to 94 ps, the registers at 212 to
-219 ps on average per segment, insertion 252 ps from the pin at SS and 154 ps at FF, core skew 55.4 ps across the
-hierarchy at SS (36.7 ps at FF) and 18.5 ps inside each partition, and the port registers within 19.8 ps of their
-mean at SS. The tree builder's tree on a placement of the same floorplan gave 148.7 ps of skew (placement of run
-pcs_011). These figures are estimates until a routed top with the trunk is extracted. The routed top of run
-pcs_015 was built before the trunk and has the tree builder's tree, with each clock gate copied for every 40 um of
-its registers' spread along the band (``CLOCK_GATE_MAX_SPAN``).
+The balance is set on placement parasitics, with every clock wire estimated on M5. The routed trunk does not keep to
+that estimate where the band is full. Without the repeaters, one quarter-die trunk net west of the centre was
+detoured through M2 and M3 and reached its node 118 ps after its twin on the east side, for 310 ps of core skew at
+SS with global-route parasitics (run pcs_016). With the repeaters the extracted taps still lie between 224.5 and
+316.0 ps at SS, the four west of the centre being the late ones, so the segments' registers reach 353.0 to 448.3 ps
+on average (run pcs_017). The top's ECO stage therefore balances the taps once more on the routed database's own
+extraction (``flow/unimak_pcs/trunk_balance.tcl``). It reads each tap's mean register arrival at SS and puts delay
+buffers (BUFx2, about 20 ps each) ahead of every early tap until it meets the latest one, 24 buffers on this top.
+Measured flat by ``scripts/flat_timing.tcl`` on the final database, the core skew is then 58.9 ps across the
+hierarchy at SS and 76.7 ps at FF, 18.4 ps inside each partition, and the insertion from the pin 500.5 ps at SS and
+354.5 ps at FF (run pcs_017). The trunk's nets share their names with their buffers, which the ECO stage renames
+apart before it extracts, since the SPEF reader otherwise leaves their loads unannotated.
 
 Clock nets keep the default routing rule. A double-width rule cannot be drawn on ASAP7's M4 and M5, whose width table
 allows nothing between 24 and 120 nm, and double spacing alone left 722 router markers after two passes against 509

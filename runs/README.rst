@@ -206,7 +206,7 @@ run with its diagnosis and fix is in the file named in the first column.
    * - pcs_015_taller_band.rst
      - unimak_pcs
      - d8706a8
-     - band grown north to 45%; placement, clock tree, global route (0 overflow), detailed route in its fourth pass (5,505 markers after the third)
+     - band grown north to 45%; placement, clock tree, global route (0 overflow); detailed route completed later from its global route (0 markers after 17 passes); its ECO stopped on DRT-1231
      - -54.8 (placement); met after the tree
      - 0 (tree)
      - 
@@ -223,6 +223,27 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0
      - 0
      - 
+
+   * - pcs_016_trunk_global_route.rst
+     - unimak_pcs
+     - 19b8f13
+     - scripted trunk through global route; stopped there (310 ps of core skew at SS from one detoured trunk net)
+     - -234.6 (global route)
+     - 
+     - -114.1 (repair)
+     - 0
+     - 
+     - 
+   * - pcs_017_clean_build_trunk.rst
+     - unimak_pcs
+     - 19b8f13 to ba9a2ca
+     - clean ``make signoff``: GDS of both levels, ECO with the trunk balanced on the extraction, whole sign-off runs (partition PASS, top FAIL)
+     - -25.9 (sign-off)
+     - -429.5
+     - +4.9 (sign-off)
+     - 0
+     - 0
+     - 4,261
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the
