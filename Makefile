@@ -195,6 +195,7 @@ handoff:
 	  SDC_OUTPUT=$(abspath $(HANDOFF))/$(level)/$(level)_$(mode).sdc LANE_ABSTRACT=$(abspath $(LANE_VIEWS)) &&)) true
 	ODB=$(PCS)/6_final.odb OUTPUT=$(HANDOFF)/lane_pins.csv RUN="$(RUN)" \
 	  openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl
+	env LEVEL=pcs $(FLAT) REPORT_DIR=$(BUILD)/reports sta -no_init -threads 1 -exit scripts/gray_report.tcl
 	scripts/handoff_pack $(BUILD) "$(RUN)"
 
 # timing views of the routed top, one corner a session as for the partition

@@ -127,6 +127,23 @@ Sign-off and the project's own scripts (``make signoff``'s second half, run side
    xprop_sim: PASS (both levels), scan_shift_sim: PASS (both levels, 98 chains at the top, longest 298 flops)
    check_floorplan: PASS (partition); FAIL (top: starting utilization 45.3%, aspect ratio 5.709:1)
 
+Gray-bus report (``scripts/gray_report.tcl``, flat on both levels with their extractions, clock latency included;
+limits 900 ps and a spread of 150 ps), an excerpt:
+
+.. code-block:: text
+
+   corner bus                            launch     capture    bits  largest ps  spread ps  result
+   ss     lane 0 write pointer           lane_clk0  core_clk      6       312.8       48.1  ok
+   ss     lane 4 read pointer            core_clk   lane_clk4     6       473.9       18.9  ok
+   ss     AHB acknowledge                core_clk   ahb_clk       1       458.6        0.0  ok
+   ss     AHB held read data             core_clk   ahb_clk      17       493.5       21.8  ok
+   ff     lane 4 read pointer            core_clk   lane_clk4     6       275.3        9.2  ok
+   ff     AHB held read data             core_clk   ahb_clk      17       287.3       10.4  ok
+   gray_report: PASS
+
+Every one of the 16 lane buses and the AHB crossings passes at SS and FF. The largest delay is 493.5 ps and the widest
+spread 48.1 ps, on the write pointers, which the partition launches the same way in every lane.
+
 The levels item failed because ``make signoff`` started the two sign-off runs side by side, so the partition's
 verdict on this GDS did not exist yet when the top looked for it. The target now runs the top after the partition.
 
