@@ -147,6 +147,17 @@ spread 48.1 ps, on the write pointers, which the partition launches the same way
 The levels item failed because ``make signoff`` started the two sign-off runs side by side, so the partition's
 verdict on this GDS did not exist yet when the top looked for it. The target now runs the top after the partition.
 
+Release runs. ``signoff run --release`` on the same databases, the partition first, then the top:
+
+.. code-block:: text
+
+   SIGNOFF PASS unimak_lane: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+   SIGNOFF FAIL unimak_pcs (not signed off): 23 passed; failed: ir, slack, clocks, electrical, goals, record; not applicable: lock, frozen, antenna, rebuilt, faults
+         fail power_mw | 38.356, recorded as 25.189 (within 0.504)
+
+With the partition's verdict in place, levels passes. The power recorded by the side-by-side run (25.189 mW) left out
+the eight partitions, which the top counts from the partition's own run (8 x 1.646 mW), so the record item fails.
+
 Open after this run, each in ``signoff/pending``: setup at SS (-25.9 ps), four slew pins at SS and one clock pin at
 TT, the static drop on VSS (4.03%: the VSS rail of the band's first row has no via stack to an M5 strap between
 x = 172 and 258 um, where partitions 3 and 4 abut without an SRAM column between them), 17 scan output ports

@@ -19,8 +19,9 @@ The routed lane partition, 42.048 x 57.780 um (runs lane_003 and pcs_017).
 
 The design is **not signed off**. The lane partition passes every sign-off check (SIGNOFF PASS, run pcs_017's clean
 build, and with the release bars on run lane_003). The top is routed to GDS with the scripted clock trunk and has a
-whole sign-off run, which fails on setup at SS (-25.9 ps), five slew pins, the static IR drop on VSS, 17 scan
-output ports without a buffer, and the floorplan targets that the band gave away. What is closed and what is open
+whole sign-off run, which fails on setup at SS (-25.9 ps), five slew pins, the static IR drop on VSS and 17 scan
+output ports without a buffer. Two north-edge output groups miss their budgets at SS, and the floorplan targets
+that the band gave away stay open. What is closed and what is open
 is listed below, with the run and commit behind each figure.
 
 ## Targets and results
@@ -50,9 +51,9 @@ Liberty.
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group | bench, run throughput |
 | latency | at most 16 core cycles | 13 core cycles | bench, run latency |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 90% of mutants, 100% of control mutants; top 99.3% / 98.5%, 26 of 30 and 18 of 20 (sign-off coverage and mutants) | pcs_017 |
-| power (workload, TT) | | partition 1.646 mW; top 25.19 mW (sign-off, est.) | pcs_017 |
+| power (workload, TT) | | partition 1.646 mW; top 38.36 mW with the eight partitions (sign-off `--release` run, est.) | pcs_017 |
 | north-edge ports | budgets of the interface at SS and FF | at SS `pkt_*` outputs -11.1 ps and `csym_*` outputs -13.9 ps against 470 and 420 ps, open; `pkt_ready` +46.6 ps, AHB met; every group meets setup and hold at FF and hold at SS (own, `doc/port_budgets.rst`) | pcs_017 |
-| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (26 checks); top SIGNOFF FAIL: 22 checks pass (drc, lvs, routing, equiv, gatesim, crossings, macros, power and others), ir, slack, clocks and electrical fail, the die-area goal is open, and levels failed only because the two runs were started side by side (see Status) | pcs_017 |
+| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (26 checks, 27 with `--release`); top SIGNOFF FAIL: 22 checks pass (23 with `--release`) (drc, lvs, routing, equiv, gatesim, crossings, macros, power and others), ir, slack, clocks and electrical fail, the die-area goal is open, and levels failed only because the two runs were started side by side (see Status) | pcs_017 |
 
 ## Status
 
@@ -82,7 +83,10 @@ Open, each listed in `signoff/pending` with its figure and cause:
 * `make signoff` of run pcs_017 ran the two sign-off runs side by side, so the top's levels check found no verdict of
   the partition on the same GDS yet and failed. The target now runs the top after the partition (commit after
   ba9a2ca, not yet rerun).
-* `signoff run --release` RELEASE_RESULT
+* `signoff run --release` on the databases of run pcs_017: the partition gives SIGNOFF PASS (27 checks). The top
+  gives SIGNOFF FAIL with 23 checks passing (levels now passes) and ir, slack, clocks, electrical, goals and record
+  failing. Its record item fails on power: this run reads 38.356 mW with the eight partitions counted, against the
+  25.189 mW that the side-by-side run wrote into `runs/signoff.csv` before the partition's verdict existed.
 
 The sign-off command `signoff` is the project's sign-off and is not modified or wrapped. No `tool:` item is open.
 
@@ -92,8 +96,9 @@ Release 1.0 is commit RELEASE_COMMIT. It delivers the RTL, testbench, constraint
 partition (signed off) and the routed top (not signed off) of run pcs_017, their hand-off views (`make handoff`: GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode, the lane pin table), the integration notes and
 the port budget table. Its `make signoff` is run pcs_017, whose build started empty at commit 19b8f13 and went on at
-commits 71c3788, 4ef91e9 and ba9a2ca as faults were fixed, keeping each stage whose inputs were unchanged. The
-commits after ba9a2ca change records and documents only. Every open item is listed above and in `signoff/pending`.
+commits 71c3788, 4ef91e9 and ba9a2ca as faults were fixed, keeping each stage whose inputs were unchanged. After
+ba9a2ca no stage of the flow changed: the commits add records and documents, order the two sign-off runs in `make
+signoff`, and put the Gray-bus report into the hand-off. Every open item is listed above and in `signoff/pending`.
 
 ## Using the repository
 
@@ -108,7 +113,7 @@ project's sign-off: its checks are not repeated here.
 | `make lane-views` | the partition through clock tree, routing, GDS and its timing views |
 | `make pcs-final` | the top through clock tree, routing, GDS, on the partition's views |
 | `make sram-pin-access`, `make pictures` | the SRAM pin access check; the layout pictures in `doc/images` |
-| `make handoff`, `make port-budgets`, `make lane-pins` | from the routed build as it stands (`BUILD=` may name a kept one): the hand-off views in `build/handoff`, the north-edge port budget table and the lane pin table in `doc/` |
+| `make handoff`, `make port-budgets`, `make lane-pins` | from the routed build as it stands (`BUILD=` may name a kept one): the hand-off views and the Gray-bus report in `build/handoff`, the north-edge port budget table and the lane pin table in `doc/` |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on each level and the project's own scripts on the routed databases, side by side |
 
 Build products go to `build/`, which you may link to a cache folder. The layout:
