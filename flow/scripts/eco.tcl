@@ -137,6 +137,14 @@ if { [file exists $route_layers] } {
 }
 global_route -start_incremental
 
+# Give edited nets a global-route estimate, then read the extraction again for every other net.
+# Without an estimate the resizer times each net it edits with a wire load model's bare pins
+# (EST-0027), and the nets that run pcs_017's ECO rerouted read 31 ps worse than its repair.
+estimate_parasitics -global_routing
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $level_dir/5_eco_before.spef
+}
+
 # A level with a scripted clock trunk balances its taps on the extraction first.
 set trunk_balance [file join [file dirname [info script]] .. $design trunk_balance.tcl]
 if { [info exists ::env(CLOCK_TRUNK)] && [file exists $trunk_balance] } {

@@ -228,17 +228,24 @@ if { $placed_srams != $lanes } {
 # because the placers keep out of blockages. North of the partitions the halo leaves room for
 # their pin escapes. The SRAM's pin side keeps room for its escapes on M4, its back side
 # reaches the neighbouring partition or the core's edge, and its north side is the tooth's floor.
-proc keep_out { inst left bottom right top } {
+proc keep_out { inst left bottom right top { rail_inset 0 } } {
   set box [$inst getBBox]
   set margins [lmap value [list $left $bottom $right $top] { ord::microns_to_dbu $value }]
-  odb::dbBox_create $inst {*}$margins
+  set inset [ord::microns_to_dbu $rail_inset]
+  odb::dbBox_create $inst [lindex $margins 0] [expr { [lindex $margins 1] - $inset }] \
+    [lindex $margins 2] [expr { [lindex $margins 3] - $inset }]
   odb::dbBlockage_create [ord::get_db_block] [expr { [$box xMin] - [lindex $margins 0] }] \
     [expr { [$box yMin] - [lindex $margins 1] }] [expr { [$box xMax] + [lindex $margins 2] }] \
     [expr { [$box yMax] + [lindex $margins 3] }]
 }
 
+# The rows start at the partitions' keep-outs, so their edge rails lie on the keep-out edge,
+# where the power grid cuts its M5 straps. Over partitions 3 and 4 the band's first VSS rail
+# then had no via to M5 for 86 um (4.03% static drop, run pcs_017). The halo that the grid reads
+# stops half a row short of the placement keep-out.
+set half_row [expr { [ord::dbu_to_microns [[[lindex [$block getRows] 0] getSite] getHeight]] / 2 }]
 foreach partition $partitions {
-  keep_out $partition 0 $::env(PARTITION_HALO_SOUTH) 0 $::env(PARTITION_HALO_NORTH)
+  keep_out $partition 0 $::env(PARTITION_HALO_SOUTH) 0 $::env(PARTITION_HALO_NORTH) $half_row
 }
 set core_top [expr { $height - $margin }]
 set pin_side $::env(SRAM_HALO_PINS)
