@@ -137,14 +137,6 @@ if { [file exists $route_layers] } {
 }
 global_route -start_incremental
 
-# Give edited nets a global-route estimate, then read the extraction again for every other net.
-# Without an estimate the resizer times each net it edits with a wire load model's bare pins
-# (EST-0027), and the nets that run pcs_017's ECO rerouted read 31 ps worse than its repair.
-estimate_parasitics -global_routing
-foreach corner $::env(FLOW_CORNERS) {
-  read_spef -corner $corner $level_dir/5_eco_before.spef
-}
-
 # A level with a scripted clock trunk balances its taps on the extraction first.
 set trunk_balance [file join [file dirname [info script]] .. $design trunk_balance.tcl]
 if { [info exists ::env(CLOCK_TRUNK)] && [file exists $trunk_balance] } {
@@ -152,7 +144,11 @@ if { [info exists ::env(CLOCK_TRUNK)] && [file exists $trunk_balance] } {
 }
 
 # Repair slew, capacitance and fanout at the slow corner and hold at the fast one, each with
-# the level's margin, and setup where the level sets a margin for it (ECO_SETUP_MARGIN).
+# the level's margin, and setup where the level sets a margin for it (ECO_SETUP_MARGIN). The
+# resizer times each net that it edits as bare pins (EST-0027), so the margins must cover the
+# new wires. A parasitic estimate does not work on the routed database: from global routes it
+# stops on routed guides that miss pins (RSZ-0074), and with a placement estimate the
+# incremental global router stops in setup repair (GRT-0703).
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
 # The route stage repairs setup on global-route parasitics. Paths whose margin came from the
