@@ -146,15 +146,11 @@ foreach clock [all_clocks] {
 puts "clock trunk: tree builder on [llength $built] nets"
 
 # The tree builder reads net names from one string and splits it at spaces, so the list is
-# joined: a Tcl list would brace the names with escaped brackets. Its own choice of 50 um leaf
-# clusters joined registers of a tooth and of the band around a partition's corner, whose
-# routed net reached 80 ps of clock slew at TT against 60 ps (run pcs_017), so the clusters
-# are kept within 20 um.
+# joined: a Tcl list would brace the names with escaped brackets.
 clock_tree_synthesis -clk_nets [join $built] \
   -root_buf BUFx12f_ASAP7_75t_SL \
   -buf_list { BUFx4_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL } \
   -sink_clustering_enable \
-  -sink_clustering_max_diameter 20 \
   -repair_clock_nets \
   -apply_ndr none
 set_propagated_clock [all_clocks]
