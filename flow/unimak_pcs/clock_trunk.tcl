@@ -154,6 +154,13 @@ clock_tree_synthesis -clk_nets [join $built] \
   -repair_clock_nets \
   -apply_ndr none
 set_propagated_clock [all_clocks]
+
+# Spread the tree builder's buffers. The sixteen control-symbol entry trees of one segment start
+# at the same spot, and their pile of root buffers and dummy loads left 4 overflowed edges in
+# one column of the global route (run pcs_018).
+set tree_cells [get_cells -quiet {clkbuf_* clkload*}]
+puts "clock trunk: [llength $tree_cells] tree cells padded"
+set_placement_padding -instances $tree_cells -left 4 -right 4
 detailed_placement
 
 # Read a block's own clock insertion from its timing view at the first (slow) corner: the
