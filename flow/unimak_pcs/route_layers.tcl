@@ -1,9 +1,11 @@
 # Top level routing reserve
 
-# The band's layers keep 15% of their tracks as the router's reserve. At the platform's 25% the
+# The band's layers keep 12% of their tracks as the router's reserve. At the platform's 25% the
 # global route of run pcs_015 ended with 440 overflowed edges after 30 iterations, and the
-# router itself proposed 12%.
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.15
+# router itself proposed 12%. At 15% the global routes of run pcs_018 ended with 2 to 4 edges
+# over by one track, all in one column of the band above partition 2, where the control-symbol
+# queue's sixteen entry trees start, and the router proposed 8%.
+set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.12
 
 # M6 over the partition row carries only straight east-west runs: no pin of the top lies there
 # and M5 below is the partitions', so no via lands on it. It keeps a reserve of
