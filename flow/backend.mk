@@ -73,16 +73,17 @@ pcs-route: pcs-cts
 # partition's views of run lane_002 read hold on its outputs up to 9.4 ps better than flat timing,
 # so paths that a partition launches keep a wider margin until flat timing on the corrected views
 # agrees. The top also balances its clock trunk and repairs setup on its extraction (run
-# pcs_017), which takes more nets than the partition's ECO. Its setup and slew margins cover
-# what run pcs_017's rerouted wires took from the repair: 31 ps of setup, and slew up to 2.7%
-# over the limit after a 5% margin.
+# pcs_017), which takes more nets than the partition's ECO. Wider margins do not cover what the
+# rerouted wires take: on run pcs_017's routed database a 35 ps setup margin and a 15% slew
+# margin left -38.8 ps and 3 slew pins after the reroute, against -25.9 ps and 4 pins with 5 ps
+# and 5% (run pcs_018).
 pcs-eco: pcs-route
 	$(STAGE) $(PCS)/5_eco.hash $(PCS)/5_eco.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
 	  flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/trunk_balance.tcl \
 	  flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(filter-out ECO_REROUTE_LIMIT=% ECO_SLEW_MARGIN=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 \
-	  ECO_SLEW_MARGIN=15 ECO_PARTITION_HOLD_MARGIN=15 ECO_SETUP_MARGIN=35
+	  $(filter-out ECO_REROUTE_LIMIT=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 ECO_PARTITION_HOLD_MARGIN=15 \
+	  ECO_SETUP_MARGIN=5
 
 # the partition's abstract with its M5 obstruction back, once routing is done
 pcs-restored: pcs-eco
