@@ -693,10 +693,12 @@ SS with global-route parasitics (run pcs_016). With the repeaters the extracted 
 on average (run pcs_017). The top's ECO stage therefore balances the taps once more on the routed database's own
 extraction (``flow/unimak_pcs/trunk_balance.tcl``). It reads each tap's mean register arrival at SS and puts delay
 buffers (BUFx2, about 20 ps each) ahead of every early tap until it meets the latest one, 24 buffers on this top.
-Measured flat by ``scripts/flat_timing.tcl`` on the final database, the core skew is then 58.9 ps across the
-hierarchy at SS and 76.7 ps at FF, 18.4 ps inside each partition, and the insertion from the pin 500.5 ps at SS and
-354.5 ps at FF (run pcs_017). The trunk's nets share their names with their buffers, which the ECO stage renames
-apart before it extracts, since the SPEF reader otherwise leaves their loads unannotated.
+Measured flat by ``scripts/flat_timing.tcl`` on the final database, the core skew is then 62.2 ps across the
+hierarchy at SS and 75.2 ps at FF, 18.4 ps (SS) and 20.6 ps (FF) inside each partition, and the insertion from the pin
+506.5 ps at SS and 352.2 ps at FF (run pcs_018, whose taps were balanced from 350.2 to 445.0 ps of mean register
+arrival). The trunk's nets are named apart from their buffers (``<buffer>_net``), since the SPEF
+reader leaves the loads of a net that shares a cell's name unannotated, and the ECO stage renames any such net before
+it extracts.
 
 Clock nets keep the default routing rule. A double-width rule cannot be drawn on ASAP7's M4 and M5, whose width table
 allows nothing between 24 and 120 nm, and double spacing alone left 722 router markers after two passes against 509
@@ -719,6 +721,12 @@ static IR-drop limit of 2.5% per rail is divided into 1.0% inside a partition an
 add. Each SRAM macro is assumed to draw 1.5 mW, which the top's limits add to each macro instance on top of its
 Liberty power.
 
+The band's rows start at the partitions' north keep-out, so the first row's bottom rail lies on the keep-out edge.
+The power grid cuts its straps at a block's halo, and with the halo on that edge it left the band's first VSS rail
+without a via to M5 over the 86 um where partitions 3 and 4 abut with no macro column between them (4.03% static drop
+on VSS, run pcs_017). The partitions' halos, which the power grid reads, therefore stop half a row (0.135 um)
+short of their placement keep-outs, and the band's M5 straps reach that rail.
+
 
 Test
 ====
@@ -726,8 +734,10 @@ Test
 Scan chains hold at most 300 flops each, and a chain stays within one functional domain, so no lockup latches are
 needed. The chain count of each domain is its flop count over 300, rounded up. Scan flops are swapped in after the
 floorplan, and the chains are stitched by location after global placement. No chain ends on a synchronizer's first
-stage. Clock gates have their test enable tied to ``scan_en``, and ``test_mode`` bypasses the reset synchronizers, so
-resets come from the ports in shift mode. The macros are not on the chains.
+stage. The top's own chains are stitched after the port buffers are placed, so the stitching gives each of their
+``scan_in`` and ``scan_out`` ports a buffer of its own (17 output ports met logic directly in run pcs_017). Clock
+gates have their test enable tied to ``scan_en``, and ``test_mode`` bypasses the reset synchronizers, so resets come
+from the ports in shift mode. The macros are not on the chains.
 
 .. list-table::
    :header-rows: 1

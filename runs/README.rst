@@ -244,6 +244,16 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0
      - 0
      - 4,261
+   * - pcs_018_causes_of_pcs_017.rst
+     - unimak_pcs
+     - 0897736 to bbd3df7
+     - clean ``make signoff`` with run pcs_017's misses fixed at their causes: VSS drop, scan port buffers, trunk names; ECO estimate trials; global route reserve 12% (partition PASS, top FAIL)
+     - -12.1 (sign-off)
+     - -106.3
+     - -20.0 (sign-off, FF)
+     - 0 (12% reserve)
+     - 0
+     - 4,269
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the
