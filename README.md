@@ -86,7 +86,7 @@ The sign-off command `signoff` is the project's sign-off and is not modified or 
 
 ## Release 1.1
 
-Release 1.1 is commit RELEASE_COMMIT. It delivers the RTL, testbench, constraints and flow of both levels, the routed
+Release 1.1 is commit 980b83b. It delivers the RTL, testbench, constraints and flow of both levels, the routed
 partition (signed off) and the routed top (not signed off) of run pcs_018, their hand-off views (`make handoff`: GDS,
 LEF, Liberty at SS, TT and FF, netlists, SPEF, the SDC of each mode, the lane pin table, the Gray-bus report), the
 integration notes and the port budget table. Its `make signoff` is run pcs_018, whose build started empty at commit
