@@ -6,7 +6,7 @@ BACKEND_CORNERS = slow fast
 VIEW_CORNERS = slow fast typical
 LANE_VIEWS = $(LANE)/views
 
-.PHONY: lane-cts lane-route lane-eco lane-final lane-views pcs-cts pcs-route pcs-eco pcs-restored pcs-final
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views pcs-cts pcs-route pcs-eco pcs-eco2 pcs-restored pcs-final
 
 # clock trees, then setup and hold repair
 
@@ -80,16 +80,29 @@ pcs-route: pcs-cts
 pcs-eco: pcs-route
 	$(STAGE) $(PCS)/5_eco.hash $(PCS)/5_eco.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
 	  flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/trunk_balance.tcl \
-	  flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  flow/unimak_pcs/eco_constraints.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco) FLOW_CORNERS='$(BACKEND_CORNERS)' \
 	  $(filter-out ECO_REROUTE_LIMIT=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 ECO_PARTITION_HOLD_MARGIN=15 \
 	  ECO_SETUP_MARGIN=5
 
+# A second round on the first round's extraction, without the trunk balance. The first round
+# times each net that it edits as bare pins, and it picks the register that the port budgets
+# count from on the tree before its own balance, so its result reads worse once extracted again
+# (run pcs_018: setup +4.7 ps on its estimate and -12.1 ps after, and six slew pins on buffers
+# that its setup repair inserted).
+pcs-eco2: pcs-eco
+	$(STAGE) $(PCS)/5_eco2.hash $(PCS)/5_eco2.odb -- $(PCS)/5_eco.odb $(PCS_VIEW_FILES) \
+	  flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/eco_constraints.tcl \
+	  flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco2) FLOW_CORNERS='$(BACKEND_CORNERS)' \
+	  $(filter-out ECO_REROUTE_LIMIT=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 ECO_PARTITION_HOLD_MARGIN=15 \
+	  ECO_SETUP_MARGIN=5 ECO_INPUT=5_eco.odb ECO_OUTPUT=5_eco2.odb ECO_TRUNK_BALANCE=0
+
 # the partition's abstract with its M5 obstruction back, once routing is done
-pcs-restored: pcs-eco
-	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_eco.odb $(PCS_VIEW_FILES) \
+pcs-restored: pcs-eco2
+	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_eco2.odb $(PCS_VIEW_FILES) \
 	  flow/unimak_pcs/restore_abstract.tcl flow/unimak_pcs/config.mk $(STAGE_TCL) -- \
-	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored)
+	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored) RESTORE_INPUT=5_eco2.odb
 
 pcs-final: pcs-restored
 	$(STAGE) $(PCS)/6_final.hash $(PCS)/6_final.odb -- $(PCS)/5_restored.odb $(PCS_VIEW_FILES) \

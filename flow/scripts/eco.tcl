@@ -4,8 +4,14 @@ source [file join [file dirname [info script]] stage_common.tcl]
 
 set start [clock seconds]
 set ::clock_tree_built 1
-load_stage 5_route.odb
-set_propagated_clock [all_clocks]
+
+# A round reads ECO_INPUT and writes ECO_OUTPUT (the first round 5_route.odb and 5_eco.odb). Its
+# own files take the output's name.
+set eco_input [expr { [info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "5_route.odb" }]
+set eco_output [expr { [info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "5_eco.odb" }]
+set eco_name [file rootname $eco_output]
+read_libraries
+read_db $level_dir/$eco_input
 
 set block [ord::get_db_block]
 set reports $level_dir/reports
@@ -114,10 +120,28 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: $renamed nets renamed apart from their cells"
-write_db $level_dir/5_eco_input.odb
+write_db $level_dir/${eco_name}_input.odb
 
-# time the routed database on its extracted wires
-read_extraction 5_eco_input.odb 5_eco_before.spef
+# Time the routed database on its extracted wires. The constraints are read after the
+# parasitics, because a port budget counts from the register clock pin nearest the mean clock
+# arrival, which the constraints pick when they are read: read first, they picked it on the
+# clock tree without wires, and the ECO of run pcs_018 read hold on pkt_ready at -0.6 ps at FF
+# where sign-off, which reads the parasitics first, read -20.0 ps. The parasitics are read
+# again after the constraints, which set the port loads.
+read_extraction ${eco_name}_input.odb ${eco_name}_before.spef
+read_constraints
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(PLACE_DONT_USE)
+set_propagated_clock [all_clocks]
+foreach corner $::env(FLOW_CORNERS) {
+  read_spef -corner $corner $level_dir/${eco_name}_before.spef
+}
+
+# A level may time some ports tighter in its ECO than its constraints do.
+set eco_constraints [file join [file dirname [info script]] .. $design eco_constraints.tcl]
+if { [file exists $eco_constraints] } {
+  source $eco_constraints
+}
 report_state before
 
 # record cells, connections and wires as routed
@@ -137,9 +161,11 @@ if { [file exists $route_layers] } {
 }
 global_route -start_incremental
 
-# A level with a scripted clock trunk balances its taps on the extraction first.
+# A level with a scripted clock trunk balances its taps on the extraction first, in the first
+# round only (a later round sets ECO_TRUNK_BALANCE to 0).
 set trunk_balance [file join [file dirname [info script]] .. $design trunk_balance.tcl]
-if { [info exists ::env(CLOCK_TRUNK)] && [file exists $trunk_balance] } {
+if { [info exists ::env(CLOCK_TRUNK)] && [file exists $trunk_balance]
+     && !([info exists ::env(ECO_TRUNK_BALANCE)] && !$::env(ECO_TRUNK_BALANCE)) } {
   source $trunk_balance
 }
 
@@ -277,7 +303,7 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: wires of [dict size $touched] nets taken up"
-global_route -end_incremental -congestion_report_file $reports/5_eco_congestion.rpt
+global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
@@ -285,8 +311,8 @@ global_connect
 
 proc route_touched { } {
   detailed_route \
-    -output_drc $::reports/5_eco_drc.rpt \
-    -output_maze $::reports/5_eco_maze.log \
+    -output_drc $::reports/${::eco_name}_drc.rpt \
+    -output_maze $::reports/${::eco_name}_maze.log \
     -drc_report_iter_step 5 \
     -verbose 1
 }
@@ -341,15 +367,15 @@ puts "eco: $drc_count router DRC violations"
 # is kept apart for a look, and the stage fails.
 set limit $::env(ECO_REROUTE_LIMIT)
 if { $drc_count > 0 || ![design_is_routed] || [llength $rerouted] > $limit } {
-  write_db $level_dir/5_eco_failed.odb
+  write_db $level_dir/${eco_name}_failed.odb
   error "eco: $drc_count DRC violations and [llength $rerouted] nets rerouted (at most $limit),\
-or nets left unrouted, see $level_dir/5_eco_failed.odb"
+or nets left unrouted, see $level_dir/${eco_name}_failed.odb"
 }
 
-save_stage 5_eco.odb
+save_stage $eco_output
 
 # time the result on its own extraction
-read_extraction 5_eco.odb 5_eco_after.spef
+read_extraction $eco_output ${eco_name}_after.spef
 report_state after
 report_design_area
 puts "eco: done in [expr { [clock seconds] - $start }] s"

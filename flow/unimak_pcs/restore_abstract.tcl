@@ -9,7 +9,7 @@
 source [file join [file dirname [info script]] .. scripts stage_common.tcl]
 
 set ::clock_tree_built 1
-load_stage 5_eco.odb
+load_stage $::env(RESTORE_INPUT)
 
 set top_layer [[ord::get_db_tech] findLayer $::env(PARTITION_TOP_LAYER)]
 set restored 0
