@@ -6,7 +6,7 @@ BACKEND_CORNERS = slow fast
 VIEW_CORNERS = slow fast typical
 LANE_VIEWS = $(LANE)/views
 
-.PHONY: lane-cts lane-route lane-eco lane-final lane-views pcs-cts pcs-route pcs-eco pcs-eco2 pcs-restored pcs-final
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views pcs-cts pcs-route pcs-eco pcs-eco2 pcs-eco3 pcs-restored pcs-final
 
 # clock trees, then setup and hold repair
 
@@ -25,7 +25,7 @@ lane-route: lane-cts
 # The ECO repairs slew and hold of the routed database on extracted wires and routes only the
 # nets that it changed. Its settings are the hold margin in ps, the slew margin in percent and
 # the most nets that it may reroute.
-ECO_SETTINGS = ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_REROUTE_LIMIT=100
+ECO_SETTINGS = ECO_HOLD_MARGIN=5 ECO_SLEW_MARGIN=5 ECO_REROUTE_LIMIT=100 ECO_REPEATER=BUFx6f_ASAP7_75t_R
 
 lane-eco: lane-route
 	$(STAGE) $(LANE)/5_eco.hash $(LANE)/5_eco.odb -- $(LANE)/5_route.odb \
@@ -69,40 +69,42 @@ pcs-route: pcs-cts
 	  flow/scripts/route.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
-# The ECO routes under the route stage's own obstructions, so it comes before the restore. The
-# partition's views of run lane_002 read hold on its outputs up to 9.4 ps better than flat timing,
-# so paths that a partition launches keep a wider margin until flat timing on the corrected views
-# agrees. The top also balances its clock trunk and repairs setup on its extraction (run
-# pcs_017), which takes more nets than the partition's ECO. Wider margins do not cover what the
-# rerouted wires take: on run pcs_017's routed database a 35 ps setup margin and a 15% slew
-# margin left -38.8 ps and 3 slew pins after the reroute, against -25.9 ps and 4 pins with 5 ps
-# and 5% (run pcs_018).
-pcs-eco: pcs-route
-	$(STAGE) $(PCS)/5_eco.hash $(PCS)/5_eco.odb -- $(PCS)/5_route.odb $(PCS_VIEW_FILES) \
-	  flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/trunk_balance.tcl \
-	  flow/unimak_pcs/eco_constraints.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
-	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(filter-out ECO_REROUTE_LIMIT=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 ECO_PARTITION_HOLD_MARGIN=15 \
-	  ECO_SETUP_MARGIN=5
+# The top's ECO runs in three rounds, each on the extraction of the one before. The ECO routes
+# under the route stage's own obstructions, so it comes before the restore. The partition's views
+# of run lane_002 read hold on its outputs up to 9.4 ps better than flat timing, so paths that a
+# partition launches keep a wider margin. The first round balances the clock trunk's taps on the
+# extraction and repairs slew only: the port budgets count from the register nearest the mean
+# clock arrival, which the constraints pick when a round reads them, and in run pcs_019 a hold
+# repair made before the balance put a 122 ps delay cell on pkt_ready that its setup then missed
+# by 13.3 ps. The second round repairs setup and hold on the balanced tree. The buffers that a
+# round inserts are timed as bare pins, so the third round repairs setup by sizing only, and
+# gives repeaters to the long wires that the second round's buffers made.
+PCS_ECO = $(filter-out ECO_REROUTE_LIMIT=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 ECO_PARTITION_HOLD_MARGIN=15
+PCS_ECO_INPUTS = $(PCS_VIEW_FILES) flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl \
+  flow/unimak_pcs/eco_constraints.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL)
 
-# A second round on the first round's extraction, without the trunk balance. The first round
-# times each net that it edits as bare pins, and it picks the register that the port budgets
-# count from on the tree before its own balance, so its result reads worse once extracted again
-# (run pcs_018: setup +4.7 ps on its estimate and -12.1 ps after, and six slew pins on buffers
-# that its setup repair inserted).
+pcs-eco: pcs-route
+	$(STAGE) $(PCS)/5_eco.hash $(PCS)/5_eco.odb -- $(PCS)/5_route.odb $(PCS_ECO_INPUTS) \
+	  flow/unimak_pcs/trunk_balance.tcl -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco) FLOW_CORNERS='$(BACKEND_CORNERS)' \
+	  $(PCS_ECO) ECO_HOLD=0
+
 pcs-eco2: pcs-eco
-	$(STAGE) $(PCS)/5_eco2.hash $(PCS)/5_eco2.odb -- $(PCS)/5_eco.odb $(PCS_VIEW_FILES) \
-	  flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/eco_constraints.tcl \
-	  flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	$(STAGE) $(PCS)/5_eco2.hash $(PCS)/5_eco2.odb -- $(PCS)/5_eco.odb $(PCS_ECO_INPUTS) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco2) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(filter-out ECO_REROUTE_LIMIT=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 ECO_PARTITION_HOLD_MARGIN=15 \
-	  ECO_SETUP_MARGIN=5 ECO_INPUT=5_eco.odb ECO_OUTPUT=5_eco2.odb ECO_TRUNK_BALANCE=0
+	  $(PCS_ECO) ECO_SETUP_MARGIN=5 ECO_INPUT=5_eco.odb ECO_OUTPUT=5_eco2.odb ECO_TRUNK_BALANCE=0
+
+pcs-eco3: pcs-eco2
+	$(STAGE) $(PCS)/5_eco3.hash $(PCS)/5_eco3.odb -- $(PCS)/5_eco2.odb $(PCS_ECO_INPUTS) -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco3) FLOW_CORNERS='$(BACKEND_CORNERS)' \
+	  $(PCS_ECO) ECO_SETUP_MARGIN=5 ECO_SETUP_MOVES=sizing ECO_INPUT=5_eco2.odb ECO_OUTPUT=5_eco3.odb \
+	  ECO_TRUNK_BALANCE=0
 
 # the partition's abstract with its M5 obstruction back, once routing is done
-pcs-restored: pcs-eco2
-	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_eco2.odb $(PCS_VIEW_FILES) \
+pcs-restored: pcs-eco3
+	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_eco3.odb $(PCS_VIEW_FILES) \
 	  flow/unimak_pcs/restore_abstract.tcl flow/unimak_pcs/config.mk $(STAGE_TCL) -- \
-	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored) RESTORE_INPUT=5_eco2.odb
+	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored) RESTORE_INPUT=5_eco3.odb
 
 pcs-final: pcs-restored
 	$(STAGE) $(PCS)/6_final.hash $(PCS)/6_final.odb -- $(PCS)/5_restored.odb $(PCS_VIEW_FILES) \

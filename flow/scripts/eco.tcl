@@ -177,10 +177,82 @@ if { [info exists ::env(CLOCK_TRUNK)] && [file exists $trunk_balance]
 # incremental global router stops in setup repair (GRT-0703).
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_SLEW_MARGIN) -verbose
 
+# The resizer's slew repair sees a routed wire's far loads only through its driver, and it put
+# its buffers beside the driver (run pcs_019: wire15574 left nine loads 100 um away at 330 ps).
+# Each net whose loads miss the slew limit on the extraction gets a repeater midway between its
+# driver and those loads, which drives every load beyond that point.
+proc slew_report { } {
+  report_check_types -max_slew -violators -digits 1
+}
+proc insert_repeaters { } {
+  tee -quiet -variable report slew_report
+  set nets [dict create]
+  foreach line [split $report \n] {
+    if { [regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> name] } {
+      set pin [get_pins -quiet $name]
+      if { $pin eq "" } {
+        continue
+      }
+      set net [get_nets -quiet -of_objects $pin]
+      if { $net ne "" && [$pin is_load] } {
+        dict lappend nets [get_full_name $net] $name
+      }
+    }
+  }
+  set block [ord::get_db_block]
+  set count 0
+  dict for {name pins} $nets {
+    set net [$block findNet $name]
+    set driver [$net getFirstOutput]
+    if { $driver eq "NULL" } {
+      continue
+    }
+    lassign [$driver getAvgXY] found driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach pin $pins {
+      lassign [[$block findITerm $pin] getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set middle_x [expr { ($driver_x + $sum_x / [llength $pins]) / 2 }]
+    set middle_y [expr { ($driver_y + $sum_y / [llength $pins]) / 2 }]
+    set reach [expr { abs($middle_x - $driver_x) + abs($middle_y - $driver_y) }]
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { $iterm eq $driver || ![$iterm isInputSignal] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { abs($x - $driver_x) + abs($y - $driver_y) > $reach } {
+        lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      }
+    }
+    if { [llength $loads] == 0 } {
+      continue
+    }
+    set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+    set location [list [expr { $middle_x / $dbu }] [expr { $middle_y / $dbu }]]
+    set repeater [regsub {^\d+_} $::eco_name {}]_repeater_$count
+    insert_buffer -buffer_cell $::env(ECO_REPEATER) -load_pins $loads -location $location \
+      -buffer_name $repeater -net_name ${repeater}_net
+    incr count
+    puts [format "eco: repeater on %s at (%.1f, %.1f) um for %d of its loads, %.1f um from the driver" \
+      $name {*}$location [llength $loads] [expr { $reach / $dbu }]]
+  }
+  puts "eco: $count repeaters inserted"
+}
+insert_repeaters
+
 # The route stage repairs setup on global-route parasitics. Paths whose margin came from the
-# trunk's skew there lose it once the taps are balanced.
+# trunk's skew there lose it once the taps are balanced. The buffers that the setup repair
+# inserts are timed as bare pins, so a later round may repair by sizing only (ECO_SETUP_MOVES).
 if { [info exists ::env(ECO_SETUP_MARGIN)] } {
-  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+  set moves {}
+  if { [info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) eq "sizing" } {
+    set moves {-skip_buffering -skip_gate_cloning}
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$moves -verbose
 }
 
 # A partition's timing view reads hold on its outputs better than flat timing does (run pcs_009:
@@ -220,7 +292,9 @@ partition and gets $partition_margin ps of hold margin"
   }
 }
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+if { !([info exists ::env(ECO_HOLD)] && !$::env(ECO_HOLD)) } {
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+}
 foreach clock_pin $widened {
   unset_clock_uncertainty -hold $clock_pin
 }
