@@ -1,12 +1,12 @@
 # North-edge output budgets from their own registers
 
-# The output budgets count from the mean clock arrival at each group's own port registers, which
-# sit up to 30 ps ahead of the register near the mean of all core_clk registers that the
-# constraints count from (run pcs_018: csym_data[47] at -13.8 ps in sign-off and -42.7 ps against
-# its own registers). The ECO therefore times each output group from its registers' mean, the
-# late delay at the slow corner, where setup is repaired, and the early delay at the fast corner,
-# where hold is repaired. A group whose registers are clocked later than the constraints'
-# register keeps the constraints.
+# The output budgets count from the mean clock arrival at each group's own port registers,
+# midway between early and late. The constraints count them from the register nearest the mean of
+# all core_clk registers, whose late arrival the timer takes for the capture edge, about 20 ps
+# later at SS than the mean (run pcs_019: pkt_data[25] at +18.3 ps against the constraints and
+# -11.0 ps against its registers' mean). The ECO therefore times each output group from its
+# registers' mean, the late delay at the slow corner, where setup is repaired, and the early delay
+# at the fast corner, where hold is repaired.
 set eco_output_groups {
   packet 470 {pkt_valid pkt_sop pkt_eop pkt_bytes[*] pkt_crc_err pkt_data[*]}
   symbol 420 {csym_valid csym_data[*]}
@@ -48,10 +48,6 @@ foreach { group budget names } $eco_output_groups {
   puts [format "eco constraints: %s outputs, %d registers at %.1f ps (%s) and %.1f ps (%s),\
 all core_clk registers at %.1f ps (%s)" $group $count $slow_mean $eco_slow $fast_mean $eco_fast \
     $eco_clock_mean $eco_slow]
-  if { $slow_mean < $eco_clock_mean } {
-    set_output_delay -clock core_clk -max [expr { $budget - $slow_mean }] $ports
-    set_output_delay -clock core_clk -min [expr { -$fast_mean }] $ports
-    puts [format "eco constraints: %s outputs timed %.1f ps tighter" $group \
-      [expr { $eco_clock_mean - $slow_mean }]]
-  }
+  set_output_delay -clock core_clk -max [expr { $budget - $slow_mean }] $ports
+  set_output_delay -clock core_clk -min [expr { -$fast_mean }] $ports
 }
