@@ -247,10 +247,12 @@ insert_repeaters
 # The route stage repairs setup on global-route parasitics. Paths whose margin came from the
 # trunk's skew there lose it once the taps are balanced. The buffers that the setup repair
 # inserts are timed as bare pins, so a later round may repair by sizing only (ECO_SETUP_MOVES).
+# Sizing only also keeps every buffer, because a removed one's net is rebuilt from global routes
+# that the routed nets do not have (RSZ-0074 in run pcs_019).
 if { [info exists ::env(ECO_SETUP_MARGIN)] } {
   set moves {}
   if { [info exists ::env(ECO_SETUP_MOVES)] && $::env(ECO_SETUP_MOVES) eq "sizing" } {
-    set moves {-skip_buffering -skip_gate_cloning}
+    set moves {-skip_buffering -skip_gate_cloning -skip_buffer_removal}
   }
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) {*}$moves -verbose
 }
