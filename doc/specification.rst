@@ -693,10 +693,11 @@ SS with global-route parasitics (run pcs_016). With the repeaters the extracted 
 on average (run pcs_017). The top's ECO stage therefore balances the taps once more on the routed database's own
 extraction (``flow/unimak_pcs/trunk_balance.tcl``). It reads each tap's mean register arrival at SS and puts delay
 buffers (BUFx2, about 20 ps each) ahead of every early tap until it meets the latest one, 24 buffers on this top.
-Measured flat by ``scripts/flat_timing.tcl`` on the final database, the core skew is then 62.2 ps across the
-hierarchy at SS and 75.2 ps at FF, 18.4 ps (SS) and 20.6 ps (FF) inside each partition, and the insertion from the pin
-506.5 ps at SS and 352.2 ps at FF (run pcs_018, whose taps were balanced from 350.2 to 445.0 ps of mean register
-arrival). The trunk's nets are named apart from their buffers (``<buffer>_net``), since the SPEF
+The balance comes first in the ECO, ahead of any timing repair, because the port budgets count from the register
+nearest the mean clock arrival, which the constraints pick when they are read on the extraction. Measured flat by
+``scripts/flat_timing.tcl`` on the final database, the core skew is then 61.1 ps across the hierarchy at SS and 74.5
+ps at FF, 18.4 ps (SS) and 20.6 ps (FF) inside each partition, and the insertion from the pin 505.2 ps at SS and
+351.0 ps at FF (run pcs_020, whose taps were balanced from 350.2 to 445.0 ps of mean register arrival). The trunk's nets are named apart from their buffers (``<buffer>_net``), since the SPEF
 reader leaves the loads of a net that shares a cell's name unannotated, and the ECO stage renames any such net before
 it extracts.
 

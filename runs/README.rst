@@ -254,6 +254,27 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0 (12% reserve)
      - 0
      - 4,269
+   * - pcs_019_eco_rounds.rst
+     - unimak_pcs
+     - 980b83b to 8d32034
+     - top's ECO with the constraints read after the extraction, then in three rounds with repeaters (top FAIL, then
+       OPEN on the die-area goal only)
+     - +5.6 (sign-off)
+     - 0
+     - +5.6 (sign-off, FF)
+     - 0 (12% reserve)
+     - 0
+     - 4,270
+   * - pcs_020_clean_build.rst
+     - unimak_pcs
+     - 8d32034, 1bf986c
+     - clean ``make signoff`` of release 1.2 (partition PASS, top OPEN on the die-area goal only)
+     - +4.2 (sign-off)
+     - 0
+     - +5.8 (sign-off, FF)
+     - 0 (12% reserve)
+     - 0
+     - 4,270
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the

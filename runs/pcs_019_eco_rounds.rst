@@ -3,8 +3,7 @@ ECO in rounds on the extraction
 
 This run was started in a clean clone of commit 980b83b with an empty build folder and eight threads
 (``NUM_CORES=8``). The same clone and build folder went on at later commits as the top's ECO was changed, and each
-restart kept every stage whose inputs were unchanged by content. Its last state is checked by the clean build of run
-pcs_020.
+restart kept every stage whose inputs were unchanged by content. Its last state was built again by run pcs_020.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +26,9 @@ pcs_020.
        11.0 ps
    * - 8d32034
      - the top's ECO with the output groups timed from their own registers (four threads)
-     - see run pcs_020 for the figures of this state
+     - the second round read -9.2 ps and +2.7 ps; the third round stopped in its sizing-only setup repair with
+       ``RSZ-0074 Failed to build tree from global routes for pin 'place13936/Y'``, after a buffer removal. Commit
+       1bf986c keeps every buffer in that round, and run pcs_020 gives the figures of that state
 
 Constraints read after the parasitics. The port budgets count from the register clock pin nearest the mean core
 clock arrival, which ``at_mean_arrival`` picks when the constraints are read. The ECO read them before the
