@@ -79,7 +79,7 @@ The sign-off command `signoff` is the project's sign-off and is not modified or 
 
 ## Release 1.2
 
-Release 1.2 is commit RELEASE_COMMIT. It delivers the RTL, testbench, constraints and flow of both levels, the routed
+Release 1.2 is commit cc28f24. It delivers the RTL, testbench, constraints and flow of both levels, the routed
 partition (signed off) and the routed top (every sign-off check passes but the die-area goal; not signed off, because
 of the floorplan targets above) of run pcs_020, their hand-off views (`make handoff`: GDS, LEF, Liberty at SS, TT and
 FF, netlists, SPEF, the SDC of each mode, the lane pin table, the Gray-bus report), the integration notes and the port
