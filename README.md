@@ -18,10 +18,10 @@ logic along the north edge. The die is 428.544 x 75.060 um.
 The routed lane partition, 42.048 x 57.780 um (runs lane_003 and pcs_020).
 
 The design is **not signed off**. The lane partition passes every sign-off check (SIGNOFF PASS, and SIGNOFF PASS with
-the release bars on the same databases). The top passes every sign-off check and meets every timing target, the
-north-edge port budgets included, but its floorplan misses three targets: the die is 5.71:1 against 6:1, the top's
-region starts 45.3% full against 52%, and its area is 32,166.5 um2 against the goal of 31,000 um2. Sign-off gives the
-top SIGNOFF OPEN on that goal. What is closed and what is open is listed below, with the run and commit behind each
+the release bars on the same databases). The top meets every timing target, the north-edge port budgets included,
+and passes every sign-off check except its die-area goal, on which sign-off leaves it OPEN. Its floorplan misses three
+targets: the die is 5.71:1 against 6:1, the top's region starts 45.3% full against 52%, and its area is 32,166.5 um2
+against the goal of 31,000 um2. What is closed and what is open is listed below, with the run and commit behind each
 figure.
 
 ## Targets and results
