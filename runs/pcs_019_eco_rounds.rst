@@ -38,9 +38,9 @@ f9a65e8) the ECO read -33.2 ps on the routed database, as sign-off does, and rep
 the same database as before, and its setup now reads +98.8 ps, as sign-off reads it, against +95.2 ps.
 
 Hold repair before the trunk balance. The first round repairs on the routed tree and then balances its taps (350.2
-to 445.0 ps at SS, 24 delay buffers), which moves the mean by about 40 ps. The second round picked its reference pin
-on the balanced tree and found that the first round's hold fix on ``pkt_ready``, a 121.7 ps delay cell, cost the
-setup of the same inputs:
+to 445.0 ps at SS, 24 delay buffers), which moved the mean from 363.0 to 407.9 ps. The second round read its
+reference pin on the balanced tree, and its result, timed on its own extraction, shows that the first round's hold
+fix on ``pkt_ready``, a 121.7 ps delay cell, cost the setup of the same input:
 
 .. code-block:: text
 
