@@ -75,6 +75,11 @@ Open, each listed in `signoff/pending` with its figure and cause:
 * The top's `signoff run --release` on run pcs_020's databases gives SIGNOFF FAIL: 28 checks pass, and the release
   bars count the open die-area goal as a failure.
 
+Weaknesses: the top's setup (+4.2 ps at SS) and hold (+5.8 ps at FF) margins are thin. The ECO's second round
+reroutes about 900 nets that its edits did not touch, because the router moves their wires. Its repeater rule (one
+BUFx6f midway between a driver and its far loads) was chosen from the two nets of run pcs_019 and was used on one net
+in run pcs_020.
+
 The sign-off command `signoff` is the project's sign-off and is not modified or wrapped. No `tool:` item is open.
 
 ## Release 1.2
