@@ -7,7 +7,9 @@
 proc driver_has_load {name} {
   set pin [get_pins -quiet $name]
   if {[llength $pin] > 0} {
-    set net [get_nets -quiet -of_objects $pin]
+    # Drop the NULL that get_nets gives for an unconnected pin (a dummy load's output),
+    # because the load lookups below would warn about an object named NULL.
+    set net [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $pin] NULL]
   } elseif {[llength [get_ports -quiet $name]] > 0} {
     # a port's net has the port's name at the top level
     set net [get_nets -quiet $name]
