@@ -89,8 +89,12 @@ it, with ``lane_rst_n[k]`` beside the clock. The macro column stands west of par
      - 396.012
      - 395.964
 
-``make lane-pins`` measures every lane pin on the final layout against the pitch and fails on a pin outside its
-lane's segment. The hand-off carries its table as ``lane_pins.csv``.
+``make lane-pins`` measures every lane pin on the final layout against the pitch. It fails on a pin outside its
+lane's segment, on a missing pin, and on any pin whose offset in its segment differs from that of the same port of
+lane 0, because a SerDes row at one pitch connects with straight wires only when every lane's pins stand at one
+offset in the same order. The comparison is exact. This layout fails it, since lanes 4 to 7 stand 11.520 um west of
+lane 0's offsets. The hand-off carries the table as ``lane_pins.csv``, whose last column gives each pin's offset less
+that of the same port of lane 0.
 
 
 Pin sides
