@@ -5,6 +5,9 @@ include flow/common.mk
 # Threads come from the environment, so that they take no part in the stage hashes.
 export NUM_CORES ?= 8
 BUILD = build
+# The top's outline and band arrangement (flow/unimak_pcs/config.mk). It is part of every top
+# stage's command, so a stage is redone when it changes.
+TOP_PLAN ?= released
 STAGE = flow/stage.sh
 
 LANE = $(BUILD)/unimak_lane
@@ -22,7 +25,7 @@ orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) \
   LOG_DIR=$(abspath $(BUILD)/$(1)/logs) \
   REPORTS_DIR=$(abspath $(BUILD)/$(1)/reports) \
-  LEVEL_DIR=$(abspath $(BUILD)/$(1))
+  LEVEL_DIR=$(abspath $(BUILD)/$(1)) $(if $(filter unimak_pcs,$(1)),TOP_PLAN=$(TOP_PLAN))
 
 # one OpenROAD stage: level, script, log name
 openroad_stage = $(call orfs,$(1)) run RUN_SCRIPT=$(abspath $(2)) RUN_LOG_NAME_STEM=$(3)
@@ -93,7 +96,7 @@ $(STAGE) $(2)/3_1_scan_stitch.hash $(2)/3_1_scan_stitch.odb -- $(2)/2_floorplan.
   flow/scripts/scan_stitch.tcl flow/scripts/scan_chains.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
   $(call openroad_stage,$(1),flow/scripts/scan_stitch.tcl,3_1_scan_stitch)
 $(STAGE) $(2)/3_2_global_place.hash $(2)/3_2_global_place.odb -- $(2)/3_1_scan_stitch.odb \
-  flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl $(wildcard flow/$(1)/place_hints.tcl flow/$(1)/module_plan.tcl flow/$(1)/place_after.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
+  flow/scripts/global_place.tcl flow/scripts/scan_chains.tcl $(wildcard flow/$(1)/place_hints.tcl flow/$(1)/module_plan.tcl flow/$(1)/balanced_plan.tcl flow/$(1)/place_after.tcl) flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
   $(call openroad_stage,$(1),flow/scripts/global_place.tcl,3_2_global_place)
 $(STAGE) $(2)/3_3_resize.hash $(2)/3_3_resize.odb -- $(2)/3_2_global_place.odb \
   flow/scripts/resize.tcl flow/$(1)/config.mk $(3) $(STAGE_TCL) -- \
@@ -116,7 +119,7 @@ pcs-place: pcs-floorplan
 
 pcs-groute: pcs-place
 	$(STAGE) $(PCS)/5_1_grt.hash $(PCS)/5_1_grt.odb -- $(PCS)/3_place.odb $(PCS_VIEW_FILES) \
-	  flow/unimak_pcs/global_route.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  flow/unimak_pcs/global_route.tcl flow/unimak_pcs/cut_table.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/global_route.tcl,5_1_global_route)
 
 # early abstract of the placed partition for the top

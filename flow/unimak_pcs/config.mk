@@ -40,9 +40,20 @@ export PARTITION_TOP_LAYER = M5
 # routing reserve of M6 over the partitions (flow/unimak_pcs/route_layers.tcl), against the
 # platform's 0.25
 export PARTITION_M6_ADJUSTMENT = 0.10
+# Outline and band arrangement (the specification's floorplan section), each a step on the one
+# before:
+#   released  the band grown north until the top region starts 45% full (5.71:1)
+#   6to1      the 6:1 outline at 52%, the lane ports at one offset in their segments
+#   balanced  both halves loaded alike: the queues leave the west half
+#   tracks    more rows and tracks where the band's cells are
+#   shared    each half's codewords reach the centre two per cycle (an RTL change)
 # At 52% the band has 9.72 um of rows, and no placement of the top routed in it (runs pcs_010 to
-# pcs_014). The band is grown north to the height at which the top region starts 45% full.
+# pcs_014), so the released outline grows the band north.
+TOP_PLAN ?= released
+export TOP_PLAN
+ifeq ($(TOP_PLAN),released)
 export BAND_UTILIZATION = 0.45
+endif
 
 # clock tree: core_clk runs on a scripted binary trunk to one tap per pitch segment
 # (clock_trunk.tcl), and its clock gates are split at the segment boundaries

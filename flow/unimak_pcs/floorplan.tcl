@@ -56,6 +56,9 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set lanes $::env(LANE_COUNT)
+if { [lsearch -exact { released 6to1 balanced tracks shared } $::env(TOP_PLAN)] < 0 } {
+  error "floorplan: unknown TOP_PLAN $::env(TOP_PLAN)"
+}
 
 # find the partitions and the SRAMs
 set partitions {}
@@ -333,7 +336,16 @@ foreach tie [list $::env(TIELO_CELL_AND_PORT) $::env(TIEHI_CELL_AND_PORT)] {
 # Pins. A port wired to one partition pin sits straight across from it on the same edge, so
 # that lane k's SerDes ports fall in its pitch segment and each partition's scan ports above
 # it. M5 tracks line up because the partitions sit on the 0.576 um grid.
+# The SerDes row has its lanes at one pitch, but the mirrored segments put the partitions of
+# lanes 0 to 3 one SRAM column further into their segment than those of lanes 4 to 7. Beyond the
+# released outline every lane port moves half a column toward the other half's offset, so that
+# all lanes stand at one offset, and the strip's wiring takes the jog (DR-26).
 set pin_size { 0.024 0.084 }
+set lane_port_shift 0
+if { $::env(TOP_PLAN) ne "released" } {
+  set lane_port_shift [expr { round($column / 2 / $grid_x) * $grid_x }]
+}
+puts "floorplan: lane ports [format %.3f $lane_port_shift] um toward the centre of their segment"
 set aligned {}
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
@@ -354,6 +366,8 @@ foreach bterm [$block getBTerms] {
   set inst_box [[[lindex $partition_pins 0] getInst] getBBox]
   if { [$box yMin] == [$inst_box yMin] } {
     set y 0
+    regexp {([0-9]+)$} [[[lindex $partition_pins 0] getInst] getName] -> lane
+    set x [expr { $lane < $half ? $x - $lane_port_shift : $x + $lane_port_shift }]
   } else {
     set y $height
   }

@@ -60,9 +60,23 @@ set centre_area 0
 foreach pattern $centre_patterns {
   set centre_area [expr { $centre_area + [flop_area $pattern] }]
 }
+# From the balanced arrangement on, the centre is sized from all its cells (DR-25). The top is
+# synthesized flat, so its logic is counted at the ratio of all the top's cells to its flops.
+if { [lsearch -exact { released 6to1 } $::env(TOP_PLAN)] < 0 } {
+  set all_area 0
+  foreach cell [$block getInsts] {
+    set master [$cell getMaster]
+    if { [$master isCore] } {
+      set all_area [expr { $all_area + [$master getWidth] * double([$master getHeight]) }]
+    }
+  }
+  set logic_ratio [expr { $all_area / [flop_area *] }]
+  puts "place hints: the top's cells are [format %.2f $logic_ratio] times its flops in area"
+  set centre_area [expr { $centre_area * $logic_ratio }]
+}
 set centre_half [expr { round($centre_area / $::env(PLAN_DENSITY) / $band_height / 2) }]
 set centre_box [list [expr { $centre - $centre_half }] $band_bottom [expr { $centre + $centre_half }] $band_top]
-puts "place hints: centre flops [format %.1f [expr { $centre_area / 1e6 }]] um2 in\
+puts "place hints: centre [format %.1f [expr { $centre_area / 1e6 }]] um2 in\
 [format %.1f [ord::dbu_to_microns [expr { 2 * $centre_half }]]] um of band at $::env(PLAN_DENSITY)"
 
 set east_box [list [[dict get $partitions 6] xMin] $band_bottom [$core xMax] $band_top]

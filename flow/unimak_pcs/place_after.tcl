@@ -5,6 +5,12 @@ foreach cell $::strip_buffers {
   $cell setPlacementStatus PLACED
 }
 puts "place hints: the south strip is open again for its [llength $::strip_buffers] port buffers"
+if { [info exists ::planned_cells] } {
+  foreach cell $::planned_cells {
+    $cell setPlacementStatus PLACED
+  }
+  puts "place hints: [llength $::planned_cells] planned registers released for the detailed placement"
+}
 
 # Every clock gate of the top drives with ICGx4. Each SRAM's gates drive one macro clock pin, a
 # net that the tree builder skips (one sink) and repair leaves to the tree, and the other gates
