@@ -25,6 +25,13 @@ TYPICAL_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_typical.lib
 
 # floorplan keep-outs in um
 export PARTITION_HALO_NORTH = 1.08
+# The tracks and shared arrangements keep two rows in the strip for the lane port buffers (run
+# pcs_020 used 12.5% of its four) and a two-row north keep-out over the partitions, whose M5
+# pins the band reaches from above: the band gains 1.08 um of rows.
+ifneq ($(filter tracks shared,$(TOP_PLAN)),)
+export SOUTH_STRIP = 1.62
+export PARTITION_HALO_NORTH = 0.54
+endif
 export PARTITION_HALO_SOUTH = 0.54
 export SRAM_HALO_SOUTH = 0.54
 export SRAM_HALO_NORTH = 0.54
@@ -40,13 +47,12 @@ export PARTITION_TOP_LAYER = M5
 # routing reserve of M6 over the partitions (flow/unimak_pcs/route_layers.tcl), against the
 # platform's 0.25
 export PARTITION_M6_ADJUSTMENT = 0.10
-# Outline and band arrangement (the specification's floorplan section), each a step on the one
-# before:
+# Outline and band arrangement (the specification's floorplan section):
 #   released  the band grown north until the top region starts 45% full (5.71:1)
 #   6to1      the 6:1 outline at 52%, the lane ports at one offset in their segments
-#   balanced  both halves loaded alike: the queues leave the west half
-#   tracks    more rows and tracks where the band's cells are
-#   shared    each half's codewords reach the centre two per cycle (an RTL change)
+#   balanced  6to1, with the queues placed by script in the teeth beside the centre
+#   tracks    6to1, with more rows in the band: a two-row strip and north keep-out
+#   shared    tracks, on RTL whose halves send their codewords to the centre two per cycle
 # At 52% the band has 9.72 um of rows, and no placement of the top routed in it (runs pcs_010 to
 # pcs_014), so the released outline grows the band north.
 TOP_PLAN ?= released

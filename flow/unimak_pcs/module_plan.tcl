@@ -60,9 +60,9 @@ set centre_area 0
 foreach pattern $centre_patterns {
   set centre_area [expr { $centre_area + [flop_area $pattern] }]
 }
-# From the balanced arrangement on, the centre is sized from all its cells (DR-25). The top is
+# In the balanced arrangement the centre is sized from all its cells (DR-25). The top is
 # synthesized flat, so its logic is counted at the ratio of all the top's cells to its flops.
-if { [lsearch -exact { released 6to1 } $::env(TOP_PLAN)] < 0 } {
+if { $::env(TOP_PLAN) eq "balanced" } {
   set all_area 0
   foreach cell [$block getInsts] {
     set master [$cell getMaster]

@@ -62,8 +62,7 @@ puts "place hints: $moved other cells moved from the strip to the band's south e
 # the band's module plan, which the scan stitching followed too
 source [file join [file dirname [info script]] module_plan.tcl]
 
-# From the balanced arrangement on, the queues and the reader and decoder are placed by script.
-set plan_step [lsearch -exact { released 6to1 balanced tracks shared } $::env(TOP_PLAN)]
-if { $plan_step >= 2 } {
+# In the balanced arrangement the queues and the reader and decoder are placed by script.
+if { $::env(TOP_PLAN) eq "balanced" } {
   source [file join [file dirname [info script]] balanced_plan.tcl]
 }
