@@ -163,7 +163,11 @@ pictures:
 	QT_QPA_PLATFORM=offscreen ODB=$(LANE)/6_final.odb OUTPUT=doc/images/unimak_lane_routed.png WIDTH=320 \
 	  openroad -no_init -exit scripts/layout_picture.tcl
 
-.PHONY: pictures
+# the congestion picture of the top's global route at placement (make pcs-groute)
+congestion-picture:
+	$(PYTHON_EXE) scripts/congestion_picture.py $(PCS)/reports/5_1_picture.txt doc/images/unimak_pcs_congestion.png
+
+.PHONY: pictures congestion-picture
 
 # router pin access of the SRAM in the floorplan's orientations (R90 fails: DR-14)
 sram-pin-access:

@@ -420,3 +420,38 @@ if { ![file exists $congestion_report] } {
 }
 close $overflow
 puts [exec cat $reports/5_1_overflow.txt]
+
+# Shapes for the congestion picture (scripts/congestion_picture.py): the outlines, every
+# register by module and the overflowed edges that the router keeps as markers.
+set shapes [open $reports/5_1_picture.txt w]
+puts $shapes "# congestion picture shapes in um (flow/unimak_pcs/cut_table.tcl)"
+proc shape { kind box } {
+  puts $::shapes "$kind [join [lmap value $box { format %.3f [ord::dbu_to_microns $value] }]]"
+}
+shape die [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set box [$inst getBBox]
+  set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  if { [$master isBlock] } {
+    shape [expr { [$master getName] eq "unimak_lane" ? "partition" : "sram" }] $corners
+    continue
+  }
+  set module [register_module $inst]
+  if { $module ne "" } {
+    shape "register:[lindex $module 0]" $corners
+  }
+}
+set markers [$block findMarkerCategory "Global route"]
+set marked 0
+if { $markers ne "NULL" } {
+  foreach category [$markers getMarkerCategories] {
+    foreach marker [$category getMarkers] {
+      set box [$marker getBBox]
+      shape overflow [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      incr marked
+    }
+  }
+}
+close $shapes
+puts "cut table: $marked overflow markers written for the congestion picture"

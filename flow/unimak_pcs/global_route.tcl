@@ -19,15 +19,6 @@ global_route -congestion_report_file $reports/5_1_congestion.rpt -allow_congesti
 set guides $level_dir/5_1_grt.guide
 write_guides $guides
 
-# the congestion heat map over the cells, while the router's data is in memory
-set ::env(QT_QPA_PLATFORM) offscreen
-save_image -width 1600 \
-  -display_option { {Nets/*} false } \
-  -display_option { {Instances/Physical/*} false } \
-  -display_option { {Heat Maps/Routing Congestion} true } \
-  -display_option { {Misc/Scale bar} true } \
-  $reports/5_1_congestion.png
-
 # demand and supply across the cuts, the modules behind them and the overflow
 set congestion_report $reports/5_1_congestion.rpt
 source [file join [file dirname [info script]] cut_table.tcl]
