@@ -275,6 +275,36 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0 (12% reserve)
      - 0
      - 4,270
+   * - pcs_021_six_to_one_cuts.rst
+     - unimak_pcs
+     - abdcba4
+     - 6:1 outline at 52%: placement, global route, cut table; route stage stopped at its global route (GRT-0116)
+     - -20.8 (placed)
+     - -2,488
+     -
+     - 0 at placement; 8 edges after the tree (12% reserve)
+     -
+     -
+   * - pcs_022_balanced_halves.rst
+     - unimak_pcs
+     - abdcba4
+     - balanced arrangement (queues in teeth 3 and 4): placement, global route
+     - -24.3 (placed)
+     - -1,029
+     -
+     - 6,968 edges
+     -
+     -
+   * - pcs_022_balanced_halves.rst (pcs_023)
+     - unimak_pcs
+     - abdcba4 and the queue's read by bank
+     - balanced arrangement with the queue's bank read last: placement, global route
+     - -52.9 (placed), -353.2 (global route)
+     - -423 (placed)
+     -
+     - 2,699 edges
+     -
+     -
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the
