@@ -17,7 +17,8 @@ if { [file exists $route_layers] } {
   source $route_layers
 }
 pin_access
-global_route -congestion_iterations 30 -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
+set iterations [expr { [info exists ::env(ROUTE_CONGESTION_ITERATIONS)] ? $::env(ROUTE_CONGESTION_ITERATIONS) : 30 }]
+global_route -congestion_iterations $iterations -congestion_report_file $reports/5_1_grt_congestion.rpt -verbose
 
 # Hold the registers and the clock tree where they are while repair cells are legalized, so
 # that the clock wires that hold repair was timed against are not routed again.

@@ -31,3 +31,9 @@ if { $row eq "" } {
 set row [lmap value $row { ord::dbu_to_microns $value }]
 set_global_routing_region_adjustment $row -layer M6 -adjustment $::env(PARTITION_M6_ADJUSTMENT)
 puts "route layers: M6 over the partitions \[$row\] keeps $::env(PARTITION_M6_ADJUSTMENT) of its tracks"
+
+# On the 6:1 outline the global route at placement needed 24 to 50 of the router's extra
+# iterations to clear its overflow, and after the tree 30 left 8 edges over (run pcs_021).
+if { $::env(TOP_PLAN) ne "released" } {
+  set ::env(ROUTE_CONGESTION_ITERATIONS) 80
+}
