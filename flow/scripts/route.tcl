@@ -75,9 +75,29 @@ set setup_margin 10
 if { [info exists ::env(ROUTE_SETUP_MARGIN)] } {
   set setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
+
+# A level may let timing repair move the held cells (ROUTE_REPAIR_UNLOCKED): on the top's 6:1
+# outline a repair move relocated a held register and stopped the stage (ODB-0359, run
+# pcs_021). They are held again, where they ended up, for the legalization that follows.
+set unlocked [expr { [info exists ::env(ROUTE_REPAIR_UNLOCKED)] && $::env(ROUTE_REPAIR_UNLOCKED) }]
+if { $unlocked } {
+  foreach cell $held {
+    if { [$cell getPlacementStatus] eq "LOCKED" } {
+      $cell setPlacementStatus PLACED
+      lappend relock $cell
+    }
+  }
+}
 repair_timing -setup -setup_margin $setup_margin -verbose
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -verbose
+if { $unlocked } {
+  foreach cell $relock {
+    if { [[$cell getMaster] getName] eq $held_master($cell) } {
+      $cell setPlacementStatus LOCKED
+    }
+  }
+}
 global_route -start_incremental
 free_resized
 detailed_placement

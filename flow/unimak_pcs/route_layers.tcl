@@ -33,7 +33,9 @@ set_global_routing_region_adjustment $row -layer M6 -adjustment $::env(PARTITION
 puts "route layers: M6 over the partitions \[$row\] keeps $::env(PARTITION_M6_ADJUSTMENT) of its tracks"
 
 # On the 6:1 outline the global route at placement needed 24 to 50 of the router's extra
-# iterations to clear its overflow, and after the tree 30 left 8 edges over (run pcs_021).
+# iterations to clear its overflow, and after the tree 30 left 8 edges over (run pcs_021). Its
+# timing repair may move the held registers (flow/scripts/route.tcl).
 if { $::env(TOP_PLAN) ne "released" } {
   set ::env(ROUTE_CONGESTION_ITERATIONS) 80
+  set ::env(ROUTE_REPAIR_UNLOCKED) 1
 }
