@@ -53,9 +53,10 @@ export PARTITION_M6_ADJUSTMENT = 0.10
 #   balanced  6to1, with the queues placed by script in the teeth beside the centre
 #   tracks    6to1, with more rows in the band: a two-row strip and north keep-out
 #   shared    tracks, on RTL whose halves send their codewords to the centre two per cycle
-# At 52% the band has 9.72 um of rows, and no placement of the top routed in it (runs pcs_010 to
-# pcs_014), so the released outline grows the band north.
-TOP_PLAN ?= released
+# The default is the 6:1 outline, which routes once the route stage's global router has enough
+# iterations (run pcs_021). The released outline of release 1.2 grows the band north, because
+# four placements at 6:1 did not route with the flow of that time (runs pcs_010 to pcs_014).
+TOP_PLAN ?= 6to1
 export TOP_PLAN
 ifeq ($(TOP_PLAN),released)
 export BAND_UTILIZATION = 0.45
