@@ -4,7 +4,7 @@ Unimak-PCS design review
 
 Before design work began, the plan was worked through with concrete cases and its budgets were recomputed. The fixed
 plan was then checked again in the same way. DR-1 to DR-11 come from the first pass and DR-12 and DR-13 from the
-second. DR-14 was found by the top's first route (run pcs_007). DR-15 to DR-20 come from the same kind of review of the revised floorplan and core clock plan, which DR-14 made necessary. The fixes are part of *Unimak-PCS specification*. The runs named below are the testbench runs listed in its
+second. DR-14 was found by the top's first route (run pcs_007). DR-15 to DR-20 come from the same kind of review of the revised floorplan and core clock plan, which DR-14 made necessary, and DR-21 to DR-27 from a review of the 6:1 outline after its first four placements did not route. The fixes are part of *Unimak-PCS specification*. The runs named below are the testbench runs listed in its
 section "Verification".
 
 .. list-table::
@@ -180,3 +180,56 @@ section "Verification".
      - The bounds themselves are stated: 500 ps on lane-launched buses and 300 ps on core-launched ones, and the
        Gray-bus report measures arrival with clock latency included. The constraints already used these bounds.
      - Gray-bus report at SS and FF
+   * - DR-21
+     - The 2.16 um south strip is the 0.54 um core margin, four rows and the partitions' 0.54 um south keep-out.
+       Keeping two rows for the lane port buffers saves 0.54 um, not 1.62 um.
+     - serious
+     - Only the rows count as movable. The tracks arrangement keeps two rows (run pcs_020 used 12.5% of four) and
+       two rows of the partitions' north keep-out, which gives the band 1.08 um of rows, 412.5 um2.
+     - the floorplan stage's strip, band and row areas in runs pcs_021 and pcs_024
+   * - DR-22
+     - A pin column of only the 1.2 um pin-side keep-out holds no row, so the macro pins' hold buffers would have
+       nowhere beside the macro.
+     - serious
+     - The pin column keeps its row of hold buffers and the partition its 42.048 um width: in run pcs_020 the pin
+       columns held up to 140 of a macro's buffers and were 21.7% full.
+     - ``scripts/zone_usage.tcl`` on run pcs_020 (run pcs_021's record); the SRAM pin access check in CI
+   * - DR-23
+     - At 6:1 M6 offers about 1,097 tracks across every cut whatever the band's height, and rows moved into the band
+       add few M2 and M4 tracks across a cut.
+     - serious
+     - Every arrangement is judged by a cut table of nets and free tracks on M2, M4 and M6 in the band and on M6 over
+       the partitions, written by the global-route stage. The power grid takes 80 of 1,080 M6 tracks (7.4%) and is
+       kept, because the top's drop is close to its share.
+     - cut tables of runs pcs_021 to pcs_025
+   * - DR-24
+     - Half of each queue is about 276 um2 of flops per centre tooth, and a queue split by index needs both 64-bit
+       write buses in each tooth.
+     - serious
+     - Tried as the balanced arrangement: the control-symbol queue split by entry parity, one write bus per tooth,
+       with each bank's head selected before the pointer's low bit. It did not route (2,699 overflowed edges) and is
+       not used; the queue is placed by the timing-driven placer.
+     - runs pcs_022 and pcs_023
+   * - DR-25
+     - The centre area was sized from its 826.7 um2 of flops. With all its cells the cluster is about 1,640 um2
+       and spans 200 to 250 um of band.
+     - serious
+     - The balanced arrangement sizes the centre from all its cells (1,661 um2 over 285 um). No arrangement that
+       fixes part of the cluster routed, because the placer then spreads the rest to the die's ends.
+     - module spreads in runs pcs_021 to pcs_025
+   * - DR-26
+     - The ports of lanes 0 to 3 stand 28.6 to 37.0 um into their segments and those of lanes 4 to 7 17.1 to
+       25.5 um, so lanes 3 and 4 are 42.05 um apart.
+     - serious
+     - On the 6:1 outline every lane port stands half a column (5.76 um) toward the other half's offset, and the
+       strip's wiring takes the jog: every lane's ports at 22.860 to 31.260 um in their segment. The lane pin table
+       checks each port's offset against lane 0's.
+     - lane pin table, which fails on the release 1.2 layout and runs on every ``make signoff``
+   * - DR-27
+     - At one codeword per cycle per half, the worst beat would take 16 of the 16 cycles.
+     - serious
+     - Tried as the shared arrangement with two codewords per cycle on one 128-bit path per half; the first pair
+       enters the launch register straight from the partition ports, so the worst beat stays at 13 cycles. It cut the
+       centre cut from 757 to 625 nets (run pcs_025).
+     - locked testbench's latency and throughput runs on the arrangement's RTL (``first_beat_cycles`` 13,
+       ``cycles_per_group`` 4.016)

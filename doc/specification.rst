@@ -562,16 +562,16 @@ figures that the stages measured on the RTL with ``EB_DEPTH`` = 28 (runs lane_00
      - 42.048 x 57.780 um (2,429.5 um2, starting 57.5% full)
    * - die
      - width 8 pitches; height the largest number of 0.54 um rows at which the top region starts at least 52% full
-     - 428.544 x 71.280 um, 6.01:1 (30,546.6 um2), 52.2% full; not routed (see below)
-   * - die as built
-     - height at which the top region starts 45% full (``BAND_UTILIZATION``)
-     - 428.544 x 75.060 um, 5.71:1 (32,166.5 um2)
-   * - top region as built
+     - 428.544 x 71.280 um, 6.01:1 (30,546.6 um2)
+   * - top region
      - core less the eight outlines
-     - 12,187.5 um2, starting 45.3% full
+     - 10,571.7 um2, starting 52.2% full
    * - south strip, band
      - 2.16 um for the lane input and clock buffers; the band takes the rest of the height
-     - 2.16 um, 15.12 um above the partitions (13.5 um of rows above their keep-out)
+     - 2.16 um, 11.34 um above the partitions (9.72 um of rows above their keep-out)
+
+The released outline of release 1.2 is still built with ``TOP_PLAN=released``: the die grown north until the top
+region starts 45% full, 428.544 x 75.060 um (5.71:1, 32,166.5 um2, 45.3%).
 
 From south to north the die holds the strip with the lane input buffers, the partition row and the band. In the west
 half each segment holds its SRAM column at its west side and its partition east of it, and the east half mirrors
@@ -606,14 +606,34 @@ the centre (DR-16).
      - 7, 419.62 to 427.98 um
      - 209.5 um
 
-The outline at 6:1 and 52% leaves the band 9.72 um of rows. Four placements of it did not route (runs pcs_010 to
-pcs_014): the east-west nets that meet at the centre, the codewords of four lanes, each half's macro buses, the
-queues and the compaction network, need more M2, M4 and M6 tracks across the cuts beside the centre than the band
-and M6 over the partitions give, and the last global route ended with 1,830 overflowed edges. The die is therefore
-grown north, with the pitch and the partitions unchanged, until the top region starts 45% full: the band gains
-3.78 um of rows, and the route stage's global route ends with 0 overflowed edges (run pcs_015). The aspect ratio (5.71:1 against 6:1), the top's
-starting utilization (45.3% against 52%) and the die area (32,166.5 um2 against the goal of 31,000 um2) are open
-items.
+The outline at 6:1 and 52% leaves the band 9.72 um of rows. Four placements of it did not route with the flow of
+that time (runs pcs_010 to pcs_014), and release 1.2 grew the die north. Measured cut by cut at global route (run
+pcs_021), the 6:1 outline carries 884 to 985 nets across the cuts between x 120 and 170 um and 757 across the centre,
+against 80 free M6 tracks taken by the power straps out of 1,080. Its busiest cuts lie west of the centre because the
+timing-driven placer puts the control-symbol queue at the die's west end. Three arrangements were tried against that
+demand, each judged at global route:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Arrangement (``TOP_PLAN``)
+     - Change
+     - Global route at placement
+   * - ``balanced`` (runs pcs_022, pcs_023)
+     - the control-symbol queue placed by entry parity in teeth 3 and 4, the descriptors in tooth 5, the reader and
+       decoder under the clock pin
+     - 6,968 and 2,699 overflowed edges: the placer pushes the output stage and CRC to the die's west end
+   * - ``tracks`` (run pcs_024)
+     - a two-row strip and a two-row north keep-out over the partitions (the band gains 1.08 um of rows)
+     - 10,378 overflowed edges: the compaction network spreads west
+   * - ``shared`` (run pcs_025)
+     - ``tracks`` on RTL that sends each half's codewords to the centre two per cycle over one 128-bit path
+     - 0 overflowed edges, 625 nets across the centre cut
+
+The 6:1 outline itself (``6to1``) routes globally at placement with no overflow, and after the clock tree with none
+once the route stage's global router may take 80 extra iterations instead of 30 (run pcs_021). It is the default
+build and needs no change to the RTL.
 
 The space between neighbouring partitions, which is the column with its tooth above the macro, is 11.52 um, within the
 12 um channel limit. The partitions carry keep-outs of 1.08 um to the north for their pin escapes and 0.54 um to the
@@ -639,9 +659,10 @@ Partitions route on M1 to M5 and the top on M1 to M7. In ASAP7, M2, M4 and M6 ru
 north-south, so the only east-west layer over the partitions is M6, about 900 tracks at its 64 nm pitch over the
 57.78 um row. The band adds M2, M4 and M6 over its 9.72 um of rows. East-west wiring is budgeted cut by cut (DR-6), and
 the global route stage (``flow/unimak_pcs/global_route.tcl``) counts the nets across each cut on every horizontal
-layer. M6 over the partition row keeps a routing reserve of 10% of its tracks and the band's layers 15%, where the
+layer. M6 over the partition row keeps a routing reserve of 10% of its tracks and the band's layers 12%, where the
 platform keeps 25%: no pin or via of the top lies on M6 over the partitions, and at 25% the global route of the
-taller band ended with 440 overflowed edges (run pcs_015).
+taller band ended with 440 overflowed edges (run pcs_015). On the 6:1 outline the route stage's global router may
+take 80 extra iterations to clear its overflow.
 
 Scan never runs east-west, because each chain's ports sit above the partition it serves, and M7 carries north-south
 drops only.
