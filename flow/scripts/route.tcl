@@ -55,6 +55,15 @@ proc free_resized { } {
   puts "route: $freed resized registers and clock cells free to move"
 }
 
+# A level may leave the few edges that repair cells overflow in the incremental global routes to
+# the detailed router (ROUTE_ALLOW_CONGESTION): on the top's 6:1 outline the incremental route
+# after timing repair stopped the stage (GRT-0116, run pcs_026) where the first global route had
+# none.
+set allow_congestion {}
+if { [info exists ::env(ROUTE_ALLOW_CONGESTION)] && $::env(ROUTE_ALLOW_CONGESTION) } {
+  set allow_congestion -allow_congestion
+}
+
 # Repair slew, capacitance and fanout on the routed wires. A level may keep a margin
 # (ROUTE_SLEW_MARGIN, percent) where extraction gives more slew than the global-route estimate.
 estimate_parasitics -global_routing
@@ -66,7 +75,7 @@ if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
 global_route -start_incremental
 free_resized
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_design.rpt
+global_route -end_incremental {*}$allow_congestion -congestion_report_file $reports/5_1_grt_congestion_design.rpt
 
 # Repair setup, then hold at both corners. A level may set a wider setup margin
 # (ROUTE_SETUP_MARGIN) where extraction takes more than 10 ps from the global-route estimate.
@@ -101,7 +110,7 @@ if { $unlocked } {
 global_route -start_incremental
 free_resized
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
+global_route -end_incremental {*}$allow_congestion -congestion_report_file $reports/5_1_grt_congestion_timing.rpt
 foreach cell $held {
   $cell setPlacementStatus PLACED
 }

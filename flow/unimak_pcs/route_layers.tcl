@@ -34,8 +34,10 @@ puts "route layers: M6 over the partitions \[$row\] keeps $::env(PARTITION_M6_AD
 
 # On the 6:1 outline the global route at placement needed 24 to 50 of the router's extra
 # iterations to clear its overflow, and after the tree 30 left 8 edges over (run pcs_021). Its
-# timing repair may move the held registers (flow/scripts/route.tcl).
+# timing repair may move the held registers, and the incremental routes after repair may leave
+# their few overflowed edges to the detailed router (flow/scripts/route.tcl).
 if { $::env(TOP_PLAN) ne "released" } {
   set ::env(ROUTE_CONGESTION_ITERATIONS) 80
   set ::env(ROUTE_REPAIR_UNLOCKED) 1
+  set ::env(ROUTE_ALLOW_CONGESTION) 1
 }
