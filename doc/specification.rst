@@ -627,7 +627,7 @@ demand, each judged at global route:
    * - ``tracks`` (run pcs_024)
      - a two-row strip and a two-row north keep-out over the partitions (the band gains 1.08 um of rows)
      - 10,378 overflowed edges: the compaction network spreads west
-   * - ``shared`` (run pcs_025)
+   * - shared path (run pcs_025)
      - ``tracks`` on RTL that sends each half's codewords to the centre two per cycle over one 128-bit path
      - 0 overflowed edges, 625 nets across the centre cut
 

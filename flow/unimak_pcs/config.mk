@@ -25,10 +25,10 @@ TYPICAL_LIB_FILES += $(LANE_ABSTRACT)/unimak_lane_typical.lib
 
 # floorplan keep-outs in um
 export PARTITION_HALO_NORTH = 1.08
-# The tracks and shared arrangements keep two rows in the strip for the lane port buffers (run
+# The tracks arrangement keeps two rows in the strip for the lane port buffers (run
 # pcs_020 used 12.5% of its four) and a two-row north keep-out over the partitions, whose M5
 # pins the band reaches from above: the band gains 1.08 um of rows.
-ifneq ($(filter tracks shared,$(TOP_PLAN)),)
+ifeq ($(TOP_PLAN),tracks)
 export SOUTH_STRIP = 1.62
 export PARTITION_HALO_NORTH = 0.54
 endif
@@ -52,7 +52,6 @@ export PARTITION_M6_ADJUSTMENT = 0.10
 #   6to1      the 6:1 outline at 52%, the lane ports at one offset in their segments
 #   balanced  6to1, with the queues placed by script in the teeth beside the centre
 #   tracks    6to1, with more rows in the band: a two-row strip and north keep-out
-#   shared    tracks, on RTL whose halves send their codewords to the centre two per cycle
 # The default is the 6:1 outline, which routes once the route stage's global router has enough
 # iterations (run pcs_021). The released outline of release 1.2 grows the band north, because
 # four placements at 6:1 did not route with the flow of that time (runs pcs_010 to pcs_014).

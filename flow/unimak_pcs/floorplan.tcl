@@ -56,7 +56,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 
 set block [ord::get_db_block]
 set lanes $::env(LANE_COUNT)
-if { [lsearch -exact { released 6to1 balanced tracks shared } $::env(TOP_PLAN)] < 0 } {
+if { [lsearch -exact { released 6to1 balanced tracks } $::env(TOP_PLAN)] < 0 } {
   error "floorplan: unknown TOP_PLAN $::env(TOP_PLAN)"
 }
 
