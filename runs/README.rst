@@ -305,6 +305,26 @@ run with its diagnosis and fix is in the file named in the first column.
      - 2,699 edges
      -
      -
+   * - pcs_024_tracks.rst
+     - unimak_pcs
+     - 7337c33
+     - tracks arrangement (two-row strip and north keep-out): placement, global route
+     - +6.2 (placed), -670.6 (global route)
+     - 0 (placed)
+     -
+     - 10,378 edges
+     -
+     -
+   * - pcs_025_shared_path.rst
+     - unimak_pcs
+     - 7337c33 and the shared codeword path
+     - shared codeword path with the tracks settings: placement, global route, route stage stopped in repair
+     - -5.5 (placed), -188.0 (global route)
+     - -47 (placed)
+     -
+     - 0 at placement; 0 after the tree (80 iterations)
+     -
+     -
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the
