@@ -324,6 +324,7 @@ set added {}
 set resized {}
 set moved {}
 set rewired_cells {}
+set swapped_cells {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set master [$inst getMaster]
@@ -335,7 +336,9 @@ foreach inst [$block getInsts] {
   lassign [dict get $cells_before $name] old_master location
   if { $old_master ne $master } {
     lappend resized "$name [$old_master getName] -> [$master getName]"
-    if { ![same_footprint $old_master $master] } {
+    if { [same_footprint $old_master $master] } {
+      lappend swapped_cells $inst
+    } else {
       lappend rewired_cells $inst
     }
   }
@@ -379,7 +382,31 @@ foreach name [dict keys $touched] {
   }
 }
 puts "eco: wires of [dict size $touched] nets taken up"
+
+# Detach the wires of the nets on swapped cells over the incremental global route, and attach
+# them again after it. The global route takes up the wire of every net on a cell whose master
+# changed, though a threshold voltage swap leaves every pin in place. The router then routed
+# those nets again and moved many of their neighbours as well (the second round of run pcs_020
+# rerouted 1,037 nets, and 352 with these wires kept).
+set detached {}
+foreach inst $swapped_cells {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if { $net eq "NULL" || [$net isSpecial] || [dict exists $touched [$net getName]] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      $wire detach
+      lappend detached $net $wire
+    }
+  }
+}
 global_route -end_incremental -congestion_report_file $reports/${eco_name}_congestion.rpt
+foreach { net wire } $detached {
+  $wire attach $net
+}
+puts "eco: wires of [expr { [llength $detached] / 2 }] nets on swapped cells kept"
 
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
