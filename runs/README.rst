@@ -325,6 +325,16 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0 at placement; 0 after the tree (80 iterations)
      -
      -
+   * - eco_002_untouched_nets.rst
+     - unimak_pcs
+     - 1bf986c, 6916b13
+     - the top's second ECO round again on run pcs_020's input, with each script (1,037 and 352 nets rerouted)
+     - -9.2, -5.6 (the round's own)
+     -
+     - +2.7, +5.7 (the round's own, FF)
+     -
+     - 0
+     -
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the
