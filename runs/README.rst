@@ -335,6 +335,16 @@ run with its diagnosis and fix is in the file named in the first column.
      -
      - 0
      -
+   * - pcs_026_six_to_one_build.rst
+     - unimak_pcs
+     - a176fa0, f6c06f1, 28e6545
+     - clean ``make signoff`` of the 6:1 outline: route stage, detailed route at 1 violation when recorded
+     - -10.7 after repair (40 ps margin, estimate)
+     -
+     -
+     - 0 (80 iterations)
+     - 1 (in progress)
+     -
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the

@@ -1,0 +1,24 @@
+Clean build of the 6:1 outline
+==============================
+
+This is the ``make signoff`` of the 6:1 outline as the default build, in a clean clone with an empty build folder and
+eight threads. It was started at commit a176fa0. Its route stage stopped in the incremental global route after timing
+repair (``GRT-0116``) although the first global route had ended with no overflow, and the run was started again at
+commit f6c06f1, which lets those incremental routes leave their few overflowed edges to the detailed router, and moved
+to commit 28e6545 before its top stages began (that commit only drops an unused plan name). The partition was rebuilt
+with the same views as run pcs_020 and the top's placement matched run pcs_021 exactly (the same HPWL at the placer's
+first iteration, ``core_clk`` -20.8 ps at placement).
+
+.. code-block:: text
+
+   route stage global route: 0 overflowed edges after 64 of 80 extra iterations
+   repair_design: 275 slew violations, 82 resized, 445 buffers in 252 nets
+   repair_timing -setup (40 ps margin): 1,830 endpoints, WNS -167.6 ps at the start, -10.7 ps at the end
+   [WARNING RSZ-0062] Unable to repair all setup violations.
+   repair_timing -hold: 308 endpoints
+   detailed route: 4,255 violations after the first pass, 1 after the 58th
+
+When this state was committed the detailed router was still in its passes with 1 violation. The ECO rounds, the final
+database, both sign-off runs and the project's own scripts had not run on the 6:1 outline, so no figure of its
+sign-off, flat timing, Gray-bus report, port budgets, IR drop or lane pin table exists yet. The route stage fails when
+a violation is left (``5_route_failed.odb``).

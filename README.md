@@ -17,16 +17,27 @@ logic along the north edge. The die is 428.544 x 75.060 um.
 
 The routed lane partition, 42.048 x 57.780 um (runs lane_003 and pcs_020).
 
-The design is **not signed off**. The lane partition passes every sign-off check (SIGNOFF PASS, and SIGNOFF PASS with
-the release bars on the same databases). The top meets every timing target, the north-edge port budgets included,
-and passes every sign-off check except its die-area goal, on which sign-off leaves it OPEN. Its floorplan misses three
-targets: the die is 5.71:1 against 6:1, the top's region starts 45.3% full against 52%, and its area is 32,166.5 um2
-against the goal of 31,000 um2. What is closed and what is open is listed below, with the run and commit behind each
-figure.
+The design is **not signed off**. The default build is now the 6:1 outline at 52% (428.544 x 71.280 um, 6.01:1,
+top region 52.2% full), with every lane's ports at one offset in its segment (22.860 to 31.260 um, DR-26). Its clean
+`make signoff` (run pcs_026, commit 28e6545) routes globally with 0 overflowed edges after the clock tree and was in
+its detailed route, at 1 violation after 58 router iterations, when this state was committed: no routed top database
+and no sign-off verdict of the 6:1 outline exist yet. The figures below are those of release 1.2 (run pcs_020), on the
+released 5.71:1 outline, which `make TOP_PLAN=released signoff` still builds. There the partition signs off and the
+top passes every sign-off check except its die-area goal.
+
+How the 6:1 outline was made to route is in `runs/`: the cut table of the 6:1 placement (run pcs_021) showed the
+control-symbol queue at the die's west end and its buses along the west band. Three arrangements were tried against
+it, each judged at global route: the queues placed in the teeth beside the centre (runs pcs_022 and pcs_023, 6,968 and
+2,699 overflowed edges), two more rows in the band (run pcs_024, 10,378) and, on a branch of the RTL, each half's
+codewords sent to the centre two per cycle (run pcs_025, 0 overflowed edges and 625 nets across the centre cut against
+757). The 6:1 outline itself routes globally once the route stage's router may take 80 extra iterations (run
+pcs_021), and it needs no RTL change, so it is the default. Its route stage also needed the held registers free during
+timing repair (ODB-0359) and the incremental routes after repair allowed to leave their few overflowed edges to the
+detailed router (GRT-0116); both are in `flow/scripts/route.tcl` for the top's 6:1 outline only.
 
 ## Targets and results
 
-Figures are from run pcs_020 at the SS corner unless stated: the `make signoff` of a clean clone whose build started
+Figures are from run pcs_020 (release 1.2, the 5.71:1 outline) at the SS corner unless stated: the `make signoff` of a clean clone whose build started
 empty at commit 8d32034 and was started again at commit 1bf986c, which changed only the ECO script (its record gives
 which stages ran again). Every stage of that build has the inputs of a clean build of 1bf986c. Runs are recorded in
 `runs/`. "Own" marks the project's scripts, run by the same `make signoff`. "Est." marks a figure that rests on the
@@ -42,7 +53,7 @@ SRAM's typical-only Liberty.
 | core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | 61.1 ps across the hierarchy at SS, 74.5 ps at FF; 18.4 ps (SS) and 20.6 ps (FF) inside each partition; insertion 505.2 ps at SS, 351.0 ps at FF (own, flat) | pcs_020 |
 | lane clock skew, insertion | 80 ps, 350 ps | 13.6 ps skew, 216.9 ps insertion from the partition's pin at SS, worst partition (own, flat) | pcs_020 |
 | SLVT share | at most 25% of cells | 5.7% partition; 6.2% top (1,734 of 27,976 cells without taps, fill and decaps) | pcs_020 |
-| aspect ratio | 6:1 | 5.71:1 (428.544 x 75.060 um), open: at 6:1 the band's 9.72 um of rows did not route | pcs_014, pcs_020 |
+| aspect ratio | 6:1 | 5.71:1 (428.544 x 75.060 um) as released; the default 6:1 outline (428.544 x 71.280 um) routes globally with 0 overflow, its detailed route and sign-off are open | pcs_020, pcs_021, pcs_026 |
 | starting utilization | 58% partition, 52% top | 57.6% partition; 45.3% top, open (same cause) | pcs_020 |
 | die area goal | at most 2,460 um2 partition, 31,000 um2 top | 2,429.5 um2 partition; 32,166.5 um2 top, open (same cause) | pcs_020 |
 | channels, SRAM columns | at most 12 um | 11.52 um between partitions, partitions 3 and 4 abut (own floorplan check) | pcs_020 |
@@ -68,17 +79,21 @@ from run pcs_020), and the project's own checks. CI (`make ci`) passes on a clea
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-* The floorplan at 6:1 and 52% did not route in four placements (runs pcs_010 to pcs_014): the east-west nets that
-  meet at the centre need more tracks than the 9.72 um band and M6 over the partitions give. The top has its band
-  grown north: 5.71:1 against 6:1, 45.3% against 52%, 32,166.5 um2 against the goal of 31,000 um2. The project's
-  floorplan check fails the first two, and sign-off leaves the top OPEN on the third.
-* The top's `signoff run --release` on run pcs_020's databases gives SIGNOFF FAIL: 28 checks pass, and the release
-  bars count the open die-area goal as a failure.
+* The 6:1 outline's `make signoff` (run pcs_026) had not finished its route stage: its detailed route stood at 1
+  violation after 58 iterations. The ECO, the final database, both sign-off runs and the project's own scripts on it
+  were not run. Its setup after the route stage's repair read -10.7 ps against the stage's 40 ps margin.
+* The released outline (run pcs_020) stays OPEN on its die-area goal (32,166.5 um2 against 31,000 um2).
+* The ECO's second round still reroutes about 200 untouched nets by the detailed router's own rip-up (run eco_002).
+  The change that keeps the wires of nets on threshold-voltage-swapped cells (commit 6916b13) came after run pcs_026
+  started, and has run on round 2 of run pcs_020 only.
 
-Weaknesses: the top's setup (+4.2 ps at SS) and hold (+5.8 ps at FF) margins are thin. The ECO's second round
-reroutes about 900 nets that its edits did not touch, because the router moves their wires. Its repeater rule (one
-BUFx6f midway between a driver and its far loads) was chosen from the two nets of run pcs_019 and was used on one net
-in run pcs_020.
+The lane pin table now checks every lane port's offset against lane 0's, and it fails on the release 1.2 layout
+(lanes 4 to 7 11.520 um west), so `make handoff` stops there on that layout. The Gray-bus report no longer prints
+its 11,000 warnings of a 'NULL' net: they came from its own lookup of driver pins without a net (commit e3e75f6).
+
+Weaknesses: the 6:1 outline's timing repair after the global route starts 127 ps short and ends within the stage's
+40 ps margin only on the estimate; the thin margins of release 1.2 (setup +4.2 ps, hold +5.8 ps) are not yet known on
+the new outline.
 
 The sign-off command `signoff` is the project's sign-off and is not modified or wrapped. No `tool:` item is open.
 
@@ -110,6 +125,7 @@ project's sign-off: its checks are not repeated here.
 | `make pcs-final` | the top through clock tree, routing, GDS, on the partition's views |
 | `make sram-pin-access`, `make pictures` | the SRAM pin access check; the layout pictures in `doc/images` |
 | `make handoff`, `make port-budgets`, `make lane-pins` | from the routed build as it stands (`BUILD=` may name a kept one): the hand-off views and the Gray-bus report in `build/handoff`, the north-edge port budget table and the lane pin table in `doc/` |
+| `make TOP_PLAN=released ...` | the released 5.71:1 outline of release 1.2 in place of the default 6:1 outline (`flow/unimak_pcs/config.mk` lists the plans) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the partition and then on the top, beside the project's own scripts on the routed databases |
 
 Build products go to `build/`, which you may link to a cache folder. The layout:
