@@ -131,25 +131,5 @@ report_tns
 report_design_area
 write_db $level_dir/5_1_grt.odb
 
-# Fill the rows ahead of detailed routing, so that the router sees the decap cells. Decaps
-# added after routing can break spacing to the wires.
-filler_placement $::env(FILL_CELLS)
-check_placement -verbose
-global_connect
-
-detailed_route \
-  -output_drc $reports/5_route_drc.rpt \
-  -output_maze $reports/5_route_maze.log \
-  -drc_report_iter_step 5 \
-  -verbose 1
-
-# Every net must be routed and the router's checker must be clean. Otherwise the database is
-# kept apart for a look, and the stage fails.
-set drc_count [drt::detailed_route_num_drvs]
-puts "route: $drc_count router DRC violations"
-if { $drc_count > 0 || ![design_is_routed] } {
-  write_db $level_dir/5_route_failed.odb
-  error "route: $drc_count DRC violations or unrouted nets, see $level_dir/5_route_failed.odb"
-}
-
-save_stage 5_route.odb
+# detailed routing, with the repair of the router's last violations
+source [file join [file dirname [info script]] detail_route.tcl]

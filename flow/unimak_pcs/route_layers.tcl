@@ -40,4 +40,9 @@ if { $::env(TOP_PLAN) ne "released" } {
   set ::env(ROUTE_CONGESTION_ITERATIONS) 80
   set ::env(ROUTE_REPAIR_UNLOCKED) 1
   set ::env(ROUTE_ALLOW_CONGESTION) 1
+  # One M3 spacing violation stood from the detailed router's 21st iteration to its 60th, at up
+  # to an hour an iteration (run pcs_026): end at 30 and route its nets again
+  # (flow/scripts/detail_route.tcl).
+  set ::env(ROUTE_END_ITERATION) 30
+  set ::env(ROUTE_VIOLATION_REPAIRS) 2
 }
