@@ -343,7 +343,17 @@ run with its diagnosis and fix is in the file named in the first column.
      -
      -
      - 0 (80 iterations)
-     - 1 (in progress)
+     - 1 at iteration 60 (session ended); 0 when resumed at 56d7f45
+     -
+   * - pcs_027_clean_build_route_repair.rst
+     - unimak_pcs
+     - 56d7f45, c2ebbc9
+     - clean ``make signoff``: route stage failed at 1 violation after two rip-up rounds; started again at c2ebbc9
+     -
+     -
+     -
+     - 0
+     - 1 (failed); 0 by the rip-up from the failed database
      -
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports

@@ -22,3 +22,14 @@ When this state was committed the detailed router was still in its passes with 1
 database, both sign-off runs and the project's own scripts had not run on the 6:1 outline, so no figure of its
 sign-off, flat timing, Gray-bus report, port budgets, IR drop or lane pin table exists yet. The route stage fails when
 a violation is left (``5_route_failed.odb``).
+
+The detailed router then kept that 1 violation to its 60th iteration, where the session that ran it ended; its
+stubborn-tile passes took up to 65 minutes each. The violation is an M3 spacing between net
+``u_compactor.low_next[52]`` and the VDD via stack from M2 to M5 at x 151.872 to 151.992 um, y 64.5 um, beside the D
+pin of register ``u_compactor.beat_low[52]`` (x 152.0 um). The route stage now ends the router at its 30th iteration
+on the 6:1 plans and repairs what is left (commits 56d7f45, c2ebbc9, ``flow/scripts/detail_route.tcl``).
+
+Resumed from the stage's saved ``5_1_grt.odb`` by a one-off script at commit 56d7f45, with six threads: the router
+reached its 30th iteration with 1 violation, the first repair round routed the net again, and the route ended with 0
+violations (``5_route.odb``). That stage's stamp was then written without running the stage, so that the scout build
+could go on into its ECO rounds; its figures are not those of a clean run.

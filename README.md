@@ -18,10 +18,12 @@ logic along the north edge. The die is 428.544 x 75.060 um.
 The routed lane partition, 42.048 x 57.780 um (runs lane_003 and pcs_020).
 
 The design is **not signed off**. The default build is now the 6:1 outline at 52% (428.544 x 71.280 um, 6.01:1,
-top region 52.2% full), with every lane's ports at one offset in its segment (22.860 to 31.260 um, DR-26). Its clean
-`make signoff` (run pcs_026, commit 28e6545) routes globally with 0 overflowed edges after the clock tree and was in
-its detailed route, at 1 violation after 58 router iterations, when this state was committed: no routed top database
-and no sign-off verdict of the 6:1 outline exist yet. The figures below are those of release 1.2 (run pcs_020), on the
+top region 52.2% full), with every lane's ports at one offset in its segment (22.860 to 31.260 um, DR-26). Its
+clean `make signoff` routes globally with 0 overflowed edges after the clock tree (runs pcs_026 and pcs_027), and its
+detailed route leaves one M3 spacing violation beside a VDD via stack, which the route stage now repairs (commits
+56d7f45 and c2ebbc9). In run pcs_027 (commit 56d7f45) the repair by rip-up failed in the route session and passed in
+a fresh session from the failed database; the repair round that moves the cells next to a violation (c2ebbc9) has not
+run yet. No routed top database of a clean run and no sign-off verdict of the 6:1 outline exist yet. The figures below are those of release 1.2 (run pcs_020), on the
 released 5.71:1 outline, which `make TOP_PLAN=released signoff` still builds. There the partition signs off and the
 top passes every sign-off check except its die-area goal.
 
@@ -79,9 +81,12 @@ from run pcs_020), and the project's own checks. CI (`make ci`) passes on a clea
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-* The 6:1 outline's `make signoff` (run pcs_026) had not finished its route stage: its detailed route stood at 1
-  violation after 58 iterations. The ECO, the final database, both sign-off runs and the project's own scripts on it
-  were not run. Its setup after the route stage's repair read -10.7 ps against the stage's 40 ps margin.
+* The 6:1 outline's clean `make signoff` (run pcs_027) stopped in its route stage at 1 detailed-route violation
+  (M3 spacing to a VDD via stack beside a register's D pin); the same run at commit c2ebbc9 had started its route
+  stage again when this state was committed. The ECO, the final database, both sign-off runs and the project's own
+  scripts were not run on the 6:1 outline except the floorplan check, which passes aspect (6.012:1), starting
+  utilization (52.2%), channels and pitch segments on run pcs_026's tree database. Its setup after the route stage's
+  repair read -10.7 ps against the stage's 40 ps margin (run pcs_026).
 * The released outline (run pcs_020) stays OPEN on its die-area goal (32,166.5 um2 against 31,000 um2).
 * The ECO's second round still reroutes about 200 untouched nets by the detailed router's own rip-up (run eco_002).
   The change that keeps the wires of nets on threshold-voltage-swapped cells (commit 6916b13) came after run pcs_026
