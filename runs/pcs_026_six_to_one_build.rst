@@ -33,3 +33,19 @@ Resumed from the stage's saved ``5_1_grt.odb`` by a one-off script at commit 56d
 reached its 30th iteration with 1 violation, the first repair round routed the net again, and the route ended with 0
 violations (``5_route.odb``). That stage's stamp was then written without running the stage, so that the scout build
 could go on into its ECO rounds; its figures are not those of a clean run.
+
+Timing of that routed database on its own extraction (``5_eco_before.spef``, written by the first ECO round), read
+with the functional constraints at SS in a one-off OpenROAD session at commit c2ebbc9; the ECO rounds had not ended
+when this was recorded:
+
+.. code-block:: text
+
+   setup core_clk at SS: WNS -185.6 ps, TNS -7,239.7 ps (the route stage's estimate read -10.7 ps)
+     u_output.head_ptr[1] -> u_output.pkt_data[108]: AO21x1 _28401_ drives 37.1 fF with a 593.6 ps slew
+     (237.1 ps cell, 84.4 ps wire), launch clock 482.1 ps against capture 408.7 ps
+   hold core_clk at SS: u_output.pkt_sop, pkt_eop, pkt_crc_err -43.5 to -41.5 ps, head_ptr[0] -22.8 ps
+   the first ECO round found 165 slew violations before its repair
+
+The worst path is an unbuffered long wire from the output stage's read mux to a ``pkt_data`` register, which the
+route stage's slew repair on the global-route estimate did not see; the ECO's first round repairs slew. Whether the
+three rounds close it was not known when this state was committed.

@@ -86,7 +86,9 @@ Open, each listed in `signoff/pending` with its figure and cause:
   stage again when this state was committed. The ECO, the final database, both sign-off runs and the project's own
   scripts were not run on the 6:1 outline except the floorplan check, which passes aspect (6.012:1), starting
   utilization (52.2%), channels and pitch segments on run pcs_026's tree database. Its setup after the route stage's
-  repair read -10.7 ps against the stage's 40 ps margin (run pcs_026).
+  repair read -10.7 ps against the stage's 40 ps margin on the estimate, and -185.6 ps (TNS -7,239.7 ps) with hold
+  -43.5 ps at SS on the routed database's own extraction before the ECO (run pcs_026): an unbuffered 37 fF wire from
+  the output stage's read mux to a `pkt_data` register, with 594 ps of slew.
 * The released outline (run pcs_020) stays OPEN on its die-area goal (32,166.5 um2 against 31,000 um2).
 * The ECO's second round still reroutes about 200 untouched nets by the detailed router's own rip-up (run eco_002).
   The change that keeps the wires of nets on threshold-voltage-swapped cells (commit 6916b13) came after run pcs_026
