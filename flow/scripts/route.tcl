@@ -98,6 +98,22 @@ if { $unlocked } {
   }
 }
 repair_timing -setup -setup_margin $setup_margin -verbose
+# Setup repair may size cells down and remove buffers, which can leave a small driver on a long
+# wire; on the routed database of run pcs_026 an AO21x1 drove 37 fF with 594 ps of slew, and no
+# slew repair had run after setup repair. A level may repair slew, capacitance and fanout again
+# on the repaired netlist, before hold repair (ROUTE_REDESIGN); the violations before and after
+# are reported.
+if { [info exists ::env(ROUTE_REDESIGN)] && $::env(ROUTE_REDESIGN) } {
+  puts "route: after setup repair [sta::max_slew_violation_count] slew,\
+[sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations"
+  if { [info exists ::env(ROUTE_SLEW_MARGIN)] } {
+    repair_design -slew_margin $::env(ROUTE_SLEW_MARGIN) -cap_margin $::env(ROUTE_SLEW_MARGIN) -verbose
+  } else {
+    repair_design -verbose
+  }
+  puts "route: after the second design repair [sta::max_slew_violation_count] slew,\
+[sta::max_capacitance_violation_count] capacitance and [sta::max_fanout_violation_count] fanout violations"
+}
 unset_dont_use [get_lib_cells */HB*xp67_ASAP7_75t_R]
 repair_timing -hold -hold_margin 10 -verbose
 if { $unlocked } {

@@ -45,4 +45,7 @@ if { $::env(TOP_PLAN) ne "released" } {
   # (flow/scripts/detail_route.tcl).
   set ::env(ROUTE_END_ITERATION) 30
   set ::env(ROUTE_VIOLATION_REPAIRS) 2
+  # Slew repair again after setup repair (flow/scripts/route.tcl): the routed database of run
+  # pcs_026 had 165 slew violations on its extraction and a 594 ps slew on its worst path.
+  set ::env(ROUTE_REDESIGN) 1
 }
