@@ -19,7 +19,7 @@ lane-cts: lane-place
 
 lane-route: lane-cts
 	$(STAGE) $(LANE)/5_route.hash $(LANE)/5_route.odb -- $(LANE)/4_cts.odb \
-	  flow/scripts/route.tcl flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/scripts/spare_hold_cells.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
+	  flow/scripts/route.tcl flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/unimak_lane/config.mk $(LANE_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_lane,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
 # The ECO repairs slew and hold of the routed database on extracted wires and routes only the
@@ -66,7 +66,7 @@ pcs-cts: pcs-place
 
 pcs-route: pcs-cts
 	$(STAGE) $(PCS)/5_route.hash $(PCS)/5_route.odb -- $(PCS)/4_cts.odb $(PCS_VIEW_FILES) \
-	  flow/scripts/route.tcl flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/scripts/spare_hold_cells.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
+	  flow/scripts/route.tcl flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
 # The top's ECO runs in three rounds, each on the extraction of the one before. The ECO routes

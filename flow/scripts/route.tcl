@@ -97,18 +97,6 @@ if { $unlocked } {
     }
   }
 }
-# A level may take out, ahead of setup repair, the hold delay cells whose hold slack exceeds
-# ROUTE_SPARE_HOLD_SLACK ps at every corner (flow/scripts/spare_hold_cells.tcl); hold repair
-# follows setup repair.
-if { [info exists ::env(ROUTE_SPARE_HOLD_SLACK)] } {
-  source [file join [file dirname [info script]] spare_hold_cells.tcl]
-  global_route -start_incremental
-  remove_spare_hold_cells $::env(ROUTE_SPARE_HOLD_SLACK)
-  global_route -end_incremental {*}$allow_congestion
-  estimate_parasitics -global_routing
-  report_worst_slack -max -digits 1
-  report_worst_slack -min -digits 1
-}
 repair_timing -setup -setup_margin $setup_margin -verbose
 # Setup repair may size cells down and remove buffers, which can leave a small driver on a long
 # wire; on the routed database of run pcs_026 an AO21x1 drove 37 fF with 594 ps of slew, and no

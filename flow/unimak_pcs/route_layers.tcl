@@ -48,7 +48,4 @@ if { $::env(TOP_PLAN) ne "released" } {
   # Slew repair again after setup repair (flow/scripts/route.tcl): the routed database of run
   # pcs_026 had 165 slew violations on its extraction and a 594 ps slew on its worst path.
   set ::env(ROUTE_REDESIGN) 1
-  # Hold delay cells with more than 100 ps of hold slack stood on the worst setup paths of run
-  # pcs_028's global-route database; they are taken out before setup repair.
-  set ::env(ROUTE_SPARE_HOLD_SLACK) 100
 }
