@@ -194,15 +194,29 @@ proc insert_repeaters { } {
         continue
       }
       set net [get_nets -quiet -of_objects $pin]
-      if { $net ne "" && [$pin is_load] } {
-        dict lappend nets [get_full_name $net] $name
+      if { $net eq "" || ![$pin is_load] } {
+        continue
       }
+      # The database's names escape the brackets that the report prints bare (run pcs_028's first
+      # round stopped on such a load), so pins and nets are taken from the timer's objects. A load
+      # that is a port of the top has no cell pin and stays with the driver.
+      set iterm [sta::sta_to_db_pin $pin]
+      if { $iterm eq "NULL" } {
+        if { [sta::sta_to_db_port $pin] eq "NULL" } {
+          error "eco: no database pin for the slew violation at $name"
+        }
+        continue
+      }
+      dict lappend nets [[sta::sta_to_db_net $net] getName] $iterm
     }
   }
   set block [ord::get_db_block]
   set count 0
   dict for {name pins} $nets {
     set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      error "eco: net $name of a slew violation is not in the database"
+    }
     set driver [$net getFirstOutput]
     if { $driver eq "NULL" } {
       continue
@@ -210,8 +224,8 @@ proc insert_repeaters { } {
     lassign [$driver getAvgXY] found driver_x driver_y
     set sum_x 0.0
     set sum_y 0.0
-    foreach pin $pins {
-      lassign [[$block findITerm $pin] getAvgXY] found x y
+    foreach iterm $pins {
+      lassign [$iterm getAvgXY] found x y
       set sum_x [expr { $sum_x + $x }]
       set sum_y [expr { $sum_y + $y }]
     }
