@@ -355,6 +355,16 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0
      - 1 (failed); 0 by the rip-up from the failed database
      -
+   * - pcs_028_clean_build_redesign.rst
+     - unimak_pcs
+     - 45f0284, 5f0b498, 237b03c
+     - clean ``make signoff`` on a new machine: route (0 violations after 20 passes); first ECO round running when recorded
+     - -106.4 (estimate, after repair); -135.3 routed, extracted before the ECO
+     - -1,634.9 (estimate)
+     - -52.3 (FF, routed, extracted)
+     - 0 (80 iterations)
+     - 0
+     -
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the

@@ -25,3 +25,7 @@ through an incremental global route. That round has not run on any database yet.
 
 The build was moved to commit c2ebbc9 and ``make signoff`` started again at 15:42; it reruns the route stage. Its
 results were not in when this record was written.
+
+The machine that ran this build was replaced before its results were read: the route stage of that second start at
+c2ebbc9, and the ECO rounds of run pcs_026's resumed build, have no recorded figures. Run pcs_028 is the next clean
+build.

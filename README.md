@@ -19,11 +19,14 @@ The routed lane partition, 42.048 x 57.780 um (runs lane_003 and pcs_020).
 
 The design is **not signed off**. The default build is now the 6:1 outline at 52% (428.544 x 71.280 um, 6.01:1,
 top region 52.2% full), with every lane's ports at one offset in its segment (22.860 to 31.260 um, DR-26). Its
-clean `make signoff` routes globally with 0 overflowed edges after the clock tree (runs pcs_026 and pcs_027), and its
-detailed route leaves one M3 spacing violation beside a VDD via stack, which the route stage now repairs (commits
-56d7f45 and c2ebbc9). In run pcs_027 (commit 56d7f45) the repair by rip-up failed in the route session and passed in
-a fresh session from the failed database; the repair round that moves the cells next to a violation (c2ebbc9) has not
-run yet. No routed top database of a clean run and no sign-off verdict of the 6:1 outline exist yet. The figures below are those of release 1.2 (run pcs_020), on the
+clean `make signoff` routes globally with 0 overflowed edges after the clock tree (runs pcs_026 to pcs_028). Run
+pcs_027 stopped at one detailed-route violation beside a VDD via stack; the route stage now ends the detailed router
+at its 30th iteration and repairs what is left in a session of its own (commit 5f0b498). Run pcs_028, the clean build
+of commit 237b03c on a new machine, routed the top with 0 violations after 20 passes, its first clean-run route of
+the 6:1 outline, and was in its first ECO round when this state was committed: on the round's extraction the routed
+top reads -135.3 ps setup at SS and -52.3 ps hold at FF, with 111 slew violations. On its
+global-route database the top's setup reads -106.4 ps at SS on the estimate after the route stage's repair, and hold
+delay cells with more than 100 ps of hold slack stand on the worst setup paths (run pcs_028's record). No ECO'd top database and no sign-off verdict of the 6:1 outline exist yet. The figures below are those of release 1.2 (run pcs_020), on the
 released 5.71:1 outline, which `make TOP_PLAN=released signoff` still builds. There the partition signs off and the
 top passes every sign-off check except its die-area goal.
 
@@ -81,14 +84,21 @@ from run pcs_020), and the project's own checks. CI (`make ci`) passes on a clea
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-* The 6:1 outline's clean `make signoff` (run pcs_027) stopped in its route stage at 1 detailed-route violation
-  (M3 spacing to a VDD via stack beside a register's D pin); the same run at commit c2ebbc9 had started its route
-  stage again when this state was committed. The ECO, the final database, both sign-off runs and the project's own
-  scripts were not run on the 6:1 outline except the floorplan check, which passes aspect (6.012:1), starting
-  utilization (52.2%), channels and pitch segments on run pcs_026's tree database. Its setup after the route stage's
-  repair read -10.7 ps against the stage's 40 ps margin on the estimate, and -185.6 ps (TNS -7,239.7 ps) with hold
-  -43.5 ps at SS on the routed database's own extraction before the ECO (run pcs_026): an unbuffered 37 fF wire from
-  the output stage's read mux to a `pkt_data` register, with 594 ps of slew.
+* The 6:1 outline is not signed off. Run pcs_028 (clean build of commit 237b03c) routed the top with 0 violations
+  and was in its first ECO round when this state was committed; the ECO's three rounds, the final database, both
+  sign-off runs and the project's own scripts have not run to their end on the 6:1 outline, except the floorplan check, which passes aspect
+  (6.012:1), starting utilization (52.2%), channels and pitch segments on run pcs_026's tree database.
+* The 6:1 outline's timing: on run pcs_028's global-route database, setup at SS reads -106.4 ps (TNS -1,634.9 ps) on
+  the estimate after the route stage's repair, and the core clock's skew 208.4 ps before the ECO's trunk balance. Its
+  routed database reads -135.3 ps setup at SS, -52.3 ps hold at FF (a scan connection between two clock gates) and
+  111 slew violations on the ECO's extraction before any ECO edit (run pcs_026: -185.6 ps, -43.5 ps at SS, 165). Two causes were found: slew left after setup repair (88 violations in run pcs_028, now repaired in the
+  stage, commit 53cf865) and hold delay cells with more than 100 ps of hold slack on the worst setup paths, put there
+  by the route stage's own hold repair: taking them out moved setup from -120.7 to -74.8 ps on a placement estimate
+  of that database, in a one-off session; no flow change for them has been kept.
+* The route stage's repair rounds did not run in run pcs_028 (no violation was left). The cell-moving round has run
+  only on a forced partition case with 2,554 violations, where it
+  stopped on its own check; the rip-up round in its own session cleared 546 violations on the partition (run pcs_028's
+  record).
 * The released outline (run pcs_020) stays OPEN on its die-area goal (32,166.5 um2 against 31,000 um2).
 * The ECO's second round still reroutes about 200 untouched nets by the detailed router's own rip-up (run eco_002).
   The change that keeps the wires of nets on threshold-voltage-swapped cells (commit 6916b13) came after run pcs_026
@@ -98,9 +108,11 @@ The lane pin table now checks every lane port's offset against lane 0's, and it 
 (lanes 4 to 7 11.520 um west), so `make handoff` stops there on that layout. The Gray-bus report no longer prints
 its 11,000 warnings of a 'NULL' net: they came from its own lookup of driver pins without a net (commit e3e75f6).
 
-Weaknesses: the 6:1 outline's timing repair after the global route starts 127 ps short and ends within the stage's
-40 ps margin only on the estimate; the thin margins of release 1.2 (setup +4.2 ps, hold +5.8 ps) are not yet known on
-the new outline.
+Weaknesses: the 6:1 outline's setup repair after the global route starts 178 ps short and ends within the stage's
+40 ps margin only on the estimate; after the second slew repair, hold repair and legalization it reads -106.4 ps
+(run pcs_028). Which of these three steps took the most was not measured, and why the stage's hold repair leaves
+hold cells with more than 100 ps of hold slack was not found. The thin margins of release 1.2 (setup
++4.2 ps, hold +5.8 ps) are not yet known on the new outline.
 
 The sign-off command `signoff` is the project's sign-off and is not modified or wrapped. No `tool:` item is open.
 
