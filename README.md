@@ -79,7 +79,7 @@ testbench (coverage and mutants in CI), constraints of both levels in both modes
 views with SIGNOFF PASS, the top from RTL to GDS on the SRAM-column floorplan with the scripted core clock trunk, its
 timing at every corner and mode, slew, IR drop, clocks and north-edge port budgets (run pcs_020), the ECO stage at
 both levels (three rounds at the top, each on the extraction of the one before), the hand-off (`make handoff`, built
-from run pcs_020), and the project's own checks. CI (`make ci`) passes on a clean clone of commit 1bf986c
+from run pcs_020), and the project's own checks. CI (`make ci`) passes on a clean clone of commit f47004d
 (10 passed, 0 failed, started with an empty HOME).
 
 Open, each listed in `signoff/pending` with its figure and cause:
