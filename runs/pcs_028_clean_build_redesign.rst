@@ -115,8 +115,18 @@ The first ECO round stopped in its long-wire repeater insertion after two repeat
 which escapes them. Commit 237b03c takes the pins and nets from the timer's objects; in a one-off session on the
 round's input database and extraction it inserted 35 repeaters. The clone moved to 237b03c and ``make signoff``
 started again at 21:50. That ran the partition's ECO again (its database came out the same, so nothing after it ran
-again) and then the top's first ECO round, which was running when this was recorded. So every stage of this build
-has the inputs of a clean build of 237b03c.
+again) and then the top's first ECO round. So every stage of this build has the inputs of a clean build of 237b03c.
 
-Not run when this was recorded: the top's ECO rounds, final database and GDS, both sign-off runs and the project's own
+.. code-block:: text
+
+   round 1 (1,912 s): trunk balance on the extraction, taps at 353.7 to 502.0 ps at SS
+     (run pcs_020: 350.2 to 445.0 ps), 0 to 7 delay buffers of 20.4 ps a tap; slew repair; 15 cells resized,
+     7 moved; wires of 155 nets taken up, 685 rerouted (531 moved by the router), 0 router violations
+   after round 1, on its own extraction: setup -200.5 ps at SS (u_compactor.pending_codeword[31] D),
+     hold -38.5 ps (u_output.pkt_sop D), 15 slew violations, the worst 750.6 ps at place14211/A
+
+The taps spread 148 ps on the extraction, against 95 ps in run pcs_020, and the first round's setup is worse than
+the routed database's. The second round, which repairs setup and hold, was running when this was recorded.
+
+Not run when this was recorded: the top's second and third ECO rounds, final database and GDS, both sign-off runs and the project's own
 scripts on the 6:1 outline. The design is not signed off.
