@@ -358,7 +358,7 @@ run with its diagnosis and fix is in the file named in the first column.
    * - pcs_028_clean_build_redesign.rst
      - unimak_pcs
      - 45f0284, 5f0b498, 237b03c
-     - clean ``make signoff`` on a new machine: route (0 violations after 20 passes), first ECO round (-200.5 ps setup, -38.5 ps hold after it); second round running when recorded
+     - clean ``make signoff`` on a new machine: route (0 violations after 20 passes), ECO rounds 1 and 2 (-200.5 and -122.4 ps setup, -38.5 and -13.5 ps hold after them); third round running when recorded
      - -106.4 (estimate, after repair); -135.3 routed, extracted before the ECO
      - -1,634.9 (estimate)
      - -52.3 (FF, routed, extracted)

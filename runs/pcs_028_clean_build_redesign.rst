@@ -126,7 +126,19 @@ again) and then the top's first ECO round. So every stage of this build has the 
      hold -38.5 ps (u_output.pkt_sop D), 15 slew violations, the worst 750.6 ps at place14211/A
 
 The taps spread 148 ps on the extraction, against 95 ps in run pcs_020, and the first round's setup is worse than
-the routed database's. The second round, which repairs setup and hold, was running when this was recorded.
+the routed database's.
 
-Not run when this was recorded: the top's second and third ECO rounds, final database and GDS, both sign-off runs and the project's own
+.. code-block:: text
+
+   round 2 (1,951 s): slew repair, 7 repeaters; setup repair (5 ps margin) on 1,174 endpoints: 4 buffers,
+     198 cells resized (49 up, 149 threshold-voltage swaps); hold repair on 47 endpoints, not all repaired
+     (RSZ-0064); 633 nets rerouted (256 touched, 377 moved by the router), 0 router violations
+   after round 2, on its own extraction: setup -122.4 ps at SS (u_csym_queue.g_entry[9].symbol[19] D),
+     hold -13.5 ps (u_output.pkt_valid D), 8 slew and 1 capacitance violations, the worst slew 677.8 ps at
+     hold17295/Y
+
+The third round, which repairs setup by sizing only, was running when this was recorded; it cannot recover 122 ps
+by sizing, so the 6:1 outline does not close timing with this flow.
+
+Not run when this was recorded: the end of the top's third ECO round, its final database and GDS, both sign-off runs and the project's own
 scripts on the 6:1 outline. The design is not signed off.

@@ -23,9 +23,11 @@ clean `make signoff` routes globally with 0 overflowed edges after the clock tre
 pcs_027 stopped at one detailed-route violation beside a VDD via stack; the route stage now ends the detailed router
 at its 30th iteration and repairs what is left in a session of its own (commit 5f0b498). Run pcs_028, the clean build
 of commit 237b03c on a new machine, routed the top with 0 violations after 20 passes, its first clean-run route of
-the 6:1 outline, and was in its second ECO round when this state was committed: on the first round's extraction the routed
-top reads -135.3 ps setup at SS and -52.3 ps hold at FF, with 111 slew violations, and after that round's trunk
-balance and slew repair -200.5 ps setup, -38.5 ps hold and 15 slew violations. On its
+the 6:1 outline, and was in its third ECO round when this state was committed: on the first round's extraction the routed
+top reads -135.3 ps setup at SS and -52.3 ps hold at FF, with 111 slew violations; after the first round's trunk
+balance and slew repair -200.5 ps setup and -38.5 ps hold; after the second round's setup and hold repair -122.4 ps
+setup, -13.5 ps hold, 8 slew and 1 capacitance violations. The third round repairs by sizing only, which cannot
+recover 122 ps, so the 6:1 outline does not close timing with this flow. On its
 global-route database the top's setup reads -106.4 ps at SS on the estimate after the route stage's repair, and hold
 delay cells with more than 100 ps of hold slack stand on the worst setup paths (run pcs_028's record). No ECO'd top database and no sign-off verdict of the 6:1 outline exist yet. The figures below are those of release 1.2 (run pcs_020), on the
 released 5.71:1 outline, which `make TOP_PLAN=released signoff` still builds. There the partition signs off and the
@@ -86,8 +88,8 @@ from run pcs_020), and the project's own checks. CI (`make ci`) passes on a clea
 Open, each listed in `signoff/pending` with its figure and cause:
 
 * The 6:1 outline is not signed off. Run pcs_028 (clean build of commit 237b03c) routed the top with 0 violations
-  and was in its second ECO round when this state was committed (after the first: -200.5 ps setup, -38.5 ps hold);
-  the ECO's second and third rounds, the final database, both
+  and was in its third ECO round when this state was committed (after the second: -122.4 ps setup, -13.5 ps
+  hold); the ECO's third round, the final database, both
   sign-off runs and the project's own scripts have not run to their end on the 6:1 outline, except the floorplan check, which passes aspect
   (6.012:1), starting utilization (52.2%), channels and pitch segments on run pcs_026's tree database.
 * The 6:1 outline's timing: on run pcs_028's global-route database, setup at SS reads -106.4 ps (TNS -1,634.9 ps) on
