@@ -559,6 +559,58 @@ def packet_with(link, words, extra=None, crc_ok=True):
     return packet
 
 
+def codeword_groups(case, text, together=True):
+    """Whole groups spelled codeword by codeword, groups separated by a bar: I idle, Y seed, R reserved type, C control
+    symbol, S SOP, E EOP and D data. Every packet gets a good CRC-32, which counts only where an EOP closes it. With
+    together, no ALIGN or SEED group comes between the groups or straight after them."""
+    link = case.link
+    tokens = text.replace("|", " ").split()
+    if len(tokens) % um.LANES:
+        raise SystemExit(f"{case.name}: '{text}' does not fill whole groups")
+    link.finish_group()
+
+    # keep the groups together, clear of the ALIGN and SEED groups
+    groups = len(tokens) // um.LANES
+    while together and any(link.ordered_kind(len(link.groups) + offset) is not None for offset in range(groups + 1)):
+        link.idle(um.LANES)
+
+    packet = None
+    words = []
+    for index, token in enumerate(tokens):
+        if token == "S":
+            count = 0
+            for later in tokens[index + 1:]:
+                if later in ("S", "E"):
+                    break
+                count += later == "D"
+            packet = link.new_packet(count) if count else None
+            words = list(packet.words) if packet else []
+            slot = link.sop()
+            if packet:
+                packet.slots.append(slot)
+        elif token == "E":
+            slot = link.eop()
+            if packet:
+                packet.slots.append(slot)
+            packet = None
+        elif token == "D":
+            if words:
+                slot = link.data(words.pop(0), packet)
+                packet.slots.append(slot)
+            else:
+                link.data(case.rng.getrandbits(64))
+        elif token == "I":
+            link.idle()
+        elif token == "Y":
+            link.control(um.TYPE_SEED)
+        elif token == "R":
+            link.control(0x3, case.rng.getrandbits(60))
+        elif token == "C":
+            link.csym()
+        else:
+            raise SystemExit(f"{case.name}: unknown codeword '{token}' in '{text}'")
+
+
 def traffic_for(case, **options):
     return lambda groups, until=None: random_traffic(case, groups, until=until, **options)
 
@@ -640,6 +692,18 @@ def run_latency(plan):
         # line-rate stretch of mixed packets
         link.quiet(4)
         random_traffic(case, 24, max_symbols=3, symbol_rate=0.05, idle_rate=0.0)
+
+    # an SOP on an odd lane beside a data codeword or an SOP, each after more than 200 idle core cycles
+    for text in ("I I I I D S D D | D E I I I I I I",
+                 "I I I I S S D D | D E I I I I I I",
+                 "I I I S D S D D | D E I I I I I I",
+                 "I I I I I I I S | D S D D I I I I | D E I I I I I I",
+                 "I S D S D D I I | D E I I I I I I",
+                 "I I I I I I S D | D D D D D D D S | D E I I I I I I",
+                 "Y R C S D S E R | I I I I I I I I",
+                 "D S D D S D D S | D S D D S D D S | D E I I I I I I"):
+        link.quiet(30)
+        codeword_groups(case, text)
     case.measure = (first, case.here)
     stop = case.quiet_reads(3)
     for address in (um.REG_PKT_COUNT, um.REG_DELIM_ERR, um.REG_CRC32_ERR):
