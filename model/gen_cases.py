@@ -81,6 +81,7 @@ BEAT_WINDOW = 1 << 10
 BEAT_SAFE = 1 << 11
 BEAT_MEASURE = 1 << 12
 BEAT_CUT = 1 << 13
+BEAT_DROP = 1 << 14
 
 
 def eb_depth():
@@ -124,6 +125,7 @@ class Case:
         self.relock = {}
         self.slip_errors = {}
         self.must_cut = []
+        self.dropped = []
         self.partial_aligns = []
         self.bad_headers = []
 
@@ -353,6 +355,8 @@ class Case:
                 flags |= BEAT_MEASURE
             if beat.packet in self.must_cut:
                 flags |= BEAT_CUT
+            if beat.packet in self.dropped:
+                flags |= BEAT_DROP
             beat.flags = flags
         self.symbol_flags = []
         for group, lane, payload, index in self.top.symbols:
@@ -1036,6 +1040,31 @@ def run_stalls(plan):
     case.read_tally(um.REG_PKT_ERR_END, TALLY_CRC_ENDS, mode=READ_SUM_TALLY)
     case.read(um.REG_ALIGN_LOSS, 0)
     case.read(um.REG_CSYM_DROP, 0)
+    case.end_reads()
+
+    # Descriptors run out at a first beat: 36 one-codeword packets fill the port register, the output queue and 31
+    # descriptors, so the next packet finds one free descriptor and must be dropped whole.
+    case.op(OP_WRITE, a=0, b=um.REG_PKT_DISCARD, c=0)
+    case.op(OP_WRITE, a=0, b=um.REG_PKT_ERR_END, c=0)
+    case.op(OP_TALLY_BASE)
+    start = case.here
+    case.op(OP_WAIT_WORD, c=case.word_of_group(start - 3))
+    case.op(OP_READY, a=READY_LOW)
+    case.op(OP_STALL_ARM)
+    for _ in range(36):
+        link.packet(1)
+    case.dropped.append(link.packet(4))
+    link.quiet(4)
+    release = case.here
+    case.op(OP_WAIT_WORD, c=case.word_of_group(release))
+    case.op(OP_READY, a=READY_ALWAYS)
+    case.packet_windows.append((start, release + 2))
+    link.quiet(3)
+    random_traffic(case, 30, max_symbols=3, symbol_rate=0.05)
+    case.quiet_reads(3)
+    case.read(um.REG_PKT_DISCARD, 1)
+    case.read_tally(um.REG_PKT_DISCARD, TALLY_DISCARD)
+    case.read(um.REG_PKT_ERR_END, 0)
     case.end_reads()
     return case
 
