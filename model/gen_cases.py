@@ -658,6 +658,16 @@ def run_throughput(plan):
         case.read_model(stop, address)
     case.end_reads()
 
+    # every group D SOP D D SOP D D SOP at line rate, five beats a group, for about 12,000 core cycles
+    case.link.quiet(4)
+    codeword_groups(case, " | ".join(["D S D D S D D S"] * 1740) + " | D E I I I I I I", together=False)
+    stop = case.quiet_reads(12)
+    for address in (um.REG_ALIGN_LOSS, um.REG_PKT_COUNT, um.REG_PKT_ERR_END, um.REG_DELIM_ERR,
+                    um.lane_register(0, um.LANE_DECODE_ERR)):
+        case.read_model(stop, address)
+    for lane in range(um.LANES):
+        case.read_model(stop, um.lane_register(lane, um.LANE_OVERFLOW))
+    case.end_reads()
     return case
 
 
