@@ -90,6 +90,10 @@
       {
         "name": "test=reset_ahb",
         "plusargs": "+test=reset_ahb +verilator+error+limit+100"
+      },
+      {
+        "name": "test=realign",
+        "plusargs": "+test=realign +verilator+error+limit+100"
       }
     ]
   },

@@ -66,6 +66,10 @@ FLAG_EXACT_SYMBOLS = 1 << 1
 FLAG_LATENCY = 1 << 2
 FLAG_THROUGHPUT = 1 << 3
 FLAG_THROTTLE = 1 << 4
+FLAG_SLOT_TAGS = 1 << 5
+
+# slot tag in payload[31:0] of every data codeword of a tagged run: marker, then 8 x group + lane
+SLOT_TAG_MARK = 0xA5
 
 READY_ALWAYS = 0
 READY_RANDOM = 1
@@ -615,6 +619,45 @@ def codeword_groups(case, text, together=True):
             raise SystemExit(f"{case.name}: unknown codeword '{token}' in '{text}'")
 
 
+def tagged_packet(case, words):
+    """A packet whose data codewords carry their own slot in payload[31:0], with a good CRC-32."""
+    link = case.link
+    packet = um.Packet(len(link.packets), [], True)
+    link.packets.append(packet)
+    packet.slots.append(link.sop())
+    slots = [link.data(0, packet) for _ in range(words)]
+    raw = b""
+    for index, slot in enumerate(slots):
+        tag = (SLOT_TAG_MARK << 24) | (8 * slot.group + slot.lane)
+        raw += tag.to_bytes(4, "little")
+        if index < words - 1:
+            raw += bytes(case.rng.getrandbits(8) for _ in range(4))
+    raw += um.crc32_field(raw)
+    packet.words = [um.bytes_payload(raw[8 * index:8 * index + 8]) for index in range(words)]
+    for slot, word in zip(slots, packet.words):
+        slot.payload = word
+    packet.slots += slots
+    packet.slots.append(link.eop())
+    return packet
+
+
+def tagged_traffic(case, groups, until=None):
+    """Tagged packets of 1 to 12 codewords back to back, for about the given number of groups or up to a group."""
+    link = case.link
+    end = len(link.groups) + groups
+
+    def room():
+        group = len(link.groups) - 1 if link.lane else len(link.groups)
+        return 1 << 30 if until is None else (until - group) * um.LANES - link.lane - 2 * um.LANES
+
+    while len(link.groups) < end and room() > 0:
+        words = min(case.rng.randint(1, 12), room() - 2)
+        if words < 1:
+            break
+        tagged_packet(case, words)
+    link.finish_group()
+
+
 def traffic_for(case, **options):
     return lambda groups, until=None: random_traffic(case, groups, until=until, **options)
 
@@ -1079,6 +1122,45 @@ def run_stalls(plan):
     return case
 
 
+def run_realign(plan):
+    case = Case("realign", 1111, plan, spacing=128, skew_codewords=2, flags=FLAG_SLOT_TAGS)
+    case.preamble()
+    link = case.link
+    traffic = lambda groups, until=None: tagged_traffic(case, groups, until=until)
+    case.op(OP_READY, a=READY_ALWAYS)
+    traffic(60)
+
+    # Lane clocks at 2.5 times their rate fill every buffer behind the lockstep reads. The overflow comes a few
+    # codewords after an ALIGN, so that ALIGN is still in the buffers when lanes drop writes after the loss.
+    for ahead in (70, 72):
+        align = case.next_align(case.here + ahead + 10)
+        start = align - ahead
+        traffic(1 << 20, until=start)
+        link.until_group(start)
+        case.op(OP_WAIT_WORD, c=case.word_of_group(start - 2))
+        case.op(OP_RISK, a=RISK_CUT)
+        case.op(OP_LANE_RATE, c=400000)
+        traffic(90)
+        case.op(OP_WAIT_WORD, c=case.word_of_group(start + 80))
+        case.op(OP_LANE_RATE, c=0)
+        case.windows.append((start, case.next_align(align + 1)))
+        case.pending_align = case.windows[-1][1]
+        case.close_window(traffic, busy=100)
+        traffic(60)
+
+    case.quiet_reads(12)
+    case.read(um.REG_ALIGN_LOSS, len(case.windows))
+    for lane in range(um.LANES):
+        case.read(um.lane_register(lane, um.LANE_OVERFLOW), 0, READ_ADD_RANGE, 0xFFFF)
+    case.op(OP_SUM_CHECK, c=len(case.windows), d=0xFFFF)
+    case.read(um.REG_PORT_STATUS, 0x1FF)
+    case.read_tally(um.REG_PKT_COUNT, TALLY_EOP)
+    case.read(um.REG_CRC32_ERR, 0)
+    case.read_tally(um.REG_PKT_ERR_END, TALLY_CRC_ENDS)
+    case.end_reads()
+    return case
+
+
 def odd_crc24(case, lane, count):
     for _ in range(count):
         case.link.pad_to_lane(lane)
@@ -1175,7 +1257,7 @@ def run_reset_ahb(plan):
 
 
 RUNS = [run_workload, run_throughput, run_latency, run_skew, run_lockloss, run_errors, run_csym, run_stalls,
-        run_reset_lane, run_reset_core, run_reset_ahb]
+        run_reset_lane, run_reset_core, run_reset_ahb, run_realign]
 
 
 def make(run):
