@@ -127,9 +127,9 @@ module unimak_pcs_pkt_buffer
 
   assign beat_zero = beat_valid & ~beat_data & ~beat_error;
 
-  // Every beat needs two free entries and one free descriptor, two for an end beat, so the last
-  // of each stays reserved for the errored end of a packet cut short. That end always fits.
-  assign fits = (used < 10'(ENTRIES - 1)) & (beat_eop ? (desc_used < 6'(DESCRIPTORS - 1)) : (desc_used < 6'(DESCRIPTORS)));
+  // Every beat needs two free entries and one free descriptor, two for a first or end beat, so
+  // the last of each stays reserved for the errored end of a packet cut short. That end always fits.
+  assign fits = (used < 10'(ENTRIES - 1)) & ((beat_eop | beat_sop) ? (desc_used < 6'(DESCRIPTORS - 1)) : (desc_used < 6'(DESCRIPTORS)));
   assign reserved = beat_error & ~beat_sop;
   assign live = beat_valid & ~skipping;
   assign take = live & (fits | reserved);
