@@ -71,7 +71,6 @@ module unimak_pcs
 
   // reader and slots
   logic                        group_mixed;
-  logic                        group_slow;
   logic                        group_accept;
   logic                        group_take;
   logic                        abort;
@@ -87,9 +86,7 @@ module unimak_pcs
 
   // beat plan
   logic                        plan_load;
-  logic                        plan_load_slow;
   logic                        plan_start;
-  logic                        plan_slow;
   logic [LANES-1:0]            plan_full;
   logic [LANES-1:0]            plan_half;
   logic [LANES-1:0]            plan_zero;
@@ -112,6 +109,7 @@ module unimak_pcs
   logic                        beat_data;
   logic                        beat_sop;
   logic                        beat_eop;
+  logic                        beat_close;
   logic                        beat_half;
   logic                        beat_error;
   logic [63:0]                 beat_low;
@@ -395,7 +393,6 @@ module unimak_pcs
     .slot_lane_up(slot_lane_up),
     .slot_overflow(slot_overflow),
     .group_mixed(group_mixed),
-    .group_slow(group_slow),
     .rd_en(rd_en),
     .rd_aligned(rd_aligned),
     .group_accept(group_accept),
@@ -422,7 +419,6 @@ module unimak_pcs
     .slot_is_csym(slot_is_csym),
     .slot_is_bad(slot_is_bad),
     .group_mixed(group_mixed),
-    .group_slow(group_slow),
     .slot_lane_up(slot_lane_up),
     .slot_overflow(slot_overflow)
   );
@@ -437,14 +433,11 @@ module unimak_pcs
     .slot_is_eop(slot_is_eop),
     .slot_is_csym(slot_is_csym),
     .slot_is_bad(slot_is_bad),
-    .group_slow(group_slow),
     .group_accept(group_accept),
     .abort(abort),
     .group_take(group_take),
     .plan_load(plan_load),
-    .plan_load_slow(plan_load_slow),
     .plan_start(plan_start),
-    .plan_slow(plan_slow),
     .plan_full(plan_full),
     .plan_half(plan_half),
     .plan_zero(plan_zero),
@@ -467,8 +460,6 @@ module unimak_pcs
     .group_take(group_take),
     .slot_codeword(slot_codeword),
     .plan_load(plan_load),
-    .plan_load_slow(plan_load_slow),
-    .plan_slow(plan_slow),
     .plan_full(plan_full),
     .plan_half(plan_half),
     .plan_zero(plan_zero),
@@ -481,6 +472,7 @@ module unimak_pcs
     .beat_data(beat_data),
     .beat_sop(beat_sop),
     .beat_eop(beat_eop),
+    .beat_close(beat_close),
     .beat_half(beat_half),
     .beat_error(beat_error),
     .beat_low(beat_low),
@@ -529,6 +521,7 @@ module unimak_pcs
     .beat_data(beat_data),
     .beat_sop(beat_sop),
     .beat_eop(beat_eop),
+    .beat_close(beat_close),
     .beat_half(beat_half),
     .beat_error(beat_error),
     .beat_low(beat_low),

@@ -13,8 +13,6 @@ module unimak_pcs_compactor
 
   // beat plan, and the start of its first window
   input  logic                        plan_load,
-  input  logic                        plan_load_slow,
-  input  logic                        plan_slow,
   input  logic [LANES-1:0]            plan_full,
   input  logic [LANES-1:0]            plan_half,
   input  logic [LANES-1:0]            plan_zero,
@@ -24,11 +22,12 @@ module unimak_pcs_compactor
   input  logic [LANES-1:0][LANES:0]   plan_low_source,
   input  logic [LANES-1:0]            plan_leftover,
 
-  // one beat per cycle
+  // one beat per cycle, or a full beat with its packet's errored end
   output logic                        beat_valid,
   output logic                        beat_data,
   output logic                        beat_sop,
   output logic                        beat_eop,
+  output logic                        beat_close,
   output logic                        beat_half,
   output logic                        beat_error,
   output logic [63:0]                 beat_low,
@@ -51,6 +50,7 @@ module unimak_pcs_compactor
   logic [LANES-1:0]            in_half;
   logic [LANES-1:0]            in_zero;
   logic [LANES-1:0]            in_error;
+  logic                        in_close;
   logic [LANES:0]              low_select;
   logic [63:0]                 low_next;
   logic [63:0]                 high_next;
@@ -67,14 +67,14 @@ module unimak_pcs_compactor
     group_codeword <= slot_codeword;
   end
 
-  // Each cycle covers a lane pair, or a single lane for a slow group, and holds one beat at most.
+  // one lane pair per cycle, four cycles a group
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       current <= '0;
     end else if (plan_load) begin
-      current <= plan_load_slow ? LANES'(1) : LANES'(3);
+      current <= LANES'(3);
     end else begin
-      current <= plan_slow ? (current << 1) : (current << 2);
+      current <= current << 2;
     end
   end
 
@@ -121,6 +121,11 @@ module unimak_pcs_compactor
     high_next = (window_even & {64{|(in_full & EVEN_LANES)}}) | (window_odd & {64{|(in_full & ~EVEN_LANES)}});
   end
 
+  // A pair holds two beats only when the even lane completes a full beat and the odd lane's
+  // start delimiter closes that packet. The packet buffer takes both in one write, so the
+  // beat carries the errored end as a flag instead of taking a cycle of its own.
+  assign in_close = |(in_full & EVEN_LANES) & |(in_error & ~EVEN_LANES);
+
   // beat register
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -128,15 +133,17 @@ module unimak_pcs_compactor
       beat_data <= 1'b0;
       beat_sop <= 1'b0;
       beat_eop <= 1'b0;
+      beat_close <= 1'b0;
       beat_half <= 1'b0;
       beat_error <= 1'b0;
     end else begin
       beat_valid <= |(in_full | in_half | in_zero | in_error);
       beat_data <= |(in_full | in_half);
       beat_sop <= |((in_full | in_half | in_error) & plan_first);
-      beat_eop <= |(in_half | in_zero | in_error | (in_full & plan_last));
+      beat_eop <= |(in_half | in_zero | (in_full & plan_last)) | (|in_error & ~in_close);
+      beat_close <= in_close;
       beat_half <= |in_half;
-      beat_error <= |in_error;
+      beat_error <= |in_error & ~in_close;
     end
   end
 

@@ -13,7 +13,6 @@ module unimak_pcs_decoder
   input  logic [LANES-1:0]            slot_is_eop,
   input  logic [LANES-1:0]            slot_is_csym,
   input  logic [LANES-1:0]            slot_is_bad,
-  input  logic                        group_slow,
 
   // reader
   input  logic                        group_accept,
@@ -22,11 +21,9 @@ module unimak_pcs_decoder
   // group taken into the plan, and the plan's next window
   output logic                        group_take,
   output logic                        plan_load,
-  output logic                        plan_load_slow,
 
   // beat plan, one entry per lane
   output logic                        plan_start,
-  output logic                        plan_slow,
   output logic [LANES-1:0]            plan_full,
   output logic [LANES-1:0]            plan_half,
   output logic [LANES-1:0]            plan_zero,
@@ -65,7 +62,6 @@ module unimak_pcs_decoder
 
   // the same, registered for the second stage
   logic                        take;
-  logic                        take_slow;
   logic [LANES-1:0]            group_lanes;
   logic [LANES:0]              group_quiet;
   logic [LANES:0]              group_sop_seen;
@@ -155,7 +151,6 @@ module unimak_pcs_decoder
   end
 
   always_ff @(posedge clk) begin
-    take_slow <= group_slow;
     group_lanes <= slot_new;
     group_quiet <= quiet;
     group_sop_seen <= sop_seen;
@@ -241,13 +236,11 @@ module unimak_pcs_decoder
   // the compactor's window starts with the plan
   assign group_take = take;
   assign plan_load = take | abort;
-  assign plan_load_slow = take & take_slow;
 
   // plan register, held while the compactor sends the group
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       plan_start <= 1'b0;
-      plan_slow <= 1'b0;
       plan_full <= '0;
       plan_half <= '0;
       plan_zero <= '0;
@@ -261,7 +254,6 @@ module unimak_pcs_decoder
       plan_csym_count <= '0;
     end else if (take) begin
       plan_start <= 1'b1;
-      plan_slow <= take_slow;
       plan_full <= beat_full;
       plan_half <= beat_half;
       plan_zero <= beat_zero;
@@ -275,7 +267,6 @@ module unimak_pcs_decoder
       plan_csym_count <= csym_total;
     end else if (abort) begin
       plan_start <= 1'b1;
-      plan_slow <= 1'b0;
       plan_full <= '0;
       plan_half <= '0;
       plan_zero <= '0;

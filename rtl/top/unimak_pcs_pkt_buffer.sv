@@ -12,6 +12,7 @@ module unimak_pcs_pkt_buffer
   input  logic         beat_data,
   input  logic         beat_sop,
   input  logic         beat_eop,
+  input  logic         beat_close,
   input  logic         beat_half,
   input  logic         beat_error,
   input  logic [63:0]  beat_low,
@@ -52,8 +53,9 @@ module unimak_pcs_pkt_buffer
   localparam logic [1:0] BYTES_8 = 2'd1;
   localparam logic [1:0] BYTES_16 = 2'd2;
 
-  // zero-byte end beat
+  // zero-byte end beat, and the end of the packet with this beat
   logic                               beat_zero;
+  logic                               beat_ends;
 
   // occupancy
   logic [9:0]                         write_ptr;
@@ -85,6 +87,10 @@ module unimak_pcs_pkt_buffer
   logic [1:0]                         entry_bytes;
   logic                               entry_crc_err;
   logic                               entry_check;
+  logic                               close_store;
+  logic [8:0]                         push_addr;
+  logic [1:0]                         push_bytes;
+  logic                               push_crc_err;
   logic                               empty;
   logic                               bypass;
   logic                               store;
@@ -126,6 +132,7 @@ module unimak_pcs_pkt_buffer
   endfunction
 
   assign beat_zero = beat_valid & ~beat_data & ~beat_error;
+  assign beat_ends = beat_eop | beat_close;
 
   // Every beat needs two free entries and one free descriptor, two for a first or end beat, so
   // the last of each stays reserved for the errored end of a packet cut short. That end always fits.
@@ -142,6 +149,10 @@ module unimak_pcs_pkt_buffer
   assign entry_end = cut | (take & beat_eop);
   assign entry_bytes = entry_data ? (beat_half ? BYTES_8 : BYTES_16) : BYTES_0;
   assign entry_crc_err = cut | beat_error;
+
+  // The errored end that follows a taken full beat is stored behind it in the kept entries,
+  // dataless, and never goes straight to the output queue, which takes one entry a cycle.
+  assign close_store = take & beat_close;
 
   // An end beat's residue check comes a cycle after the beat, so its flag is written into the
   // output queue entry or descriptor one cycle later. Reads in that cycle take it directly.
@@ -177,9 +188,9 @@ module unimak_pcs_pkt_buffer
     if (!rst_n) begin
       skipping <= 1'b0;
     end else if (skipping) begin
-      skipping <= ~(beat_valid & beat_eop);
+      skipping <= ~(beat_valid & beat_ends);
     end else begin
-      skipping <= refuse & ~beat_eop;
+      skipping <= refuse & ~beat_ends;
     end
   end
 
@@ -192,22 +203,27 @@ module unimak_pcs_pkt_buffer
       evt_pkt_end <= 1'b0;
     end else begin
       evt_pkt_discard <= {3'b000, refuse};
-      evt_pkt_err_end <= cut | (take & beat_error);
+      evt_pkt_err_end <= cut | (take & beat_error) | close_store;
       evt_crc32_err <= check_pending & check_bad;
-      evt_pkt_end <= entry & entry_end;
+      evt_pkt_end <= (entry & entry_end) | close_store;
     end
   end
 
   // Occupancy is counted in registers of its own, so the full and empty tests need no subtraction.
-  assign desc_push = store & entry_end;
+  assign desc_push = (store & entry_end) | close_store;
   assign desc_pop = fetch & head_end;
+
+  // the descriptor pushed this cycle, the closing errored end's one behind a stored full beat
+  assign push_addr = close_store ? (write_ptr[8:0] + {8'd0, store}) : write_ptr[8:0];
+  assign push_bytes = close_store ? BYTES_0 : entry_bytes;
+  assign push_crc_err = close_store | entry_crc_err;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       used <= '0;
       desc_used <= '0;
     end else begin
-      used <= used + {9'd0, store} - {9'd0, fetch};
+      used <= used + {9'd0, store} + {9'd0, close_store} - {9'd0, fetch};
       desc_used <= desc_used + {5'd0, desc_push} - {5'd0, desc_pop};
     end
   end
@@ -220,7 +236,7 @@ module unimak_pcs_pkt_buffer
       write_bank <= '0;
       write_row <= '0;
     end else begin
-      write_ptr <= write_ptr + {9'd0, store};
+      write_ptr <= write_ptr + {9'd0, store} + {9'd0, close_store};
       desc_write_ptr <= desc_write_ptr + {5'd0, desc_push};
       write_bank <= {4{store & entry_data}} & (4'b0001 << write_ptr[8:7]);
       write_row <= write_ptr[6:0];
@@ -240,15 +256,15 @@ module unimak_pcs_pkt_buffer
 
   always_ff @(posedge clk) begin
     if (desc_push) begin
-      desc_addr[desc_write_ptr[4:0]] <= write_ptr[8:0];
-      desc_bytes[desc_write_ptr[4:0]] <= entry_bytes;
+      desc_addr[desc_write_ptr[4:0]] <= push_addr;
+      desc_bytes[desc_write_ptr[4:0]] <= push_bytes;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < DESCRIPTORS; index++) begin
       if (desc_push & (desc_write_ptr[4:0] == 5'(index))) begin
-        desc_crc_err[index] <= entry_crc_err;
+        desc_crc_err[index] <= push_crc_err;
       end else if (check_pending & ~check_queue & (check_desc_index == 5'(index))) begin
         desc_crc_err[index] <= check_bad;
       end
@@ -261,8 +277,8 @@ module unimak_pcs_pkt_buffer
 
   always_ff @(posedge clk) begin
     if (desc_push & ((desc_used == 6'd0) | ((desc_used == 6'd1) & desc_pop))) begin
-      head_addr <= write_ptr[8:0];
-      head_code <= entry_bytes;
+      head_addr <= push_addr;
+      head_code <= push_bytes;
     end else if (desc_pop) begin
       head_addr <= desc_addr[desc_next_index];
       head_code <= desc_bytes[desc_next_index];

@@ -10,7 +10,6 @@ module unimak_pcs_reader
   input  logic [LANES-1:0] slot_lane_up,
   input  logic [LANES-1:0] slot_overflow,
   input  logic             group_mixed,
-  input  logic             group_slow,
   output logic             rd_en,
   output logic             rd_aligned,
   output logic             group_accept,
@@ -29,7 +28,6 @@ module unimak_pcs_reader
   logic [2:0] holdoff;
   logic       holdoff_done;
   logic       loss;
-  logic       slow;
   logic       start_ready;
   logic       issue_ready;
   logic       read;
@@ -40,15 +38,14 @@ module unimak_pcs_reader
   assign holdoff_done = (holdoff == 3'd0);
   assign loss = rd_aligned & (~&slot_lane_up | |slot_overflow | group_mixed);
   assign group_accept = rd_aligned & ~loss;
-  assign slow = group_accept & group_slow;
   assign start_ready = ~rd_aligned & holdoff_done & &slot_lane_up;
-  assign issue_ready = group_accept & ~group_slow & holdoff_done;
+  assign issue_ready = group_accept & holdoff_done;
 
   // The partitions' flags come from the far ends of the band, so they meet only the last gates.
   assign read = (start_ready & &eb_head_align) | (issue_ready & &eb_avail);
 
   // A read excludes a loss, so the registers below wait for read only at their last gate.
-  assign holdoff_idle = loss ? LOSS_HOLDOFF : (slow ? READ_SPACING : (holdoff - {2'b00, ~holdoff_done}));
+  assign holdoff_idle = loss ? LOSS_HOLDOFF : (holdoff - {2'b00, ~holdoff_done});
 
   // single rd_en and rd_aligned registers for all partitions
   always_ff @(posedge clk) begin

@@ -27,7 +27,6 @@ module unimak_pcs_slots
   output logic [LANES-1:0]            slot_is_csym,
   output logic [LANES-1:0]            slot_is_bad,
   output logic                        group_mixed,
-  output logic                        group_slow,
 
   // status and events, one cycle late
   output logic [LANES-1:0]            slot_lane_up,
@@ -41,7 +40,6 @@ module unimak_pcs_slots
   logic [LANES-1:0] is_align;
   logic [LANES-1:0] is_bad;
   logic [LANES-1:0] align_seen;
-  logic             slow_pair;
 
   // classify each codeword on its way in
   always_comb begin
@@ -92,29 +90,16 @@ module unimak_pcs_slots
     end
   end
 
-  // A start delimiter in an odd lane after a codeword or delimiter in the even lane beside it
-  // can put two beats into one lane pair. Such a group is sent one lane per cycle over eight
-  // cycles, and the reader holds its next read for it.
-  always_comb begin
-    slow_pair = 1'b0;
-    for (int pair = 0; pair < LANES / 2; pair++) begin
-      slow_pair = slow_pair | (cw_valid[2*pair+1] & is_sop[2*pair+1] & cw_valid[2*pair] & (is_sop[2*pair] | is_data[2*pair]));
-    end
-  end
-
   // some but not all lanes of the group hold ALIGN
   assign align_seen = cw_valid & is_align;
 
-  // The reader needs both group flags in the group's first cycle, so they are taken from the
-  // partition ports a cycle ahead instead of from the lane slots.
-
+  // The reader needs the flag in the group's first cycle, so it is taken from the partition
+  // ports a cycle ahead instead of from the lane slots.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       group_mixed <= 1'b0;
-      group_slow <= 1'b0;
     end else begin
       group_mixed <= |align_seen & ~&align_seen;
-      group_slow <= slow_pair;
     end
   end
 
