@@ -9,6 +9,7 @@ module unimak_lane_eb_read
   input  logic                                    rd_aligned,
   input  logic [EB_PTR_BITS-1:0]                  wr_ptr_gray,
   input  logic [EB_DEPTH-1:0][EB_ENTRY_BITS-1:0]  entries,
+  input  logic                                    drop_seen,
   output logic [EB_PTR_BITS-1:0]                  rd_ptr_gray,
   output logic                                    eb_avail,
   output logic                                    eb_head_align,
@@ -60,6 +61,7 @@ module unimak_lane_eb_read
   logic                         stale;
   logic [1:0]                   stale_timer;
   logic                         popped;
+  logic                         purge;
 
   logic [EB_ENTRY_BITS-1:0]     head_entry;
   logic [EB_DEPTH-1:0]          align_column;
@@ -67,6 +69,7 @@ module unimak_lane_eb_read
   logic                         pop_lockstep;
   logic                         pop_search;
   logic                         pop_stale;
+  logic                         pop_purge;
   logic                         pop;
   logic                         head_ready_stays;
   logic                         head_ready_moves;
@@ -117,7 +120,8 @@ module unimak_lane_eb_read
   assign pop_lockstep = aligned_port & rd_en_port & head_ready;
   assign pop_search = ~aligned_port & head_ready & ~head_align;
   assign pop_stale = ~aligned_port & stale & (stale_timer == 2'd3);
-  assign pop = pop_lockstep | pop_search | pop_stale;
+  assign pop_purge = ~aligned_port & purge & head_ready;
+  assign pop = pop_lockstep | pop_search | pop_stale | pop_purge;
 
   // Storage bits are sampled only behind the synchronized write pointer, never while being written.
   assign head_ready_stays = wr_ptr_sync != rd_ptr_gray;
@@ -131,6 +135,17 @@ module unimak_lane_eb_read
   assign held = ~aligned_port & head_ready & head_align;
   assign stale_level = fill_diff[EB_PTR_BITS] ? (fill_diff[5:0] >= STALE_LIMIT_WRAPPED) : (fill_diff[5:0] >= STALE_LIMIT);
   assign stale_detect = held & ~popped & stale_level & ~stale;
+
+  // Every entry written before a dropped write is a codeword off its partners in the other
+  // lanes, so once the drop is seen the search empties the buffer, ALIGN codewords included,
+  // and reports no ALIGN until it is empty.
+  always_ff @(posedge core_clk) begin
+    if (!rst_n) begin
+      purge <= 1'b0;
+    end else begin
+      purge <= drop_seen | (purge & (aligned_port | head_ready));
+    end
+  end
 
   // advance the read pointer
   always_ff @(posedge core_clk) begin
@@ -181,7 +196,7 @@ module unimak_lane_eb_read
       cw_csym_err <= 1'b0;
     end else begin
       eb_avail <= aligned_port & head_ready_stays;
-      eb_head_align <= ~aligned_port & ~pop & ~popped & ~stale & ~stale_level & head_stays_align;
+      eb_head_align <= ~aligned_port & ~purge & ~pop & ~popped & ~stale & ~stale_level & head_stays_align;
       cw_valid <= pop_lockstep;
       if (pop_lockstep) begin
         cw_data <= head_entry[63:0];
