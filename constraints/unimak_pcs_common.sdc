@@ -53,15 +53,15 @@ set_output_delay {*}$ahb_arrival -min 0 $ahb_outputs
 source [file join [file dirname [info script]] unimak_scan_ports.tcl]
 constrain_scan_ports 0.4 $core_clock
 
-# AHB request into the core. The bound is 900 ps less 200 ps of AHB clock insertion, so the flow
+# AHB request into the core. The bound is 900 ps less 300 ps of AHB clock insertion, so the flow
 # repairs each bit against the requirement itself.
-set_max_delay -ignore_clock_latency 700 -to [get_pins {*u_request_sync*stage1*/D}]
+set_max_delay -ignore_clock_latency 600 -to [get_pins {*u_request_sync*stage1*/D}]
 # The first synchronizer stage has no hold requirement on the request.
 set_false_path -hold -to [get_pins {*u_request_sync*stage1*/D}]
 
 # Held address and write flag, sampled by the core only after the request has been synchronized.
-# Bounded like the request, at 900 ps less 200 ps of AHB clock insertion.
-set_max_delay -ignore_clock_latency 700 -from [get_cells {*u_ahb*held_addr* *u_ahb*held_write*}] -to [get_clocks $core_clock]
+# Bounded like the request, at 900 ps less 300 ps of AHB clock insertion.
+set_max_delay -ignore_clock_latency 600 -from [get_cells {*u_ahb*held_addr* *u_ahb*held_write*}] -to [get_clocks $core_clock]
 # The held address stays still while the core samples it, so it has no hold requirement.
 set_false_path -hold -from [get_cells {*u_ahb*held_addr* *u_ahb*held_write*}] -to [get_clocks $core_clock]
 

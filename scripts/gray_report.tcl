@@ -30,7 +30,7 @@ proc setting {name {default {}}} {
 # Limits from the specification, in ps
 set arrival_limit 900.0
 set spread_limit 150.0
-set insertion_estimate {lane 350.0 core 600.0 ahb 600.0}
+set insertion_estimate {lane 350.0 core 600.0 ahb 300.0}
 set derate 0.05
 
 # Clock periods in ps
