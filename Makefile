@@ -7,7 +7,7 @@ export NUM_CORES ?= 8
 BUILD = build
 # The top's outline and band arrangement (flow/unimak_pcs/config.mk). It is part of every top
 # stage's command, so a stage is redone when it changes.
-TOP_PLAN ?= 6to1
+TOP_PLAN ?= released
 STAGE = flow/stage.sh
 
 LANE = $(BUILD)/unimak_lane

@@ -52,10 +52,10 @@ export PARTITION_M6_ADJUSTMENT = 0.10
 #   6to1      the 6:1 outline at 52%, the lane ports at one offset in their segments
 #   balanced  6to1, with the queues placed by script in the teeth beside the centre
 #   tracks    6to1, with more rows in the band: a two-row strip and north keep-out
-# The default is the 6:1 outline, which routes once the route stage's global router has enough
-# iterations (run pcs_021). The released outline of release 1.2 grows the band north, because
-# four placements at 6:1 did not route with the flow of that time (runs pcs_010 to pcs_014).
-TOP_PLAN ?= 6to1
+# The default is the released outline, which grows the band north and closes timing (run
+# pcs_020). The 6:1 outline routes once the route stage's global router has enough iterations
+# (run pcs_021), but its routed top misses setup by over 100 ps after the ECO (run pcs_028).
+TOP_PLAN ?= released
 export TOP_PLAN
 ifeq ($(TOP_PLAN),released)
 export BAND_UTILIZATION = 0.45
