@@ -237,7 +237,8 @@ words. Bit 0 of the codeword is the first on the wire.
    * - ``cw[1:0]``
      - sync header
    * - ``cw[2]``
-     - inversion flag
+     - inversion flag, 1 when the payload is sent inverted. The transmitter sets the inversion flag to keep the
+       running disparity bounded, as the 64b/67b code of RapidIO 10xN requires, and block lock relies on it.
    * - ``cw[66:3]``
      - ``payload[63:0]``, payload bit 0 first on the wire
 
