@@ -171,7 +171,10 @@ Block lock
 ----------
 
 While a lane is unlocked, each invalid header slips the codeword boundary by one bit and restarts the count, and 64
-consecutive valid headers give lock. While locked, the lane keeps a sliding window over the headers of the last 64
+consecutive valid headers give lock. Each slip moves the boundary one bit later. It applies from the first codeword not
+yet formed, so the codeword after an invalid one may still be taken at the old boundary, and its header is judged like
+any other. The codeword that brings the 64th valid header is the last of the search. It is not written, and a SEED in
+it is not loaded. While locked, the lane keeps a sliding window over the headers of the last 64
 codewords since lock. The sixteenth invalid header within that window loses lock, raises a lock-loss event and restarts
 the search with a slip. Each invalid header seen while locked is a sync error event, the one that loses lock included.
 
