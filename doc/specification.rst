@@ -351,8 +351,9 @@ Control-symbol queue
 --------------------
 
 Control symbols with a good CRC-24 go into a queue of 16 entries of 64 bits, which sends one symbol per cycle on
-``csym_valid`` and ``csym_data`` without back-pressure. A group can bring up to eight symbols at once. The entries
-counted as free for a group are those free before the same cycle's send. Symbols that do not fit are dropped from
+``csym_valid`` and ``csym_data`` without back-pressure. A group can bring up to eight symbols at once. A symbol is
+sent at the earliest in the cycle after it is written. The entries counted as free for a group are those free before
+the same cycle's send. Symbols that do not fit are dropped from
 lane 7 downwards and counted in CSYM_DROP (DR-11). Any sustained rate above one symbol per core cycle overflows the
 queue, which at line rate means seven or more symbols per group.
 
