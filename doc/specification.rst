@@ -482,8 +482,8 @@ pointer leaves the second synchronizer stage. That edge is cycle 0 of the latenc
    * - 14 to 16
      - margin for wire stages found at placement
 
-With the packet buffer empty and ``pkt_ready`` held at 1, ``pkt_valid`` for a beat is 1 after core edge 16 at the
-latest, counted from cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last
+With the packet buffer empty and ``pkt_ready`` held at 1, for a group that becomes readable while the port is aligned
+and no earlier group is waiting to be read, ``pkt_valid`` for a beat is 1 after core edge 16 at the latest, counted from cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last
 codeword or, for an end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its
 partner in the next group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive
 (DR-2). Cycles 0 to 13 are used, so 3 cycles are left for wire stages. The testbench measures 13 cycles as the largest
