@@ -408,7 +408,8 @@ also need at least two free descriptor entries, so the last entry of each stays 
 refused, an errored end beat is written at once into the kept entries, the rest of the packet up to its EOP is
 discarded without a CRC check, and PKT_DISCARD counts one. If the packet's first beat is refused, the packet is dropped
 whole, nothing of it appears, and PKT_DISCARD counts one. The errored end of a packet that already has a beat in the
-buffer is always written, into the kept entries when needed. An errored end that would be a packet's first beat
+buffer is always written, into the kept entries when needed. A packet that the buffer has already closed with an
+errored end gets no second one. An errored end that would be a packet's first beat
 follows the first-beat rule. Group reads, decoding and control symbols go on meanwhile, and new packets are accepted as
 soon as entries are free again.
 
