@@ -578,7 +578,8 @@ Where requests meet
    * - alignment loss with a packet open
      - an errored end beat if the packet has data, and ALIGN_LOSS counts one
    * - a write to a full elastic buffer
-     - the codeword is dropped. While aligned, OVERFLOW and ALIGN_LOSS each count one.
+     - the codeword is dropped. While aligned, OVERFLOW counts each dropped write until the port leaves lockstep,
+       which can be more than one, and ALIGN_LOSS counts one.
    * - events of several lanes in one cycle
      - each is counted
    * - a control symbol and a packet beat from one group
