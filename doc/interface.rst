@@ -340,7 +340,8 @@ without wait states.
   address is ignored and ends with OKAY.
 * A read of an unmapped address returns 0 with OKAY.
 * An ERROR response takes two cycles, ``ahb_hreadyout`` = 0 and then 1, with ``ahb_hresp`` = 1 in both.
-* While ``ahb_hresetn`` is 0, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+* From the first ``ahb_clk`` edge at which ``ahb_hresetn`` is 0 until its release, ``ahb_hreadyout`` is 1 and
+  ``ahb_hresp`` is 0.
 
 
 Register map
@@ -527,7 +528,8 @@ While logic is in reset, its ports accept no transfer.
    * - AHB
      - served, with ``lane_up`` of lane k at 0
      - ERROR, see below
-     - ``ahb_hreadyout`` = 1 during reset, and a transfer in the first cycle after release is served
+     - ``ahb_hreadyout`` and ``ahb_hresp`` as in `AHB-Lite slave`_, and a transfer in the first cycle after release is
+       served
    * - registers
      - lane k counters keep their values. ALIGN_LOSS, PKT_ERR_END and PKT_COUNT count the loss and the errored end.
      - all 0 after release
