@@ -372,14 +372,22 @@ one of three ways (DR-2):
   ``pkt_bytes`` = 0 and ``pkt_data`` = 0.
 
 A beat without ``pkt_eop`` has ``pkt_bytes`` = 16. ``pkt_sop`` marks the first beat of a packet, and a one-codeword
-packet is a single beat with ``pkt_sop``, ``pkt_eop`` and ``pkt_bytes`` = 8. A group yields at most four beats (an end
-beat for a packet that the group's first codeword closes, and one beat for each further two codewords), so one buffer
-write per cycle keeps up with one group every four cycles.
+packet is a single beat with ``pkt_sop``, ``pkt_eop`` and ``pkt_bytes`` = 8.
 
 An errored end closes a packet that cannot complete because of an SOP inside it, an alignment loss, or a discard in the
 packet buffer. It is a beat with ``pkt_eop`` = 1, ``pkt_crc_err`` = 1, ``pkt_bytes`` = 0 and ``pkt_data`` = 0. A pending
 half beat is dropped, and the errored end carries ``pkt_sop`` when no beat of the packet has left yet. It counts in
 PKT_ERR_END and not in CRC32_ERR.
+
+Compaction takes a group one lane pair per core cycle, lanes 0 and 1 in the first cycle and lanes 6 and 7 in the
+fourth, so every group takes four core cycles whatever its content. Within a pair each lane yields at most one beat. A
+pair yields two beats in one case only, when its even lane's data codeword completes a full beat and its odd lane
+holds the SOP that ends that packet with an errored end. The full beat and the errored end then go into the packet
+buffer in the same cycle as two entries with one macro write, because the errored end carries no data. A group
+therefore yields at most six beats. For example, ``D SOP D D SOP D D SOP`` with a half beat pending from the group
+before yields a full beat and an errored end, then a full beat, then an errored end, and then a full beat and an
+errored end. Because the packet buffer takes such a pair as one write, its one write per cycle keeps up with one group
+every four core cycles.
 
 CRC-32
 ------
@@ -398,10 +406,14 @@ Packet buffer
 -------------
 
 The packet buffer holds 512 beats of 128 bits in eight ``fakeregfile_128x64`` macros, arranged as four banks of 128
-entries. Each bank is a west macro for bits 63:0 and an east macro for bits 127:64. The buffer is written once per beat,
-read once per cycle while the output can take a beat, and bypassed when empty. A descriptor queue of 32 entries beside
-the macros holds the address, byte count and CRC result of each end beat. The SRAM wrapper gates each macro's read and
-write clocks with its bank's enables, because the macro's Liberty charges each clock edge (DR-9).
+entries. Each bank is a west macro for bits 63:0 and an east macro for bits 127:64. The buffer takes at most one write
+per cycle, is read once per cycle while the output can take a beat, and is bypassed when empty. A write holds one beat,
+or a lane pair's full beat and errored end (see `Compaction and beat format`_) as two entries. An errored end is a
+dataless entry, which is never written to or read from a macro. When such a pair reaches the empty buffer, the full
+beat can go straight to the output queue while the errored end is stored, and the errored end then leaves one cycle
+after the full beat. A descriptor queue of 32 entries beside the macros holds the address, byte count and CRC result
+of each end beat. The SRAM wrapper gates each macro's read and write clocks with its bank's enables, because the
+macro's Liberty charges each clock edge (DR-9).
 
 Full rule (DR-12). A beat needs at least two free data entries, and a packet's first beat and its end beat each
 also need at least two free descriptor entries, so the last entry of each stays free for an errored end. When a beat is
