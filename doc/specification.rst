@@ -415,15 +415,18 @@ after the full beat. A descriptor queue of 32 entries beside the macros holds th
 of each end beat. The SRAM wrapper gates each macro's read and write clocks with its bank's enables, because the
 macro's Liberty charges each clock edge (DR-9).
 
-Full rule (DR-12). A beat needs at least two free data entries, and a packet's first beat and its end beat each
-also need at least two free descriptor entries, so the last entry of each stays free for an errored end. When a beat is
-refused, an errored end beat is written at once into the kept entries, the rest of the packet up to its EOP is
-discarded without a CRC check, and PKT_DISCARD counts one. If the packet's first beat is refused, the packet is dropped
-whole, nothing of it appears, and PKT_DISCARD counts one. The errored end of a packet that already has a beat in the
-buffer is always written, into the kept entries when needed. A packet that the buffer has already closed with an
-errored end gets no second one. An errored end that would be a packet's first beat
-follows the first-beat rule. Group reads, decoding and control symbols go on meanwhile, and new packets are accepted as
-soon as entries are free again.
+Full rule (DR-12). A beat needs at least two free data entries. A packet's first beat, whether or not it ends the
+packet, and every end beat also need at least two free descriptor entries each. The last entry of each therefore stays
+free for an errored end. When a beat is refused, an errored end beat is written at once into the kept entries, the rest
+of the packet up to its EOP is discarded without a CRC check, and PKT_DISCARD counts one. If the packet's first beat is
+refused, the packet is dropped whole, nothing of it appears, and PKT_DISCARD counts one. The errored end of a packet
+that already has a beat in the buffer is always written, into the kept entries when needed. A packet that the buffer has
+already closed with an errored end gets no second one. An errored end that would be a packet's first beat follows the
+first-beat rule. The full beat of a lane pair that also yields an errored end follows this rule like any beat, and the
+errored end then uses the kept entries, also when the full beat is the packet's first beat. If that full beat is refused
+as the packet's first beat, the packet is dropped whole and no errored end appears. If it is refused as a later beat,
+the errored end written in its place is the packet's only one. Group reads, decoding and control symbols go on
+meanwhile, and new packets are accepted as soon as entries are free again.
 
 A beat leaves the buffer for a four-entry output queue and the ``pkt_*`` output register, which frees its entry. While
 ``pkt_ready`` is held low the block therefore holds at most 516 beats of packet data (511 in the buffer, four in the
