@@ -216,7 +216,9 @@ The partition's core side behaves as follows. Edge n is the ``core_clk`` edge at
 * ``eb_avail`` is 1 when at least one entry is readable in lockstep mode. It shows the pop after edge n + 2, so the top
   raises ``rd_en`` at most once in any four cycles, and only while ``eb_avail`` is 1. A ``rd_en`` that finds the
   buffer empty pops nothing and gives ``cw_valid`` = 0.
-* ``eb_head_align`` is 1 in search mode while the head holds an ALIGN codeword that is not stale.
+* ``eb_head_align`` is 1 in search mode while the head holds an ALIGN codeword that is not stale. It is 0 from the
+  arrival of an overflow event on the core side until the buffer has been drained (see *Unimak-PCS specification*,
+  section "Alignment").
 * ``lane_up`` is 1 while the lane is locked, seeded and out of reset, synchronized into the core domain.
 * Each ``evt_*`` output is a pulse of one core cycle for one event.
 
@@ -581,7 +583,8 @@ Where requests meet
      - an errored end beat if the packet has data, and ALIGN_LOSS counts one
    * - a write to a full elastic buffer
      - the codeword is dropped. While aligned, OVERFLOW counts each dropped write until the port leaves lockstep,
-       which can be more than one, and ALIGN_LOSS counts one.
+       which can be more than one, and ALIGN_LOSS counts one. The lane takes part in no alignment until its buffer
+       has been drained.
    * - events of several lanes in one cycle
      - each is counted
    * - a control symbol and a packet beat from one group

@@ -284,7 +284,13 @@ without being decoded, control symbols included. When the head is an ALIGN codew
 ``eb_head_align``. If more than ``EB_DEPTH``/3 + 2 entries (11 at the depth of 28) queue behind the held codeword, it
 is stale, because a partner within the skew limit would have arrived by then. ``eb_head_align`` then falls at once. The
 lane pops the stale codeword four core cycles later, so that a start decision already in flight still finds it, and
-searches again. Because of this rule a buffer does not fill while the port searches.
+searches again.
+
+A lane whose buffer has dropped a write, whatever the port's mode, takes part in no alignment on a codeword written
+before the drop. Once the drop's overflow event reaches the core side, about six core cycles later, the lane reports
+no ``eb_head_align`` and, in search mode, pops every entry, ALIGN codewords included, until its buffer is empty. It
+then searches as usual. A buffer that is full when the port leaves lockstep therefore drops writes until the search
+has drained it, and once drained it does not fill again while the port searches.
 
 When all eight lanes report ``lane_up`` and ``eb_head_align``, the top raises ``rd_aligned`` and starts the first
 lockstep read, which pops the eight ALIGN codewords. In lockstep mode a lane pops one entry for each ``rd_en`` and never
