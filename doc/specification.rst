@@ -497,19 +497,23 @@ pointer leaves the second synchronizer stage. That edge is cycle 0 of the latenc
      - top lane slot register
    * - 6 to 7
      - decode in two stages (look-back over the group, then the packet state)
-   * - 8 to 9
-     - compaction in two stages
-   * - 10 to 13
-     - packet buffer write or bypass, read, ``pkt_*`` output register
-   * - 14 to 16
+   * - 8 to 11
+     - compaction, one lane pair per cycle, lanes 2k and 2k + 1 into the beat register in cycle 8 + k
+   * - 9 to 12
+     - packet buffer write or bypass into the output queue, for lane pair k in cycle 9 + k
+   * - 10 to 14
+     - ``pkt_*`` output register, for lane pair k in cycle 10 + k, and one cycle later for an errored end that
+       shares its lane pair with a full beat
+   * - 15 to 16
      - margin for wire stages found at placement
 
 With the packet buffer empty and ``pkt_ready`` held at 1, for a group that becomes readable while the port is aligned
-and no earlier group is waiting to be read, ``pkt_valid`` for a beat is 1 after core edge 16 at the latest, counted from cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last
-codeword or, for an end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its
-partner in the next group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive
-(DR-2). Cycles 0 to 13 are used, so 3 cycles are left for wire stages. The testbench measures 13 cycles as the largest
-latency (``FIGURE first_beat_cycles``).
+and no earlier group is waiting to be read, ``pkt_valid`` for a beat is 1 after core edge 16 at the latest, counted from
+cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last codeword or, for an
+end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its partner in the next
+group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive (DR-2). Cycles 0 to 14
+are used, so 2 cycles are left for wire stages. The testbench measures 13 cycles as the largest latency (``FIGURE
+first_beat_cycles``).
 
 
 Throughput
