@@ -721,7 +721,7 @@ Clock trees
      - 80 ps
    * - AHB
      - small tree at the east end
-     - about 300 ps (est.)
+     - within 300 ps from the block pin, the budget of the AHB crossings
      -
 
 The core clock enters at the centre of the north edge and reaches the partitions through a balanced binary trunk
@@ -850,8 +850,8 @@ registers and first synchronizer stages are placed as one group.
    * - lane status level and event toggles, lane to core
      - two-flop synchronizer, toggles two more stages
      - 900 ps
-   * - AHB request with held address and write data, AHB to core
-     - request synchronized, address and data qualified
+   * - AHB request with held address and write flag, AHB to core
+     - request synchronized, address and flag qualified
      - 600 ps
    * - acknowledge and read data, core to AHB
      - acknowledge synchronized, data qualified
