@@ -539,9 +539,9 @@ While logic is in reset, its ports accept no transfer.
 
 Edge n after a change of ``core_rst_n`` is the n-th rising ``ahb_clk`` edge after it, and a transfer belongs to the
 edge that samples its address phase. A transfer at edge 3 or later after ``core_rst_n`` falls gets ERROR, and so does
-a transfer at edges 1 to 4 after ``core_rst_n`` rises. From edge 8 after the rise, transfers are served. A transfer in flight when ``core_rst_n`` falls ends with either its normal response or
-ERROR, and one that starts between these points gets either response. A read that ends with OKAY returns a value from
-before the reset.
+a transfer at edges 1 to 4 after ``core_rst_n`` rises. From edge 8 after the rise, transfers are served. A transfer in
+flight when ``core_rst_n`` falls ends with either its normal response or ERROR, and one that starts between these points
+gets either response. A read that ends with OKAY returns a value from before the reset.
 
 
 Where requests meet

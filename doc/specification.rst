@@ -173,10 +173,10 @@ Block lock
 While a lane is unlocked, each invalid header slips the codeword boundary by one bit and restarts the count, and 64
 consecutive valid headers give lock. Each slip moves the boundary one bit later. It applies from the first codeword not
 yet formed, so the codeword after an invalid one may still be taken at the old boundary, and its header is judged like
-any other. The codeword that brings the 64th valid header is the last of the search. It is not written, and a SEED in
-it is not loaded. While locked, the lane keeps a sliding window over the headers of the last 64
-codewords since lock. The sixteenth invalid header within that window loses lock, raises a lock-loss event and restarts
-the search with a slip. Each invalid header seen while locked is a sync error event, the one that loses lock included.
+any other. The codeword that brings the 64th valid header is the last of the search. It is not written, and a SEED in it
+is not loaded. While locked, the lane keeps a sliding window over the headers of the last 64 codewords since lock. The
+sixteenth invalid header within that window loses lock, raises a lock-loss event and restarts the search with a slip.
+Each invalid header seen while locked is a sync error event, the one that loses lock included.
 
 A codeword with an invalid header while locked is treated as a data codeword. It is descrambled and written into the
 elastic buffer, so that the lane keeps its place in the groups. Inside a packet its bytes then show as a CRC-32 error,
@@ -357,11 +357,10 @@ Control-symbol queue
 --------------------
 
 Control symbols with a good CRC-24 go into a queue of 16 entries of 64 bits, which sends one symbol per cycle on
-``csym_valid`` and ``csym_data`` without back-pressure. A group can bring up to eight symbols at once. A symbol is
-sent at the earliest in the cycle after it is written. The entries counted as free for a group are those free before
-the same cycle's send. Symbols that do not fit are dropped from
-lane 7 downwards and counted in CSYM_DROP (DR-11). Any sustained rate above one symbol per core cycle overflows the
-queue, which at line rate means seven or more symbols per group.
+``csym_valid`` and ``csym_data`` without back-pressure. A group can bring up to eight symbols at once. A symbol is sent
+at the earliest in the cycle after it is written. The entries counted as free for a group are those free before the same
+cycle's send. Symbols that do not fit are dropped from lane 7 downwards and counted in CSYM_DROP (DR-11). Any sustained
+rate above one symbol per core cycle overflows the queue, which at line rate means seven or more symbols per group.
 
 Compaction and beat format
 --------------------------
@@ -512,8 +511,8 @@ and no earlier group is waiting to be read, ``pkt_valid`` for a beat is 1 after 
 cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last codeword or, for an
 end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its partner in the next
 group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive (DR-2). Cycles 0 to 14
-are used, so 2 cycles are left for wire stages. The testbench measures 13 cycles as the largest latency (``FIGURE
-first_beat_cycles``).
+are used, so 2 cycles are left for wire stages. The testbench measures 13 cycles as the largest latency
+(``FIGURE first_beat_cycles``).
 
 
 Throughput
