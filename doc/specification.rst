@@ -171,9 +171,12 @@ Block lock
 ----------
 
 While a lane is unlocked, each invalid header slips the codeword boundary by one bit and restarts the count, and 64
-consecutive valid headers give lock. While locked, the lane keeps a sliding window over the headers of the last 64
-codewords since lock. The sixteenth invalid header within that window loses lock, raises a lock-loss event and restarts
-the search with a slip. Each invalid header seen while locked is a sync error event, the one that loses lock included.
+consecutive valid headers give lock. Each slip moves the boundary one bit later. It applies from the first codeword not
+yet formed, so the codeword after an invalid one may still be taken at the old boundary, and its header is judged like
+any other. The codeword that brings the 64th valid header is the last of the search. It is not written, and a SEED in it
+is not loaded. While locked, the lane keeps a sliding window over the headers of the last 64 codewords since lock. The
+sixteenth invalid header within that window loses lock, raises a lock-loss event and restarts the search with a slip.
+Each invalid header seen while locked is a sync error event, the one that loses lock included.
 
 A codeword with an invalid header while locked is treated as a data codeword. It is descrambled and written into the
 elastic buffer, so that the lane keeps its place in the groups. Inside a packet its bytes then show as a CRC-32 error,
@@ -281,7 +284,13 @@ without being decoded, control symbols included. When the head is an ALIGN codew
 ``eb_head_align``. If more than ``EB_DEPTH``/3 + 2 entries (11 at the depth of 28) queue behind the held codeword, it
 is stale, because a partner within the skew limit would have arrived by then. ``eb_head_align`` then falls at once. The
 lane pops the stale codeword four core cycles later, so that a start decision already in flight still finds it, and
-searches again. Because of this rule a buffer does not fill while the port searches.
+searches again.
+
+A lane whose buffer has dropped a write, whatever the port's mode, takes part in no alignment on a codeword written
+before the drop. Once the drop's overflow event reaches the core side, about six core cycles later, the lane reports
+no ``eb_head_align`` and, in search mode, pops every entry, ALIGN codewords included, until its buffer is empty. It
+then searches as usual. A buffer that is full when the port leaves lockstep therefore drops writes until the search
+has drained it, and once drained it does not fill again while the port searches.
 
 When all eight lanes report ``lane_up`` and ``eb_head_align``, the top raises ``rd_aligned`` and starts the first
 lockstep read, which pops the eight ALIGN codewords. In lockstep mode a lane pops one entry for each ``rd_en`` and never
@@ -348,10 +357,10 @@ Control-symbol queue
 --------------------
 
 Control symbols with a good CRC-24 go into a queue of 16 entries of 64 bits, which sends one symbol per cycle on
-``csym_valid`` and ``csym_data`` without back-pressure. A group can bring up to eight symbols at once. The entries
-counted as free for a group are those free before the same cycle's send. Symbols that do not fit are dropped from
-lane 7 downwards and counted in CSYM_DROP (DR-11). Any sustained rate above one symbol per core cycle overflows the
-queue, which at line rate means seven or more symbols per group.
+``csym_valid`` and ``csym_data`` without back-pressure. A group can bring up to eight symbols at once. A symbol is sent
+at the earliest in the cycle after it is written. The entries counted as free for a group are those free before the same
+cycle's send. Symbols that do not fit are dropped from lane 7 downwards and counted in CSYM_DROP (DR-11). Any sustained
+rate above one symbol per core cycle overflows the queue, which at line rate means seven or more symbols per group.
 
 Compaction and beat format
 --------------------------
@@ -368,14 +377,22 @@ one of three ways (DR-2):
   ``pkt_bytes`` = 0 and ``pkt_data`` = 0.
 
 A beat without ``pkt_eop`` has ``pkt_bytes`` = 16. ``pkt_sop`` marks the first beat of a packet, and a one-codeword
-packet is a single beat with ``pkt_sop``, ``pkt_eop`` and ``pkt_bytes`` = 8. A group yields at most four beats (an end
-beat for a packet that the group's first codeword closes, and one beat for each further two codewords), so one buffer
-write per cycle keeps up with one group every four cycles.
+packet is a single beat with ``pkt_sop``, ``pkt_eop`` and ``pkt_bytes`` = 8.
 
 An errored end closes a packet that cannot complete because of an SOP inside it, an alignment loss, or a discard in the
 packet buffer. It is a beat with ``pkt_eop`` = 1, ``pkt_crc_err`` = 1, ``pkt_bytes`` = 0 and ``pkt_data`` = 0. A pending
 half beat is dropped, and the errored end carries ``pkt_sop`` when no beat of the packet has left yet. It counts in
 PKT_ERR_END and not in CRC32_ERR.
+
+Compaction takes a group one lane pair per core cycle, lanes 0 and 1 in the first cycle and lanes 6 and 7 in the
+fourth, so every group takes four core cycles whatever its content. Within a pair each lane yields at most one beat. A
+pair yields two beats in one case only, when its even lane's data codeword completes a full beat and its odd lane
+holds the SOP that ends that packet with an errored end. The full beat and the errored end then go into the packet
+buffer in the same cycle as two entries with one macro write, because the errored end carries no data. A group
+therefore yields at most six beats. For example, ``D SOP D D SOP D D SOP`` with a half beat pending from the group
+before yields a full beat and an errored end, then a full beat, then an errored end, and then a full beat and an
+errored end. Because the packet buffer takes such a pair as one write, its one write per cycle keeps up with one group
+every four core cycles.
 
 CRC-32
 ------
@@ -394,19 +411,27 @@ Packet buffer
 -------------
 
 The packet buffer holds 512 beats of 128 bits in eight ``fakeregfile_128x64`` macros, arranged as four banks of 128
-entries. Each bank is a west macro for bits 63:0 and an east macro for bits 127:64. The buffer is written once per beat,
-read once per cycle while the output can take a beat, and bypassed when empty. A descriptor queue of 32 entries beside
-the macros holds the address, byte count and CRC result of each end beat. The SRAM wrapper gates each macro's read and
-write clocks with its bank's enables, because the macro's Liberty charges each clock edge (DR-9).
+entries. Each bank is a west macro for bits 63:0 and an east macro for bits 127:64. The buffer takes at most one write
+per cycle, is read once per cycle while the output can take a beat, and is bypassed when empty. A write holds one beat,
+or a lane pair's full beat and errored end (see `Compaction and beat format`_) as two entries. An errored end is a
+dataless entry, which is never written to or read from a macro. When such a pair reaches the empty buffer, the full
+beat can go straight to the output queue while the errored end is stored, and the errored end then leaves one cycle
+after the full beat. A descriptor queue of 32 entries beside the macros holds the address, byte count and CRC result
+of each end beat. The SRAM wrapper gates each macro's read and write clocks with its bank's enables, because the
+macro's Liberty charges each clock edge (DR-9).
 
-Full rule (DR-12). A beat needs at least two free data entries, and a packet's first beat and its end beat each
-also need at least two free descriptor entries, so the last entry of each stays free for an errored end. When a beat is
-refused, an errored end beat is written at once into the kept entries, the rest of the packet up to its EOP is
-discarded without a CRC check, and PKT_DISCARD counts one. If the packet's first beat is refused, the packet is dropped
-whole, nothing of it appears, and PKT_DISCARD counts one. The errored end of a packet that already has a beat in the
-buffer is always written, into the kept entries when needed. An errored end that would be a packet's first beat
-follows the first-beat rule. Group reads, decoding and control symbols go on meanwhile, and new packets are accepted as
-soon as entries are free again.
+Full rule (DR-12). A beat needs at least two free data entries. A packet's first beat, whether or not it ends the
+packet, and every end beat also need at least two free descriptor entries each. The last entry of each therefore stays
+free for an errored end. When a beat is refused, an errored end beat is written at once into the kept entries, the rest
+of the packet up to its EOP is discarded without a CRC check, and PKT_DISCARD counts one. If the packet's first beat is
+refused, the packet is dropped whole, nothing of it appears, and PKT_DISCARD counts one. The errored end of a packet
+that already has a beat in the buffer is always written, into the kept entries when needed. A packet that the buffer has
+already closed with an errored end gets no second one. An errored end that would be a packet's first beat follows the
+first-beat rule. The full beat of a lane pair that also yields an errored end follows this rule like any beat, and the
+errored end then uses the kept entries, also when the full beat is the packet's first beat. If that full beat is refused
+as the packet's first beat, the packet is dropped whole and no errored end appears. If it is refused as a later beat,
+the errored end written in its place is the packet's only one. Group reads, decoding and control symbols go on
+meanwhile, and new packets are accepted as soon as entries are free again.
 
 A beat leaves the buffer for a four-entry output queue and the ``pkt_*`` output register, which frees its entry. While
 ``pkt_ready`` is held low the block therefore holds at most 516 beats of packet data (511 in the buffer, four in the
@@ -471,19 +496,23 @@ pointer leaves the second synchronizer stage. That edge is cycle 0 of the latenc
      - top lane slot register
    * - 6 to 7
      - decode in two stages (look-back over the group, then the packet state)
-   * - 8 to 9
-     - compaction in two stages
-   * - 10 to 13
-     - packet buffer write or bypass, read, ``pkt_*`` output register
-   * - 14 to 16
+   * - 8 to 11
+     - compaction, one lane pair per cycle, lanes 2k and 2k + 1 into the beat register in cycle 8 + k
+   * - 9 to 12
+     - packet buffer write or bypass into the output queue, for lane pair k in cycle 9 + k
+   * - 10 to 14
+     - ``pkt_*`` output register, for lane pair k in cycle 10 + k, and one cycle later for an errored end that
+       shares its lane pair with a full beat
+   * - 15 to 16
      - margin for wire stages found at placement
 
-With the packet buffer empty and ``pkt_ready`` held at 1, ``pkt_valid`` for a beat is 1 after core edge 16 at the
-latest, counted from cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last
-codeword or, for an end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its
-partner in the next group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive
-(DR-2). Cycles 0 to 13 are used, so 3 cycles are left for wire stages. The testbench measures 13 cycles as the largest
-latency (``FIGURE first_beat_cycles``).
+With the packet buffer empty and ``pkt_ready`` held at 1, for a group that becomes readable while the port is aligned
+and no earlier group is waiting to be read, ``pkt_valid`` for a beat is 1 after core edge 16 at the latest, counted from
+cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last codeword or, for an
+end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its partner in the next
+group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive (DR-2). Cycles 0 to 14
+are used, so 2 cycles are left for wire stages. The testbench measures 13 cycles as the largest latency
+(``FIGURE first_beat_cycles``).
 
 
 Throughput
@@ -691,7 +720,7 @@ Clock trees
      - 80 ps
    * - AHB
      - small tree at the east end
-     - about 300 ps (est.)
+     - within 300 ps from the block pin, the budget of the AHB crossings
      -
 
 The core clock enters at the centre of the north edge and reaches the partitions through a balanced binary trunk
@@ -820,8 +849,8 @@ registers and first synchronizer stages are placed as one group.
    * - lane status level and event toggles, lane to core
      - two-flop synchronizer, toggles two more stages
      - 900 ps
-   * - AHB request with held address and write data, AHB to core
-     - request synchronized, address and data qualified
+   * - AHB request with held address and write flag, AHB to core
+     - request synchronized, address and flag qualified
      - 600 ps
    * - acknowledge and read data, core to AHB
      - acknowledge synchronized, data qualified
