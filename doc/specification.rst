@@ -599,8 +599,9 @@ figures that the stages measured on the RTL with ``EB_DEPTH`` = 28 (runs lane_00
      - 2.16 um for the lane input and clock buffers; the band takes the rest of the height
      - 2.16 um, 11.34 um above the partitions (9.72 um of rows above their keep-out)
 
-The released outline of release 1.2 is still built with ``TOP_PLAN=released``: the die grown north until the top
-region starts 45% full, 428.544 x 75.060 um (5.71:1, 32,166.5 um2, 45.3%).
+The default build (``TOP_PLAN=released``) keeps the outline of release 1.2, with the die grown north until the top
+region starts 45% full, 428.544 x 75.060 um (5.71:1, 32,166.5 um2, 45.3%), because the 6:1 outline does not close
+timing with this flow (see below).
 
 From south to north the die holds the strip with the lane input buffers, the partition row and the band. In the west
 half each segment holds its SRAM column at its west side and its partition east of it, and the east half mirrors
@@ -661,8 +662,9 @@ demand, each judged at global route:
      - 0 overflowed edges, 625 nets across the centre cut
 
 The 6:1 outline itself (``6to1``) routes globally at placement with no overflow, and after the clock tree with none
-once the route stage's global router may take 80 extra iterations instead of 30 (run pcs_021). It is the default
-build and needs no change to the RTL.
+once the route stage's global router may take 80 extra iterations instead of 30 (run pcs_021). It routes in detail
+with no violation, but after two ECO rounds its routed top still misses setup at SS by 122.4 ps (run pcs_028), so it
+is not the default build.
 
 The space between neighbouring partitions, which is the column with its tooth above the macro, is 11.52 um, within the
 12 um channel limit. The partitions carry keep-outs of 1.08 um to the north for their pin escapes and 0.54 um to the
