@@ -216,7 +216,9 @@ The partition's core side behaves as follows. Edge n is the ``core_clk`` edge at
 * ``eb_avail`` is 1 when at least one entry is readable in lockstep mode. It shows the pop after edge n + 2, so the top
   raises ``rd_en`` at most once in any four cycles, and only while ``eb_avail`` is 1. A ``rd_en`` that finds the
   buffer empty pops nothing and gives ``cw_valid`` = 0.
-* ``eb_head_align`` is 1 in search mode while the head holds an ALIGN codeword that is not stale.
+* ``eb_head_align`` is 1 in search mode while the head holds an ALIGN codeword that is not stale. It is 0 from the
+  arrival of an overflow event on the core side until the buffer has been drained (see *Unimak-PCS specification*,
+  section "Alignment").
 * ``lane_up`` is 1 while the lane is locked, seeded and out of reset, synchronized into the core domain.
 * Each ``evt_*`` output is a pulse of one core cycle for one event.
 
@@ -237,7 +239,8 @@ words. Bit 0 of the codeword is the first on the wire.
    * - ``cw[1:0]``
      - sync header
    * - ``cw[2]``
-     - inversion flag
+     - inversion flag, 1 when the payload is sent inverted. The transmitter sets the inversion flag to keep the
+       running disparity bounded, as the 64b/67b code of RapidIO 10xN requires, and block lock relies on it.
    * - ``cw[66:3]``
      - ``payload[63:0]``, payload bit 0 first on the wire
 
@@ -339,7 +342,8 @@ without wait states.
   address is ignored and ends with OKAY.
 * A read of an unmapped address returns 0 with OKAY.
 * An ERROR response takes two cycles, ``ahb_hreadyout`` = 0 and then 1, with ``ahb_hresp`` = 1 in both.
-* While ``ahb_hresetn`` is 0, ``ahb_hreadyout`` is 1 and ``ahb_hresp`` is 0.
+* From the first ``ahb_clk`` edge at which ``ahb_hresetn`` is 0 until its release, ``ahb_hreadyout`` is 1 and
+  ``ahb_hresp`` is 0.
 
 
 Register map
@@ -526,17 +530,18 @@ While logic is in reset, its ports accept no transfer.
    * - AHB
      - served, with ``lane_up`` of lane k at 0
      - ERROR, see below
-     - ``ahb_hreadyout`` = 1 during reset, and a transfer in the first cycle after release is served
+     - ``ahb_hreadyout`` and ``ahb_hresp`` as in `AHB-Lite slave`_, and a transfer in the first cycle after release is
+       served
    * - registers
      - lane k counters keep their values. ALIGN_LOSS, PKT_ERR_END and PKT_COUNT count the loss and the errored end.
      - all 0 after release
      - unchanged
 
-A transfer whose address phase comes at or after the third ``ahb_clk`` edge after ``core_rst_n`` falls gets ERROR,
-and so does a transfer in the first four ``ahb_clk`` cycles after ``core_rst_n`` rises. From the eighth cycle after
-the rise, transfers are served. A transfer in flight when ``core_rst_n`` falls ends with either its normal response or
-ERROR, and one that starts between these points gets either response. A read that ends with OKAY returns a value from
-before the reset.
+Edge n after a change of ``core_rst_n`` is the n-th rising ``ahb_clk`` edge after it, and a transfer belongs to the
+edge that samples its address phase. A transfer at edge 3 or later after ``core_rst_n`` falls gets ERROR, and so does
+a transfer at edges 1 to 4 after ``core_rst_n`` rises. From edge 8 after the rise, transfers are served. A transfer in
+flight when ``core_rst_n`` falls ends with either its normal response or ERROR, and one that starts between these points
+gets either response. A read that ends with OKAY returns a value from before the reset.
 
 
 Where requests meet
@@ -577,7 +582,9 @@ Where requests meet
    * - alignment loss with a packet open
      - an errored end beat if the packet has data, and ALIGN_LOSS counts one
    * - a write to a full elastic buffer
-     - the codeword is dropped. While aligned, OVERFLOW and ALIGN_LOSS each count one.
+     - the codeword is dropped. While aligned, OVERFLOW counts each dropped write until the port leaves lockstep,
+       which can be more than one, and ALIGN_LOSS counts one. The lane takes part in no alignment until its buffer
+       has been drained.
    * - events of several lanes in one cycle
      - each is counted
    * - a control symbol and a packet beat from one group
