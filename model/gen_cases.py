@@ -1131,8 +1131,10 @@ def run_realign(plan):
     traffic(60)
 
     # Lane clocks at 2.5 times their rate fill every buffer behind the lockstep reads. The overflow comes a few
-    # codewords after an ALIGN, so that ALIGN is still in the buffers when lanes drop writes after the loss.
-    for ahead in (70, 72):
+    # codewords after an ALIGN, so that ALIGN is still in the buffers when lanes drop writes after the loss. The
+    # offsets from the start to that ALIGN were found by trying them at depths 16, 24 and 28.
+    latest = (13 * eb_depth() - 74) // 4
+    for ahead in (latest - 2, latest):
         align = case.next_align(case.here + ahead + 10)
         start = align - ahead
         traffic(1 << 20, until=start)
