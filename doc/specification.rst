@@ -511,7 +511,7 @@ and no earlier group is waiting to be read, ``pkt_valid`` for a beat is 1 after 
 cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last codeword or, for an
 end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its partner in the next
 group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive (DR-2). Cycles 0 to 14
-are used, so 2 cycles are left for wire stages. The testbench measures 13 cycles as the largest latency
+are used, so 2 cycles are left for wire stages. The testbench measures 14 cycles as the largest latency
 (``FIGURE first_beat_cycles``).
 
 
@@ -892,14 +892,17 @@ delivered must then be whole or end in an errored end, while a bit slip may also
      - exact, and eight counters against the model. Its activity gives power.
    * - ``throughput``
      - 35-codeword packets and control symbols from lane clocks at about twice line rate, held back by the backlog
-       seen at the port, ALIGN_SPACING 128
-     - exact, ``FIGURE cycles_per_group`` over at least 64 groups against the throughput bar, no overflow
+       seen at the port, ALIGN_SPACING 128, then 1,740 groups of ``D SOP D D SOP D D SOP`` at line rate (five beats
+       a group)
+     - exact, ``FIGURE cycles_per_group`` over at least 64 groups against the throughput bar, ALIGN_LOSS and every
+       lane's OVERFLOW at 0
    * - ``latency``
      - ten rounds of a packet whose first data codeword is on lane 7 after idle, an EOP in the group after the last
        full beat, an odd packet whose EOP comes a group later, a lone one-codeword packet on each lane in turn, and
-       mixed packets at line rate, with skew up to 4 codewords
-     - exact, ``FIGURE first_beat_cycles`` against the latency bound, and the worst latency from the first
-       contributing group for information
+       mixed packets at line rate, with skew up to 4 codewords, then eight groups after idle with an SOP on an odd
+       lane beside a data codeword or an SOP (``IDLE IDLE IDLE IDLE D SOP D D`` among them)
+     - exact, every beat against the latency bound, ``FIGURE first_beat_cycles`` as the worst, and the worst latency
+       from the first contributing group for information
    * - ``skew``
      - lanes spread over exactly ``EB_DEPTH``/3 codewords, lane clocks 100 ppm fast and slow in turn, lane 6 locking
        more than one alignment interval late, ALIGN_SPACING 64, 700 groups of random traffic with back-pressure, and
@@ -925,7 +928,8 @@ delivered must then be whole or end in an errored end, while a bit slip may also
      - random back-pressure at line rate, then ``pkt_ready`` held low from an empty buffer under 35-codeword packets and
        under 1- and 3-codeword packets, with control symbols and CRC-32 errors
      - first refusal with exactly 511 beats (516 held in all) or 31 end beats in the buffer, errored ends, packets
-       dropped whole, PKT_DISCARD, exact symbols throughout (DR-12)
+       dropped whole, PKT_DISCARD, exact symbols throughout (DR-12), and a directed stall of 36 one-codeword packets
+       followed by a four-codeword packet, which must be dropped whole
    * - ``reset_lane``
      - after three CRC-24 errors on lane 5, a 150 ns reset of lane 5 inside a 35-codeword packet, then a reset of
        lane 0 with only an SOP open, after which lane 0 sees an invalid header every 60 codewords for a while
@@ -939,6 +943,11 @@ delivered must then be whole or end in an errored end, while a bit slip may also
      - ``ahb_hresetn`` for three cycles during a read in flight, then a clear and a read behind it in the first cycle
        after release, and a write that another slave's ERROR cancels while ``ahb_hready`` is low, with back-pressure
      - exact, both transfers served, the cancelled write not started, other counters unchanged (DR-5)
+   * - ``realign``
+     - two bursts of lane clocks at 2.5 times their rate, each timed so that every buffer overflows a few codewords
+       after an ALIGN, with every data codeword tagged with its group and lane in bits 31:0
+     - every delivered codeword's tag in slot order, packets whole or ending in an errored end, CRC32_ERR at 0,
+       ALIGN_LOSS of 2
 
 Two counter rules are not checked directly. Saturation at 0xFFFF needs more events than a run of this length brings,
 and a clear cannot be placed in the same core cycle as an event from the ports. Instead, the clear amid CRC-24 errors
@@ -958,3 +967,10 @@ cycle after a read, so the bank multiplexers are plain ORs and no bank select ru
 macros and back. The read latency, the 16-cycle bound and the throughput are unchanged (``first_beat_cycles`` 13,
 ``cycles_per_group`` 4.016). A later RTL change needs a reason from a report, a review finding or a failing test,
 named in its commit.
+
+A second change mended three faults, each of which a testbench run above now fails on the frozen RTL (``latency``,
+``throughput``, ``stalls`` and ``realign``): a group with an SOP on an odd lane was compacted one lane per cycle, which broke the
+latency bound and the line rate, a packet's first beat was taken with one free descriptor, and a lane that dropped a
+write after the port left lockstep could align on an ALIGN written before the drop. Compaction, the packet buffer's
+full rule and the lane's search now work as the sections above describe (``first_beat_cycles`` 14,
+``cycles_per_group`` 4.016).
