@@ -32,14 +32,16 @@ set row [lmap value $row { ord::dbu_to_microns $value }]
 set_global_routing_region_adjustment $row -layer M6 -adjustment $::env(PARTITION_M6_ADJUSTMENT)
 puts "route layers: M6 over the partitions \[$row\] keeps $::env(PARTITION_M6_ADJUSTMENT) of its tracks"
 
-# On the 6:1 outline the global route at placement needed 24 to 50 of the router's extra
-# iterations to clear its overflow, and after the tree 30 left 8 edges over (run pcs_021). Its
-# timing repair may move the held registers, and the incremental routes after repair may leave
-# their few overflowed edges to the detailed router (flow/scripts/route.tcl).
+# The router may take 80 extra iterations, and the incremental routes after repair may leave
+# their few overflowed edges to the detailed router (flow/scripts/route.tcl). After the tree, 30
+# iterations left 8 edges over on the 6:1 outline (run pcs_021), and on the released outline 3
+# edges over by one track in the column above partition 2 at x 122.6 um (run pcs_029).
+set ::env(ROUTE_CONGESTION_ITERATIONS) 80
+set ::env(ROUTE_ALLOW_CONGESTION) 1
+
+# On the 6:1 outline timing repair may move the held registers.
 if { $::env(TOP_PLAN) ne "released" } {
-  set ::env(ROUTE_CONGESTION_ITERATIONS) 80
   set ::env(ROUTE_REPAIR_UNLOCKED) 1
-  set ::env(ROUTE_ALLOW_CONGESTION) 1
   # One M3 spacing violation stood from the detailed router's 21st iteration to its 60th, at up
   # to an hour an iteration (run pcs_026): end at 30 and route its nets again
   # (flow/scripts/detail_route.tcl).
