@@ -758,7 +758,9 @@ def run_latency(plan):
                  "I S D S D D I I | D E I I I I I I",
                  "I I I I I I S D | D D D D D D D S | D E I I I I I I",
                  "Y R C S D S E R | I I I I I I I I",
-                 "D S D D S D D S | D S D D S D D S | D E I I I I I I"):
+                 "D S D D S D D S | D S D D S D D S | D E I I I I I I",
+                 "I I I I I I S D | D S D D S D D S | D E I I I I I I",
+                 "I I I I I I S D | D S D D S D D S | D S D D S D D S | D E I I I I I I"):
         link.quiet(30)
         codeword_groups(case, text)
     case.measure = (first, case.here)
