@@ -121,6 +121,7 @@ module unimak_pcs
   logic [2:0]                  queue_free;
   logic [1:0]                  queue_alloc_index;
   logic                        alloc_valid;
+  logic                        alloc_close;
   logic                        alloc_filled;
   logic                        alloc_eop;
   logic [4:0]                  alloc_bytes;
@@ -531,6 +532,7 @@ module unimak_pcs
     .queue_free(queue_free),
     .queue_alloc_index(queue_alloc_index),
     .alloc_valid(alloc_valid),
+    .alloc_close(alloc_close),
     .alloc_filled(alloc_filled),
     .alloc_eop(alloc_eop),
     .alloc_bytes(alloc_bytes),
@@ -555,6 +557,7 @@ module unimak_pcs
     .queue_free(queue_free),
     .queue_alloc_index(queue_alloc_index),
     .alloc_valid(alloc_valid),
+    .alloc_close(alloc_close),
     .alloc_filled(alloc_filled),
     .alloc_eop(alloc_eop),
     .alloc_bytes(alloc_bytes),

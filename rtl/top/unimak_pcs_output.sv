@@ -11,6 +11,7 @@ module unimak_pcs_output
   output logic [2:0]   queue_free,
   output logic [1:0]   queue_alloc_index,
   input  logic         alloc_valid,
+  input  logic         alloc_close,
   input  logic         alloc_filled,
   input  logic         alloc_eop,
   input  logic [4:0]   alloc_bytes,
@@ -46,6 +47,10 @@ module unimak_pcs_output
   logic [2:0]              alloc_ptr;
   logic [2:0]              head_ptr;
   logic [1:0]              alloc_index;
+  logic [1:0]              close_index;
+  logic [DEPTH-1:0]        alloc_hit;
+  logic [DEPTH-1:0]        close_hit;
+  logic [DEPTH-1:0]        fill_hit;
   logic [1:0]              head_index;
   logic                    next_sop;
   logic                    head_ready;
@@ -61,6 +66,15 @@ module unimak_pcs_output
   assign queue_free = 3'(DEPTH) - (alloc_ptr - head_ptr);
   assign queue_alloc_index = alloc_index;
 
+  // A full beat may come with its packet's errored end, which takes the entry behind it.
+  assign close_index = alloc_index + 2'd1;
+
+  for (genvar index = 0; index < DEPTH; index++) begin : g_hit
+    assign alloc_hit[index] = alloc_valid & (alloc_index == 2'(index));
+    assign close_hit[index] = alloc_close & (close_index == 2'(index));
+    assign fill_hit[index] = fill_valid & (fill_index == 2'(index));
+  end
+
   assign head_ready = (alloc_ptr != head_ptr) & entry_ready[head_index];
   assign load = pkt_ready | ~pkt_valid;
   assign pop = load & head_ready;
@@ -72,10 +86,10 @@ module unimak_pcs_output
       head_ptr <= '0;
       next_sop <= 1'b1;
     end else begin
-      alloc_ptr <= alloc_ptr + {2'b00, alloc_valid};
+      alloc_ptr <= alloc_ptr + {2'b00, alloc_valid} + {2'b00, alloc_close};
       head_ptr <= head_ptr + {2'b00, pop};
       if (alloc_valid) begin
-        next_sop <= alloc_eop;
+        next_sop <= alloc_eop | alloc_close;
       end
     end
   end
@@ -86,9 +100,9 @@ module unimak_pcs_output
       entry_ready <= '0;
     end else begin
       for (int index = 0; index < DEPTH; index++) begin
-        if (alloc_valid & (alloc_index == 2'(index))) begin
+        if (alloc_hit[index]) begin
           entry_ready[index] <= alloc_filled;
-        end else if (fill_valid & (fill_index == 2'(index))) begin
+        end else if (close_hit[index] | fill_hit[index]) begin
           entry_ready[index] <= 1'b1;
         end
       end
@@ -97,10 +111,14 @@ module unimak_pcs_output
 
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (alloc_valid & (alloc_index == 2'(index))) begin
+      if (alloc_hit[index]) begin
         entry_sop[index] <= next_sop;
         entry_eop[index] <= alloc_eop;
         entry_bytes[index] <= alloc_bytes;
+      end else if (close_hit[index]) begin
+        entry_sop[index] <= 1'b0;
+        entry_eop[index] <= 1'b1;
+        entry_bytes[index] <= 5'd0;
       end
     end
   end
@@ -108,8 +126,10 @@ module unimak_pcs_output
   // an end beat's CRC flag may follow its entry by one cycle
   always_ff @(posedge clk) begin
     for (int index = 0; index < DEPTH; index++) begin
-      if (alloc_valid & (alloc_index == 2'(index))) begin
+      if (alloc_hit[index]) begin
         entry_crc_err[index] <= alloc_crc_err;
+      end else if (close_hit[index]) begin
+        entry_crc_err[index] <= 1'b1;
       end else if (patch_valid & (patch_index == 2'(index))) begin
         entry_crc_err[index] <= patch_crc_err;
       end
@@ -123,7 +143,7 @@ module unimak_pcs_output
     logic         data_clk;
     logic [127:0] beat;
 
-    assign data_write[index] = (alloc_valid & alloc_filled & (alloc_index == 2'(index))) | (fill_valid & (fill_index == 2'(index)));
+    assign data_write[index] = (alloc_hit[index] & alloc_filled) | close_hit[index] | fill_hit[index];
 
     unimak_clock_gate u_gate (
       .clk(clk),
@@ -133,7 +153,7 @@ module unimak_pcs_output
     );
 
     always_ff @(posedge data_clk) begin
-      beat <= (fill_valid & (fill_index == 2'(index))) ? fill_data : alloc_data;
+      beat <= fill_hit[index] ? fill_data : (alloc_data & {128{alloc_hit[index]}});
     end
 
     assign entry_data[index] = beat;

@@ -26,6 +26,7 @@ module unimak_pcs_pkt_buffer
   input  logic [2:0]   queue_free,
   input  logic [1:0]   queue_alloc_index,
   output logic         alloc_valid,
+  output logic         alloc_close,
   output logic         alloc_filled,
   output logic         alloc_eop,
   output logic [4:0]   alloc_bytes,
@@ -87,6 +88,8 @@ module unimak_pcs_pkt_buffer
   logic [1:0]                         entry_bytes;
   logic                               entry_crc_err;
   logic                               entry_check;
+  logic                               close_entry;
+  logic                               close_bypass;
   logic                               close_store;
   logic [8:0]                         push_addr;
   logic [1:0]                         push_bytes;
@@ -150,9 +153,6 @@ module unimak_pcs_pkt_buffer
   assign entry_bytes = entry_data ? (beat_half ? BYTES_8 : BYTES_16) : BYTES_0;
   assign entry_crc_err = cut | beat_error;
 
-  // The errored end that follows a taken full beat is stored behind it in the kept entries,
-  // dataless, and never goes straight to the output queue, which takes one entry a cycle.
-  assign close_store = take & beat_close;
 
   // An end beat's residue check comes a cycle after the beat, so its flag is written into the
   // output queue entry or descriptor one cycle later. Reads in that cycle take it directly.
@@ -183,6 +183,13 @@ module unimak_pcs_pkt_buffer
   assign bypass = entry & empty & (queue_free != 3'd0);
   assign store = entry & ~bypass;
 
+  // The errored end that follows a taken full beat goes straight to the output queue beside it
+  // when two entries are free there, so that the beats behind it need not take the longer way
+  // through the macros. Otherwise it is stored, dataless, in the kept entries.
+  assign close_entry = take & beat_close;
+  assign close_bypass = close_entry & bypass & (queue_free > 3'd1);
+  assign close_store = close_entry & ~close_bypass;
+
   // the rest of a refused packet is discarded up to its end beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -203,9 +210,9 @@ module unimak_pcs_pkt_buffer
       evt_pkt_end <= 1'b0;
     end else begin
       evt_pkt_discard <= {3'b000, refuse};
-      evt_pkt_err_end <= cut | (take & beat_error) | close_store;
+      evt_pkt_err_end <= cut | (take & beat_error) | close_entry;
       evt_crc32_err <= check_pending & check_bad;
-      evt_pkt_end <= (entry & entry_end) | close_store;
+      evt_pkt_end <= (entry & entry_end) | close_entry;
     end
   end
 
@@ -316,6 +323,7 @@ module unimak_pcs_pkt_buffer
 
   // one output queue entry per cycle, from the input stage or the fetch
   assign alloc_valid = bypass | fetch;
+  assign alloc_close = close_bypass;
   assign alloc_filled = bypass | fetch_dataless;
   assign alloc_eop = bypass ? entry_end : head_end;
   assign alloc_bytes = bypass ? bytes_value(entry_bytes) : bytes_value(head_bytes);
