@@ -39,15 +39,17 @@ puts "route layers: M6 over the partitions \[$row\] keeps $::env(PARTITION_M6_AD
 set ::env(ROUTE_CONGESTION_ITERATIONS) 80
 set ::env(ROUTE_ALLOW_CONGESTION) 1
 
-# On the 6:1 outline timing repair may move the held registers.
-if { $::env(TOP_PLAN) ne "released" } {
-  set ::env(ROUTE_REPAIR_UNLOCKED) 1
-  # One M3 spacing violation stood from the detailed router's 21st iteration to its 60th, at up
-  # to an hour an iteration (run pcs_026): end at 30 and route its nets again
-  # (flow/scripts/detail_route.tcl).
-  set ::env(ROUTE_END_ITERATION) 30
-  set ::env(ROUTE_VIOLATION_REPAIRS) 2
-  # Slew repair again after setup repair (flow/scripts/route.tcl): the routed database of run
-  # pcs_026 had 165 slew violations on its extraction and a 594 ps slew on its worst path.
-  set ::env(ROUTE_REDESIGN) 1
-}
+# Timing repair may move the held registers: it relocated one and stopped the stage (ODB-0359)
+# on the 6:1 outline (run pcs_021) and on the released outline (run pcs_029).
+set ::env(ROUTE_REPAIR_UNLOCKED) 1
+
+# One M3 spacing violation stood from the detailed router's 21st iteration to its 60th, at up
+# to an hour an iteration (run pcs_026): end at 30 and route its nets again
+# (flow/scripts/detail_route.tcl).
+set ::env(ROUTE_END_ITERATION) 30
+set ::env(ROUTE_VIOLATION_REPAIRS) 2
+
+# Slew repair again after setup repair (flow/scripts/route.tcl): the routed database of run
+# pcs_026 had 165 slew violations on its extraction and a 594 ps slew on its worst path, and
+# in run pcs_028 setup repair left 88, which the second repair brought to 1.
+set ::env(ROUTE_REDESIGN) 1
