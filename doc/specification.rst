@@ -414,9 +414,9 @@ The packet buffer holds 512 beats of 128 bits in eight ``fakeregfile_128x64`` ma
 entries. Each bank is a west macro for bits 63:0 and an east macro for bits 127:64. The buffer takes at most one write
 per cycle, is read once per cycle while the output can take a beat, and is bypassed when empty. A write holds one beat,
 or a lane pair's full beat and errored end (see `Compaction and beat format`_) as two entries. An errored end is a
-dataless entry, which is never written to or read from a macro. When such a pair reaches the empty buffer, the full
-beat can go straight to the output queue while the errored end is stored, and the errored end then leaves one cycle
-after the full beat. A descriptor queue of 32 entries beside the macros holds the address, byte count and CRC result
+dataless entry, which is never written to or read from a macro. When such a pair reaches the empty buffer, both go
+straight to the output queue in the same cycle, the errored end into the entry behind the full beat, if two of its
+entries are free. With one free, the errored end is stored and the beats behind it take the way through the macros. A descriptor queue of 32 entries beside the macros holds the address, byte count and CRC result
 of each end beat. The SRAM wrapper gates each macro's read and write clocks with its bank's enables, because the
 macro's Liberty charges each clock edge (DR-9).
 
@@ -500,19 +500,19 @@ pointer leaves the second synchronizer stage. That edge is cycle 0 of the latenc
      - compaction, one lane pair per cycle, lanes 2k and 2k + 1 into the beat register in cycle 8 + k
    * - 9 to 12
      - packet buffer write or bypass into the output queue, for lane pair k in cycle 9 + k
-   * - 10 to 14
-     - ``pkt_*`` output register, for lane pair k in cycle 10 + k, and one cycle later for an errored end that
-       shares its lane pair with a full beat
-   * - 15 to 16
+   * - 10 to 15
+     - ``pkt_*`` output register, one beat a cycle: lane pair k in cycle 10 + k, one cycle later for each errored end
+       that shares a lane pair with a full beat at or before pair k (two at most)
+   * - 16
      - margin for wire stages found at placement
 
 With the packet buffer empty and ``pkt_ready`` held at 1, for a group that becomes readable while the port is aligned
 and no earlier group is waiting to be read, ``pkt_valid`` for a beat is 1 after core edge 16 at the latest, counted from
 cycle 0 of the group that completes the beat. A beat is completed by the group that brings its last codeword or, for an
 end beat, its EOP or the SOP that ends it. A lone codeword that opens a beat therefore waits for its partner in the next
-group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive (DR-2). Cycles 0 to 14
-are used, so 2 cycles are left for wire stages. The testbench measures 14 cycles as the largest latency
-(``FIGURE first_beat_cycles``).
+group, and the beat is timed from that group, because a beat cannot leave before its bytes arrive (DR-2). Cycles 0 to 15
+are used, so 1 cycle is left for wire stages. The testbench measures 15 cycles as the largest latency
+(``FIGURE first_beat_cycles``), for the second errored end of ``D SOP D D SOP D D SOP`` with a half beat pending.
 
 
 Throughput
@@ -972,5 +972,5 @@ A second change mended three faults, each of which a testbench run above now fai
 ``throughput``, ``stalls`` and ``realign``): a group with an SOP on an odd lane was compacted one lane per cycle, which broke the
 latency bound and the line rate, a packet's first beat was taken with one free descriptor, and a lane that dropped a
 write after the port left lockstep could align on an ALIGN written before the drop. Compaction, the packet buffer's
-full rule and the lane's search now work as the sections above describe (``first_beat_cycles`` 14,
+full rule and the lane's search now work as the sections above describe (``first_beat_cycles`` 15,
 ``cycles_per_group`` 4.016).
