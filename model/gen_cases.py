@@ -761,6 +761,12 @@ def run_latency(plan):
                  "D S D D S D D S | D S D D S D D S | D E I I I I I I"):
         link.quiet(30)
         codeword_groups(case, text)
+
+    # an EOP on each lane in turn, then idles up to an SOP on lane 7 of the same group
+    for lane in range(um.LANES - 1):
+        link.quiet(30)
+        closing = " ".join(["D"] * lane + ["E"] + ["I"] * (um.LANES - 2 - lane) + ["S"])
+        codeword_groups(case, f"I I I I I I S D | {closing} | D E I I I I I I")
     case.measure = (first, case.here)
     stop = case.quiet_reads(3)
     for address in (um.REG_PKT_COUNT, um.REG_DELIM_ERR, um.REG_CRC32_ERR):
