@@ -33,6 +33,7 @@ OP_READ = 0x10
 OP_WRITE = 0x11
 OP_BAD_ACCESS = 0x12
 OP_PAIR = 0x13
+OP_AHB_IDLE = 0x14
 OP_CLEAR_MARK = 0x15
 OP_SUM_CHECK = 0x16
 OP_HEAD_POLL = 0x17
@@ -1005,8 +1006,15 @@ def run_errors(plan):
     random_traffic(case, 30, max_symbols=3, symbol_rate=0.05, crc_bad=0.1)
 
     # every counter, exactly
-    stop = case.quiet_reads(63)
-    for address in sorted(um.Counters().registers()):
+    registers = sorted(um.Counters().registers())
+    stop = case.quiet_reads(8 + 2 * len(registers))
+    for address in registers:
+        case.read_model(stop, address)
+
+    # Read every counter again, four AHB cycles later in its phase. Those are 17 core cycles, an odd count, so a count
+    # that changes without events shows in one of the two reads.
+    case.op(OP_AHB_IDLE, c=4)
+    for address in registers:
         case.read_model(stop, address)
     case.end_reads()
 
