@@ -33,6 +33,7 @@ OP_READ = 0x10
 OP_WRITE = 0x11
 OP_BAD_ACCESS = 0x12
 OP_PAIR = 0x13
+OP_AHB_IDLE = 0x14
 OP_CLEAR_MARK = 0x15
 OP_SUM_CHECK = 0x16
 OP_HEAD_POLL = 0x17
@@ -763,6 +764,12 @@ def run_latency(plan):
                  "I I I I I I S D | D S D D S D D S | D S D D S D D S | D E I I I I I I"):
         link.quiet(30)
         codeword_groups(case, text)
+
+    # an EOP on each lane in turn, then idles up to an SOP on lane 7 of the same group
+    for lane in range(um.LANES - 1):
+        link.quiet(30)
+        closing = " ".join(["D"] * lane + ["E"] + ["I"] * (um.LANES - 2 - lane) + ["S"])
+        codeword_groups(case, f"I I I I I I S D | {closing} | D E I I I I I I")
     case.measure = (first, case.here)
     stop = case.quiet_reads(3)
     for address in (um.REG_PKT_COUNT, um.REG_DELIM_ERR, um.REG_CRC32_ERR):
@@ -1001,8 +1008,15 @@ def run_errors(plan):
     random_traffic(case, 30, max_symbols=3, symbol_rate=0.05, crc_bad=0.1)
 
     # every counter, exactly
-    stop = case.quiet_reads(63)
-    for address in sorted(um.Counters().registers()):
+    registers = sorted(um.Counters().registers())
+    stop = case.quiet_reads(8 + 2 * len(registers))
+    for address in registers:
+        case.read_model(stop, address)
+
+    # Read every counter again, four AHB cycles later in its phase. Those are 17 core cycles, an odd count, so a count
+    # that changes without events shows in one of the two reads.
+    case.op(OP_AHB_IDLE, c=4)
+    for address in registers:
         case.read_model(stop, address)
     case.end_reads()
 
