@@ -899,8 +899,10 @@ delivered must then be whole or end in an errored end, while a bit slip may also
    * - ``latency``
      - ten rounds of a packet whose first data codeword is on lane 7 after idle, an EOP in the group after the last
        full beat, an odd packet whose EOP comes a group later, a lone one-codeword packet on each lane in turn, and
-       mixed packets at line rate, with skew up to 4 codewords, then eight groups after idle with an SOP on an odd
-       lane beside a data codeword or an SOP (``IDLE IDLE IDLE IDLE D SOP D D`` among them)
+       mixed packets at line rate, with skew up to 4 codewords, then groups after idle with an SOP on an odd lane
+       beside a data codeword or an SOP (``IDLE IDLE IDLE IDLE D SOP D D`` and ``D SOP D D SOP D D SOP`` with a half
+       beat pending among them), and seven groups in which a packet ends on one of lanes 0 to 6 and an SOP follows
+       on lane 7
      - exact, every beat against the latency bound, ``FIGURE first_beat_cycles`` as the worst, and the worst latency
        from the first contributing group for information
    * - ``skew``
@@ -919,8 +921,8 @@ delivered must then be whole or end in an errored end, while a bit slip may also
      - register accesses before any lane is up, CRC-32 errors, bad CRC-24 symbols, reserved types, a damaged ALIGN,
        data outside packets, every delimiter error (packets cut after 1, 2 and 4 codewords among them), control
        codewords and invalid headers inside packets, a wrong seed
-     - exact, every counter against the model, a clear amid CRC-24 errors, write to clear, a read behind a write,
-       ERROR for other than word transfers (DR-11)
+     - exact, every counter against the model and read again 17 core cycles later, a clear amid CRC-24 errors,
+       write to clear, a read behind a write, ERROR for other than word transfers (DR-11)
    * - ``csym``
      - bursts of eight and seven control symbols a group, some with a bad CRC-24
      - exact beats, symbols dropped from lane 7 down, CSYM_DROP against the drops seen at the port (DR-11)
