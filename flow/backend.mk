@@ -76,9 +76,12 @@ pcs-route: pcs-cts
 # extraction and repairs slew only: the port budgets count from the register nearest the mean
 # clock arrival, which the constraints pick when a round reads them, and in run pcs_019 a hold
 # repair made before the balance put a 122 ps delay cell on pkt_ready that its setup then missed
-# by 13.3 ps. The second round repairs setup and hold on the balanced tree. The buffers that a
-# round inserts are timed as bare pins, so the third round repairs setup by sizing only, and
-# gives repeaters to the long wires that the second round's buffers made.
+# by 13.3 ps. The second round repairs setup and hold on the balanced tree, and the third round
+# again on the second's extraction, and gives repeaters to the long wires that the second
+# round's buffers made. The nets that a round edits are timed as bare pins, so the third round
+# keeps 40 ps: in run pcs_029 the second round's repair ended at +5 ps on its own timing and its
+# extraction read -30.2 ps (u_output.head_ptr to pkt_data, through a select tree whose last
+# buffers had 186 and 223 ps of slew), where sizing alone changed two cells.
 PCS_ECO = $(filter-out ECO_REROUTE_LIMIT=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 ECO_PARTITION_HOLD_MARGIN=15
 PCS_ECO_INPUTS = $(PCS_VIEW_FILES) flow/scripts/eco.tcl flow/unimak_pcs/route_layers.tcl \
   flow/unimak_pcs/eco_constraints.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL)
@@ -97,7 +100,7 @@ pcs-eco2: pcs-eco
 pcs-eco3: pcs-eco2
 	$(STAGE) $(PCS)/5_eco3.hash $(PCS)/5_eco3.odb -- $(PCS)/5_eco2.odb $(PCS_ECO_INPUTS) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco3) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(PCS_ECO) ECO_SETUP_MARGIN=5 ECO_SETUP_MOVES=sizing ECO_INPUT=5_eco2.odb ECO_OUTPUT=5_eco3.odb \
+	  $(PCS_ECO) ECO_SETUP_MARGIN=40 ECO_INPUT=5_eco2.odb ECO_OUTPUT=5_eco3.odb \
 	  ECO_TRUNK_BALANCE=0
 
 # the partition's abstract with its M5 obstruction back, once routing is done
