@@ -4,7 +4,7 @@ Unimak-PCS design review
 
 Before design work began, the plan was worked through with concrete cases and its budgets were recomputed. The fixed
 plan was then checked again in the same way. DR-1 to DR-11 come from the first pass and DR-12 and DR-13 from the
-second. DR-14 was found by the top's first route (run pcs_007). DR-15 to DR-20 come from the same kind of review of the revised floorplan and core clock plan, which DR-14 made necessary, and DR-21 to DR-27 from a review of the 6:1 outline after its first four placements did not route. The fixes are part of *Unimak-PCS specification*. The runs named below are the testbench runs listed in its
+second. DR-14 was found by the top's first route (run pcs_007). DR-15 to DR-20 come from the same kind of review of the revised floorplan and core clock plan, which DR-14 made necessary, and DR-21 to DR-27 from a review of the 6:1 outline after its first four placements did not route. DR-28 comes from the same kind of review of the change that compacts every group one lane pair per cycle. The fixes are part of *Unimak-PCS specification*. The runs named below are the testbench runs listed in its
 section "Verification".
 
 .. list-table::
@@ -233,3 +233,11 @@ section "Verification".
        centre cut from 757 to 625 nets (run pcs_025).
      - locked testbench's latency and throughput runs on the arrangement's RTL (``first_beat_cycles`` 13,
        ``cycles_per_group`` 4.016)
+   * - DR-28
+     - The group ``D SOP D D SOP D D SOP`` with a half beat pending reaches an empty buffer. The first lane pair's full
+       beat goes straight to the output queue and its errored end is stored, so the group's later beats take the
+       way through the macros, and the last errored end is valid 17 core cycles after its group.
+     - serious
+     - A full beat and the errored end after it go into the output queue together when two of its entries are free.
+     - ``latency`` run, with that group once and twice after a group that leaves the half beat
+       (``first_beat_cycles`` 15)

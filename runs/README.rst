@@ -365,6 +365,16 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0 (80 iterations)
      - 0
      -
+   * - pcs_029_clean_build_compaction.rst
+     - both
+     - f085651, 8e1c363, a2c49b4, 23420e1
+     - top ECO round 3 (running when recorded); partition routed
+     - -30.2 (ECO round 2's extraction)
+     -
+     - +5.0 (FF)
+     - 0 (11 extra iterations)
+     - 0
+     -
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the

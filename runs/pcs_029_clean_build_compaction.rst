@@ -83,3 +83,85 @@ at SS on its estimate (15 endpoints, -25.9 ps in all), the tree 0 failing endpoi
      116.7 ps at SS before the ECO's trunk balance
    detailed route: 19,561 violations after the first pass, 0 after the ninth (29 min 30 s, 8 threads);
      no repair round ran
+
+Top ECO
+-------
+
+Each figure is the ECO's own, on the extraction of the database before or after the round.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Edits
+     - Setup, worst (ps, SS)
+     - Hold, worst (ps, FF)
+     - Slew pins
+     - Nets rerouted (touched, moved by the router)
+   * - routed database
+     -
+     - -16.5
+     - -2.9
+     - 12
+     -
+   * - 1: trunk balance (taps 353.1 to 392.1 ps at SS, 10 delay buffers of 20.3 ps), slew repair
+     - 1 resized, buffers for slew
+     - -52.1
+     - +0.6
+     - 0
+     - 158 (53, 105)
+   * - 2: setup and hold (5 ps margin)
+     - 21 resized, 11 hold buffers
+     - -30.2
+     - +5.0
+     - 0
+     - 70 (56, 16)
+   * - 3, sizing only (commit a2c49b4)
+     - 2 threshold-voltage swaps
+     - stopped
+     -
+     -
+     - 5 (0, 5)
+
+The trunk's taps spread 39 ps at SS after the first round's balance (pcs_020: 95 ps). The second round's repair ended
+at +5.0 ps on its own timing, and its extraction read -30.2 ps on this path:
+
+.. code-block:: text
+
+   u_output.head_ptr[0]$_SDFF_PN0_/QN (SDFHx4)     fanout 9    93.7 ps   489.9
+   place14164/Y (BUFx5)                            fanout 14   65.6 ps   555.5
+   load_slew15782/Y (BUFx6f)                       fanout 15   50.4 ps   605.9   slew 124.1
+   place14163/Y (BUFx5)                            fanout 20  196.4 ps   802.3   slew 109.5
+   place14162/Y (BUFx3)                            fanout 31  155.8 ps   958.0   slew 186.3
+   _29523_/Y (AO21x1)                                         181.9 ps  1139.9   slew 222.8
+   u_output.pkt_data[21]$_DFF_P_/D                                      1233.8   slack -30.2
+
+The select of the output queue's four entries drives the multiplexer of every output bit, and the tree that the
+repairs built for it ends in two stages of 186 and 223 ps of slew. The third round, by sizing only, swapped
+``_29523_`` and ``place14162`` to SLVT and then stopped on its own check: the incremental global route had taken up
+the wires of the five nets on the two cells, no net counted as touched, so the detailed router did not run, and the
+nets were left unrouted (``eco: no net to route``, then ``nets left unrouted``). The third round now repairs with
+every move and a 40 ps margin, which covers the 35 ps by which the second round's edited nets, timed as bare pins,
+read better than their extraction (commit 23420e1, a change of the round's command only, so the first two rounds
+were kept). The mend of ``flow/scripts/eco.tcl`` for a round of swaps alone is not made.
+
+Not run or not ended
+--------------------
+
+When this record was committed the third ECO round of commit 23420e1 was running. The top's final database, the
+sign-off runs of both levels, the project's own scripts (floorplan check, four-state and scan shift simulations,
+Gray-bus report, flat timing, port budgets, lane pin table), the layout pictures and the hand-off had not run on this
+RTL. The lane pin table and the floorplan check fail on the released outline by its known figures (see the pending
+list). The function checks ran separately on commit e1531f8 (lock, design, bench, coverage and mutants on both
+levels): all pass, with the top at 99.3% of lines, 97.7% of branches, 27 of 30 mutants and 17 of 20 control
+mutants, and the partition at 100%, 98.7%, 26 of 30 and 19 of 20; ``first_beat_cycles`` 15 and ``cycles_per_group``
+4.016.
+
+Review of the change
+--------------------
+
+Working the change through by hand and in a trial bench found the fault that aaf3a3c mends (the six-beat example at
+17 cycles). No other fault was found in the two-beat pairs (every lane kind against every packet state), the full
+rule with the new flag, refusal and skipping, the descriptor head, the CRC and counter events, or the purge at depth
+28. Not checked: the purge at depths 16 and 24 by simulation, a purge set in the cycle of a start decision, resets
+during a purge, and the flag under a directed descriptor or data stall.

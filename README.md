@@ -17,35 +17,31 @@ logic along the north edge. The die is 428.544 x 75.060 um.
 
 The routed lane partition, 42.048 x 57.780 um (runs lane_003 and pcs_020).
 
-The design is **not signed off**. The default build is now the 6:1 outline at 52% (428.544 x 71.280 um, 6.01:1,
-top region 52.2% full), with every lane's ports at one offset in its segment (22.860 to 31.260 um, DR-26). Its
-clean `make signoff` routes globally with 0 overflowed edges after the clock tree (runs pcs_026 to pcs_028). Run
-pcs_027 stopped at one detailed-route violation beside a VDD via stack; the route stage now ends the detailed router
-at its 30th iteration and repairs what is left in a session of its own (commit 5f0b498). Run pcs_028, the clean build
-of commit 237b03c on a new machine, routed the top with 0 violations after 20 passes, its first clean-run route of
-the 6:1 outline, and was in its third ECO round when this state was committed: on the first round's extraction the routed
-top reads -135.3 ps setup at SS and -52.3 ps hold at FF, with 111 slew violations; after the first round's trunk
-balance and slew repair -200.5 ps setup and -38.5 ps hold; after the second round's setup and hold repair -122.4 ps
-setup, -13.5 ps hold, 8 slew and 1 capacitance violations. The third round repairs by sizing only, which cannot
-recover 122 ps, so the 6:1 outline does not close timing with this flow. On its
-global-route database the top's setup reads -106.4 ps at SS on the estimate after the route stage's repair, and hold
-delay cells with more than 100 ps of hold slack stand on the worst setup paths (run pcs_028's record). No ECO'd top database and no sign-off verdict of the 6:1 outline exist yet. The figures below are those of release 1.2 (run pcs_020), on the
-released 5.71:1 outline, which `make TOP_PLAN=released signoff` still builds. There the partition signs off and the
-top passes every sign-off check except its die-area goal.
+The design is **not signed off**. The RTL now carries three mends and the constraints one (commits 07c2495 to
+aaf3a3c and 041ddc4): every group is compacted one lane pair per cycle, so the 16-cycle latency bound and the line
+rate hold for any group content (a full beat and the errored end after it go into the packet buffer, and into the
+empty output queue, in one write); a packet's first beat needs two free descriptors; a lane whose buffer dropped a
+write empties it before it takes part in an alignment again; and the AHB request and its held address and write flag
+are bounded at 600 ps. Each mend has a testbench run that fails on the RTL before it (run pcs_029's record). The
+default build is the released 5.71:1 outline again (`TOP_PLAN=released`), because the 6:1 outline misses setup by
+122.4 ps after its second ECO round (run pcs_028); `make TOP_PLAN=6to1 ...` still builds it.
 
-How the 6:1 outline was made to route is in `runs/`: the cut table of the 6:1 placement (run pcs_021) showed the
-control-symbol queue at the die's west end and its buses along the west band. Three arrangements were tried against
-it, each judged at global route: the queues placed in the teeth beside the centre (runs pcs_022 and pcs_023, 6,968 and
-2,699 overflowed edges), two more rows in the band (run pcs_024, 10,378) and, on a branch of the RTL, each half's
-codewords sent to the centre two per cycle (run pcs_025, 0 overflowed edges and 625 nets across the centre cut against
-757). The 6:1 outline itself routes globally once the route stage's router may take 80 extra iterations (run
-pcs_021), and it needs no RTL change, so it is the default. Its route stage also needed the held registers free during
-timing repair (ODB-0359) and the incremental routes after repair allowed to leave their few overflowed edges to the
-detailed router (GRT-0116); both are in `flow/scripts/route.tcl` for the top's 6:1 outline only.
+Run pcs_029 is the clean `make signoff` of this RTL. The partition routes with 0 violations (+83.3 ps setup at SS,
++7.4 ps hold at FF on its ECO's extraction). The top routes with 0 overflowed edges and 0 router violations; on the
+ECO's extractions it reads -16.5 ps setup at SS and -2.9 ps hold at FF before any edit, -52.1 ps and +0.6 ps after
+the first round's trunk balance, and -30.2 ps and +5.0 ps after the second round. The third round, which now repairs
+with every move and a 40 ps margin (commit 23420e1), was running when this state was committed, so no final
+database and no sign-off verdict of this RTL exist yet. The figures of the table below that name run pcs_020 are those
+of release 1.2, on the RTL before these mends.
+
+The 6:1 outline's runs are in `runs/` (pcs_021 to pcs_028): three arrangements were tried against its congestion,
+each judged at global route, and the outline itself routes once the route stage's router may take 80 extra
+iterations, but its routed top does not close setup with this flow.
 
 ## Targets and results
 
-Figures are from run pcs_020 (release 1.2, the 5.71:1 outline) at the SS corner unless stated: the `make signoff` of a clean clone whose build started
+Figures are from run pcs_020 (release 1.2, the 5.71:1 outline, RTL before the mends of run pcs_029), except the
+rows that name run pcs_029 or the bench, at the SS corner unless stated: the `make signoff` of a clean clone whose build started
 empty at commit 8d32034 and was started again at commit 1bf986c, which changed only the ECO script (its record gives
 which stages ran again). Every stage of that build has the inputs of a clean build of 1bf986c. Runs are recorded in
 `runs/`. "Own" marks the project's scripts, run by the same `make signoff`. "Est." marks a figure that rests on the
@@ -67,9 +63,9 @@ SRAM's typical-only Liberty.
 | channels, SRAM columns | at most 12 um | 11.52 um between partitions, partitions 3 and 4 abut (own floorplan check) | pcs_020 |
 | static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.187%; top 1.39% (9.75 mV), worst rail (sign-off) | pcs_020 |
 | scan chains | at most 300 flops | partition 10 chains, longest 269; top 98 chains, longest 298, every scan port buffered; shift simulation passes on both final netlists (own) | pcs_020 |
-| throughput | one group per 6.9 core cycles | 4.016 core cycles per group | bench, run throughput |
-| latency | at most 16 core cycles | 13 core cycles | bench, run latency |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 90% of mutants, 100% of control mutants; top 99.3% / 98.5%, 26 of 30 mutants and 18 of 20 control mutants (sign-off coverage and mutants) | pcs_020 |
+| throughput | one group per 6.9 core cycles | 4.016 core cycles per group; 1,740 groups of `D SOP D D SOP D D SOP` at line rate with no overflow | bench at e1531f8, run throughput |
+| latency | at most 16 core cycles | 15 core cycles, every beat checked | bench at e1531f8, run latency |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 26 of 30 mutants and 19 of 20 control mutants; top 99.3% / 97.7%, 27 of 30 and 17 of 20 (sign-off coverage and mutants on the RTL and testbench of e1531f8) | pcs_029 |
 | power (workload, TT) | | partition 1.646 mW; top 38.26 mW with the eight partitions (sign-off, est.) | pcs_020 |
 | north-edge ports | budgets of the interface at SS and FF | every group meets setup and hold at SS and FF against its own registers' mean; worst `csym_*` +7.0 ps and `pkt_*` +23.3 ps at SS (own, `doc/port_budgets.rst`); sign-off's port checks pass | pcs_020 |
 | sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (26 checks, 27 with `--release`); top SIGNOFF OPEN: 27 checks pass (among them slack, electrical, drc, lvs, ir, clocks, levels, routing, equiv, gatesim, crossings, macros and power), the die-area goal is open | pcs_020 |
@@ -77,48 +73,38 @@ SRAM's typical-only Liberty.
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of both levels with `EB_DEPTH` = 28 (frozen
-at commit 7675657, with one change for the floorplan, see the specification's "RTL freeze"), the self-checking
-testbench (coverage and mutants in CI), constraints of both levels in both modes, the partition from RTL to GDS and
-views with SIGNOFF PASS, the top from RTL to GDS on the SRAM-column floorplan with the scripted core clock trunk, its
-timing at every corner and mode, slew, IR drop, clocks and north-edge port budgets (run pcs_020), the ECO stage at
-both levels (three rounds at the top, each on the extraction of the one before), the hand-off (`make handoff`, built
-from run pcs_020), and the project's own checks. CI (`make ci`) passes on a clean clone of commit f47004d
-(10 passed, 0 failed, started with an empty HOME).
+at commit 7675657, with the changes that the specification's "RTL freeze" names), the self-checking testbench with
+twelve runs (coverage and mutants in CI), constraints of both levels in both modes, the partition from RTL to GDS and
+views (SIGNOFF PASS in run pcs_020, routed again in run pcs_029), the top from RTL to GDS on the SRAM-column
+floorplan with the scripted core clock trunk (run pcs_020), the ECO stage at both levels, the hand-off (`make
+handoff`, built from run pcs_020), and the project's own checks. CI (`make ci`) was started on a clean clone of commit
+23420e1 with an empty HOME when this state was committed; the last CI that passed is that of commit f47004d (10
+passed, 0 failed).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-* The 6:1 outline is not signed off. Run pcs_028 (clean build of commit 237b03c) routed the top with 0 violations
-  and was in its third ECO round when this state was committed (after the second: -122.4 ps setup, -13.5 ps
-  hold); the ECO's third round, the final database, both
-  sign-off runs and the project's own scripts have not run to their end on the 6:1 outline, except the floorplan check, which passes aspect
-  (6.012:1), starting utilization (52.2%), channels and pitch segments on run pcs_026's tree database.
-* The 6:1 outline's timing: on run pcs_028's global-route database, setup at SS reads -106.4 ps (TNS -1,634.9 ps) on
-  the estimate after the route stage's repair, and the core clock's skew 208.4 ps before the ECO's trunk balance. Its
-  routed database reads -135.3 ps setup at SS, -52.3 ps hold at FF (a scan connection between two clock gates) and
-  111 slew violations on the ECO's extraction before any ECO edit (run pcs_026: -185.6 ps, -43.5 ps at SS, 165). Two causes were found: slew left after setup repair (88 violations in run pcs_028, now repaired in the
-  stage, commit 53cf865) and hold delay cells with more than 100 ps of hold slack on the worst setup paths, put there
-  by the route stage's own hold repair: taking them out moved setup from -120.7 to -74.8 ps on a placement estimate
-  of that database, in a one-off session; no flow change for them has been kept.
-* The route stage's repair rounds did not run in run pcs_028 (no violation was left). The cell-moving round has run
-  only on a forced partition case with 2,554 violations, where it
-  stopped on its own check; the rip-up round in its own session cleared 546 violations on the partition (run pcs_028's
-  record).
-* The released outline (run pcs_020) stays OPEN on its die-area goal (32,166.5 um2 against 31,000 um2).
-* The ECO's second round still reroutes about 200 untouched nets by the detailed router's own rip-up (run eco_002).
-  The change that keeps the wires of nets on threshold-voltage-swapped cells (commit 6916b13) came after run pcs_026
-  started, and has run on round 2 of run pcs_020 only.
+* Sign-off of the mended RTL (run pcs_029): the top's third ECO round, its final database, both sign-off runs and the
+  project's own scripts had not run to their end when this state was committed. After the second round the top reads
+  -30.2 ps setup at SS (u_output.head_ptr[0] to pkt_data[21], through the output queue's select buffer tree, whose
+  last two stages had 186 and 223 ps of slew) and +5.0 ps hold at FF.
+* The ECO's sizing-only round stops when its only edits are threshold-voltage swaps: the incremental global route
+  takes up the wires of their nets, and with no touched net the router does not run (run pcs_029, five nets). The
+  third round no longer repairs by sizing only, so the flow does not reach that case now; `flow/scripts/eco.tcl`
+  is not yet mended for it.
+* The 6:1 outline misses setup by 122.4 ps after its second ECO round (run pcs_028), so it is not the default build.
+* The released outline stays OPEN on its die-area goal (32,166.5 um2 against 31,000 um2), its starting utilization
+  (45.3%) and aspect ratio (5.71:1), and the lane pin table fails on it (lanes 4 to 7 stand 11.520 um west of lanes 0
+  to 3 in their segments), so `make handoff` stops there on that layout.
+* The ECO's second round reroutes nets that its edits did not touch, by the detailed router's own rip-up (105 and 16
+  of them in the first and second rounds of run pcs_029).
 
-The lane pin table now checks every lane port's offset against lane 0's, and it fails on the release 1.2 layout
-(lanes 4 to 7 11.520 um west), so `make handoff` stops there on that layout. The Gray-bus report no longer prints
-its 11,000 warnings of a 'NULL' net: they came from its own lookup of driver pins without a net (commit e3e75f6).
-
-Weaknesses: the 6:1 outline's setup repair after the global route starts 178 ps short and ends within the stage's
-40 ps margin only on the estimate; after the second slew repair, hold repair and legalization it reads -106.4 ps
-(run pcs_028). Which of these three steps took the most was not measured, and why the stage's hold repair leaves
-hold cells with more than 100 ps of hold slack was not found. The thin margins of release 1.2 (setup
-+4.2 ps, hold +5.8 ps) are not yet known on the new outline.
-
-The sign-off command `signoff` is the project's sign-off and is not modified or wrapped. No `tool:` item is open.
+Weaknesses: the `realign` run cannot see from the ports that a lane dropped a write after the port left lockstep,
+so a change of read timing could let it pass without that case (on the RTL before the mend it failed at overflow
+positions 68 to 72 of depth 28, and at depths 16 and 24 in trial copies). Its loss closed no packet with data, so the
+errored end after a realignment loss is not exercised there. The purge's margin (a codeword written before a drop
+needs 13 or more pops to reach the head unstale) was derived at depth 28 only. The top's `cw_csym_err` port is wired
+from the partitions and read by nothing, which leaves lane mutant 6 uncatchable from the ports. Mutant survivors:
+top 13, 16, 29, 106, 109, 110; partition 5, 6, 24, 26, 105.
 
 ## Release 1.2
 
@@ -148,7 +134,7 @@ project's sign-off: its checks are not repeated here.
 | `make pcs-final` | the top through clock tree, routing, GDS, on the partition's views |
 | `make sram-pin-access`, `make pictures` | the SRAM pin access check; the layout pictures in `doc/images` |
 | `make handoff`, `make port-budgets`, `make lane-pins` | from the routed build as it stands (`BUILD=` may name a kept one): the hand-off views and the Gray-bus report in `build/handoff`, the north-edge port budget table and the lane pin table in `doc/` |
-| `make TOP_PLAN=released ...` | the released 5.71:1 outline of release 1.2 in place of the default 6:1 outline (`flow/unimak_pcs/config.mk` lists the plans) |
+| `make TOP_PLAN=6to1 ...` | the 6:1 outline at 52% in place of the default released 5.71:1 outline (`flow/unimak_pcs/config.mk` lists the plans) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the partition and then on the top, beside the project's own scripts on the routed databases |
 
 Build products go to `build/`, which you may link to a cache folder. The layout:
