@@ -77,9 +77,8 @@ at commit 7675657, with the changes that the specification's "RTL freeze" names)
 twelve runs (coverage and mutants in CI), constraints of both levels in both modes, the partition from RTL to GDS and
 views (SIGNOFF PASS in run pcs_020, routed again in run pcs_029), the top from RTL to GDS on the SRAM-column
 floorplan with the scripted core clock trunk (run pcs_020), the ECO stage at both levels, the hand-off (`make
-handoff`, built from run pcs_020), and the project's own checks. CI (`make ci`) was started on a clean clone of commit
-23420e1 with an empty HOME when this state was committed; the last CI that passed is that of commit f47004d (10
-passed, 0 failed).
+handoff`, built from run pcs_020), and the project's own checks. CI (`make ci`) passes on a clean clone of commit
+23420e1 (10 passed, 0 failed, started with an empty HOME).
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
