@@ -368,10 +368,10 @@ run with its diagnosis and fix is in the file named in the first column.
    * - pcs_029_clean_build_compaction.rst
      - both
      - f085651, 8e1c363, a2c49b4, 23420e1
-     - top ECO round 3 (running when recorded); partition routed
-     - -30.2 (ECO round 2's extraction)
+     - top final database after three ECO rounds (sign-off runs not ended when recorded); partition routed
+     - +40.7 (ECO round 3's extraction; -30.2 after round 2)
      -
-     - +5.0 (FF)
+     - +5.2 (FF)
      - 0 (11 extra iterations)
      - 0
      -

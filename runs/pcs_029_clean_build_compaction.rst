@@ -122,6 +122,12 @@ Each figure is the ECO's own, on the extraction of the database before or after 
      -
      -
      - 5 (0, 5)
+   * - 3: setup and hold with every move (40 ps margin, commit 23420e1)
+     - 1 added, 51 resized
+     - +40.7
+     - +5.2
+     - 0
+     - 300 (59, 241)
 
 The trunk's taps spread 39 ps at SS after the first round's balance (pcs_020: 95 ps). The second round's repair ended
 at +5.0 ps on its own timing, and its extraction read -30.2 ps on this path:
@@ -148,10 +154,11 @@ were kept). The mend of ``flow/scripts/eco.tcl`` for a round of swaps alone is n
 Not run or not ended
 --------------------
 
-When this record was committed the third ECO round of commit 23420e1 was running. The top's final database, the
-sign-off runs of both levels, the project's own scripts (floorplan check, four-state and scan shift simulations,
-Gray-bus report, flat timing, port budgets, lane pin table), the layout pictures and the hand-off had not run on this
-RTL. The lane pin table and the floorplan check fail on the released outline by its known figures (see the pending
+The third ECO round of commit 23420e1 took 1,465 s and ends at +40.7 ps setup at SS and +5.2 ps hold at FF on its
+own extraction, with 0 slew violations; the top's final database and GDS followed. When this record was committed the
+sign-off runs of both levels had just started, and their verdicts, the project's own scripts (floorplan check, four-state and scan shift simulations,
+Gray-bus report, flat timing, port budgets, lane pin table), the layout pictures and the hand-off were not yet known or
+had not run on this RTL. The lane pin table and the floorplan check fail on the released outline by its known figures (see the pending
 list). The function checks ran separately on commit e1531f8 (lock, design, bench, coverage and mutants on both
 levels): all pass, with the top at 99.3% of lines, 97.7% of branches, 27 of 30 mutants and 17 of 20 control
 mutants, and the partition at 100%, 98.7%, 26 of 30 and 19 of 20; ``first_beat_cycles`` 15 and ``cycles_per_group``

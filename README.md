@@ -30,8 +30,9 @@ Run pcs_029 is the clean `make signoff` of this RTL. The partition routes with 0
 +7.4 ps hold at FF on its ECO's extraction). The top routes with 0 overflowed edges and 0 router violations; on the
 ECO's extractions it reads -16.5 ps setup at SS and -2.9 ps hold at FF before any edit, -52.1 ps and +0.6 ps after
 the first round's trunk balance, and -30.2 ps and +5.0 ps after the second round. The third round, which now repairs
-with every move and a 40 ps margin (commit 23420e1), was running when this state was committed, so no final
-database and no sign-off verdict of this RTL exist yet. The figures of the table below that name run pcs_020 are those
+with every move and a 40 ps margin (commit 23420e1), ends at +40.7 ps setup at SS and +5.2 ps hold at FF with 0 slew
+violations on its own extraction, and the top's final database and GDS followed. Both sign-off runs had just started
+when this state was committed, so no sign-off verdict of this RTL exists yet. The figures of the table below that name run pcs_020 are those
 of release 1.2, on the RTL before these mends.
 
 The 6:1 outline's runs are in `runs/` (pcs_021 to pcs_028): three arrangements were tried against its congestion,
@@ -82,10 +83,10 @@ handoff`, built from run pcs_020), and the project's own checks. CI (`make ci`) 
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-* Sign-off of the mended RTL (run pcs_029): the top's third ECO round, its final database, both sign-off runs and the
-  project's own scripts had not run to their end when this state was committed. After the second round the top reads
-  -30.2 ps setup at SS (u_output.head_ptr[0] to pkt_data[21], through the output queue's select buffer tree, whose
-  last two stages had 186 and 223 ps of slew) and +5.0 ps hold at FF.
+* Sign-off of the mended RTL (run pcs_029): both sign-off runs and the project's own scripts had not ended when this
+  state was committed. The third ECO round reads +40.7 ps setup at SS and +5.2 ps hold at FF on its extraction; after
+  the second it read -30.2 ps (u_output.head_ptr[0] to pkt_data[21], through the output queue's select buffer tree,
+  whose last two stages had 186 and 223 ps of slew).
 * The ECO's sizing-only round stops when its only edits are threshold-voltage swaps: the incremental global route
   takes up the wires of their nets, and with no touched net the router does not run (run pcs_029, five nets). The
   third round no longer repairs by sizing only, so the flow does not reach that case now; `flow/scripts/eco.tcl`
