@@ -422,6 +422,22 @@ foreach { net wire } $detached {
 }
 puts "eco: wires of [expr { [llength $detached] / 2 }] nets on swapped cells kept"
 
+# Any signal net that has pins to join and no wire now goes to the router too. The incremental
+# global route can take up a net's wire that no edit touched (run pcs_029's sizing-only third
+# round: five nets on swapped cells left unrouted, and with no touched net the router never ran).
+set unwired 0
+foreach net [$block getNets] {
+  if { [$net isSpecial] || [dict exists $touched [$net getName]] || [$net getWire] ne "NULL" } {
+    continue
+  }
+  if { [llength [$net getITerms]] + [llength [$net getBTerms]] < 2 } {
+    continue
+  }
+  dict set touched [$net getName] 1
+  incr unwired
+}
+puts "eco: $unwired nets without wires after the global route added to the router's nets"
+
 filler_placement $::env(FILL_CELLS)
 check_placement -verbose
 global_connect
