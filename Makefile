@@ -190,7 +190,9 @@ port-budgets:
 	env $(FLAT) RUN="$(RUN)" OUTPUT=doc/port_budgets.rst REPORT_DIR=$(BUILD)/reports \
 	  sta -no_init -threads 1 -exit scripts/port_budgets.tcl
 
-# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels
+# GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and the SDC of each mode, for both levels.
+# A lane pin table that fails its check still goes into the pack, whose README.txt then gives
+# the failures, and the target fails after packing.
 handoff:
 	$(STAGE) $(PCS)/views.hash $(PCS)/views/unimak_pcs_typical.lib -- $(PCS)/6_final.odb \
 	  $(PCS)/6_final.spef $(PCS_VIEW_FILES) flow/scripts/views.tcl $(PCS_SDC) $(STAGE_TCL) -- \
@@ -200,10 +202,12 @@ handoff:
 	$(foreach level,unimak_lane unimak_pcs,$(foreach mode,func shift, \
 	  $(call openroad_stage,$(level),flow/scripts/handoff_sdc.tcl,8_sdc_$(mode)) SDC_MODE=$(mode) \
 	  SDC_OUTPUT=$(abspath $(HANDOFF))/$(level)/$(level)_$(mode).sdc LANE_ABSTRACT=$(abspath $(LANE_VIEWS)) &&)) true
-	ODB=$(PCS)/6_final.odb OUTPUT=$(HANDOFF)/lane_pins.csv RUN="$(RUN)" \
-	  openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl
 	env LEVEL=pcs $(FLAT) REPORT_DIR=$(BUILD)/reports sta -no_init -threads 1 -exit scripts/gray_report.tcl
-	scripts/handoff_pack $(BUILD) "$(RUN)"
+	status=0; ODB=$(PCS)/6_final.odb OUTPUT=$(HANDOFF)/lane_pins.csv RUN="$(RUN)" \
+	  openroad -no_init -threads 1 -exit scripts/lane_pin_table.tcl > $(HANDOFF)/lane_pins.log 2>&1 || status=$$?; \
+	  cat $(HANDOFF)/lane_pins.log; \
+	  scripts/handoff_pack $(BUILD) "$(RUN)" $$status && \
+	  { [ $$status -eq 0 ] || { echo "handoff: FAIL the lane pin table fails on this layout, and the pack says so"; exit 1; }; }
 
 # timing views of the routed top, one corner a session as for the partition
 views-unimak_pcs:
