@@ -1150,7 +1150,7 @@ def run_realign(plan):
     # codewords after an ALIGN, so that ALIGN is still in the buffers when lanes drop writes after the loss. The
     # offsets from the start to that ALIGN were found by trying them at depths 16, 24 and 28.
     latest = (13 * eb_depth() - 74) // 4
-    for ahead in (latest - 2, latest):
+    for ahead, stalled in ((latest - 2, False), (latest, False), (latest, True)):
         align = case.next_align(case.here + ahead + 10)
         start = align - ahead
         traffic(1 << 20, until=start)
@@ -1159,8 +1159,15 @@ def run_realign(plan):
         case.op(OP_RISK, a=RISK_CUT)
         case.op(OP_LANE_RATE, c=400000)
         traffic(90)
-        case.op(OP_WAIT_WORD, c=case.word_of_group(start + 80))
-        case.op(OP_LANE_RATE, c=0)
+
+        # The third burst holds pkt_ready low from a few packets before the overflow until after every purge has
+        # ended. Fewer packets than descriptors arrive meanwhile, so nothing may be refused.
+        steps = [(start + 80, OP_LANE_RATE, 0, 0)]
+        if stalled:
+            steps += [(start + ahead - 12, OP_READY, READY_LOW, 0), (start + ahead + 28, OP_READY, READY_ALWAYS, 0)]
+        for group, code, a, c in sorted(steps):
+            case.op(OP_WAIT_WORD, c=case.word_of_group(group))
+            case.op(code, a=a, c=c)
         case.windows.append((start, case.next_align(align + 1)))
         case.pending_align = case.windows[-1][1]
         case.close_window(traffic, busy=100)
@@ -1175,6 +1182,7 @@ def run_realign(plan):
     case.read_tally(um.REG_PKT_COUNT, TALLY_EOP)
     case.read(um.REG_CRC32_ERR, 0)
     case.read_tally(um.REG_PKT_ERR_END, TALLY_CRC_ENDS)
+    case.read(um.REG_PKT_DISCARD, 0)
     case.end_reads()
     return case
 
