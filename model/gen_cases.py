@@ -119,6 +119,7 @@ class Case:
         self.late = {}
         self.slips = []
         self.lane_resets = []
+        self.timed_resets = []
         self.windows = []
         self.packet_windows = []
         self.droppable = []
@@ -261,6 +262,17 @@ class Case:
             self.op(OP_HEAD_POLL, c=self.word_of_group(self.next_align(first_lock - 1) - 3))
         return self.open_window(group, relock)
 
+    def lane_reset_at(self, lane, word, ns, period_share):
+        """Reset one lane once lane 0 reaches a word, with every lane clock at period_share millionths of its period,
+        and return the planned relock. LANE_STATUS must show the lane unlocked in the first AHB cycle after release."""
+        self.op(OP_WAIT_WORD, c=word)
+        self.op(OP_LANE_RESET, a=lane, b=um.lane_register(lane, um.LANE_STATUS), c=ns, d=1, e=0)
+        word_fs = self.period_fs[lane] * period_share / 1e6
+        release_word = word + int((ns + 4) * 1e6 / word_fs) + 4
+        self.timed_resets.append((lane, release_word))
+        release_group = (release_word * um.WORD_BITS - self.lead_bits[lane]) // um.CODEWORD_BITS
+        return self.planned(("timed_reset", lane, release_word), release_group + 250)
+
     def core_reset(self, ns, first_response):
         """Reset the core in mid-traffic; a packet being delivered is cut without an end beat."""
         group = self.here + 2
@@ -340,6 +352,8 @@ class Case:
             release_word -= 4
             self.relock[("lane_reset_first", lane, group)] = self.lock_codeword(bits[lane], lane, release_word * um.WORD_BITS,
                                                                                 pick=min) - 1
+        for lane, release_word in self.timed_resets:
+            self.relock[("timed_reset", lane, release_word)] = self.lock_codeword(bits[lane], lane, release_word * um.WORD_BITS)
 
     def mark(self):
         """Traffic that an event may take: from the groups still in the lanes' buffers and the read pipeline when it
@@ -1172,6 +1186,25 @@ def run_realign(plan):
         case.pending_align = case.windows[-1][1]
         case.close_window(traffic, busy=100)
         traffic(60)
+
+    # A lane reset while its buffer purges. Lane 0 reaches the first purge of the lane whose codewords arrive first
+    # about (41 x EB_DEPTH - 130) / 6 words after the lane clocks speed up, and the purge lasts 20 to 33 words
+    # (found by trying depths 16, 24 and 28), so the reset port falls 7 words into it.
+    leading = min(range(um.LANES), key=lambda lane: case.phase_fs[lane] + case.lead_bits[lane] * case.period_fs[lane] / 32)
+    start = case.here + 2
+    traffic(1 << 20, until=start)
+    link.until_group(start)
+    first_word = case.word_of_group(start - 2)
+    fill_words = (41 * eb_depth() - 130) // 6
+    case.op(OP_WAIT_WORD, c=first_word)
+    case.op(OP_RISK, a=RISK_CUT)
+    case.op(OP_LANE_RATE, c=400000)
+    relock = case.lane_reset_at(leading, first_word + fill_words + 7, 100, 400000)
+    case.op(OP_LANE_RATE, c=0)
+    case.windows.append((start, case.next_align(relock + LOCK_MARGIN)))
+    case.pending_align = case.windows[-1][1]
+    case.close_window(traffic, busy=fill_words * um.WORD_BITS // um.CODEWORD_BITS + 30)
+    traffic(60)
 
     case.quiet_reads(12)
     case.read(um.REG_ALIGN_LOSS, len(case.windows))
