@@ -946,10 +946,19 @@ delivered must then be whole or end in an errored end, while a bit slip may also
        after release, and a write that another slave's ERROR cancels while ``ahb_hready`` is low, with back-pressure
      - exact, both transfers served, the cancelled write not started, other counters unchanged (DR-5)
    * - ``realign``
-     - two bursts of lane clocks at 2.5 times their rate, each timed so that every buffer overflows a few codewords
-       after an ALIGN, with every data codeword tagged with its group and lane in bits 31:0
-     - every delivered codeword's tag in slot order, packets whole or ending in an errored end, CRC32_ERR at 0,
-       ALIGN_LOSS of 2
+     - three bursts of lane clocks at 2.5 times their rate, each timed so that every buffer overflows a few codewords
+       after an ALIGN, the third with ``pkt_ready`` held low from 12 groups before that ALIGN until every
+       purge has ended, then a fourth burst in which the lane that overflows first is reset for 100 ns while its
+       buffer purges, with every data codeword tagged with its group and lane in bits 31:0
+     - every delivered codeword's tag in slot order, packets whole or ending in an errored end, CRC32_ERR and
+       PKT_DISCARD at 0, LANE_STATUS in the first AHB cycle after the reset, realignment after the relock, ALIGN_LOSS
+       of 4 (the reset while the port searches counts none)
+
+In the third burst of ``realign`` about 40 beats wait in the packet buffer when alignment is lost, so the errored end
+of the cut packet is stored behind them and does not take the bypass. The lane reset of the fourth burst must fall
+inside a purge that lasts only 20 to 33 lane words, and it is placed from fill times found by trying depths 16, 24 and
+28. If you change the reader's read spacing or the elastic buffer, confirm that the lane still purges when its reset
+asserts.
 
 Two counter rules are not checked directly. Saturation at 0xFFFF needs more events than a run of this length brings,
 and a clear cannot be placed in the same core cycle as an event from the ports. Instead, the clear amid CRC-24 errors
