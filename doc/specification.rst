@@ -934,9 +934,11 @@ delivered must then be whole or end in an errored end, while a bit slip may also
        followed by a four-codeword packet, which must be dropped whole
    * - ``reset_lane``
      - after three CRC-24 errors on lane 5, a 150 ns reset of lane 5 inside a 35-codeword packet, then a reset of
-       lane 0 with only an SOP open, after which lane 0 sees an invalid header every 60 codewords for a while
+       lane 0 with only an SOP open, after which lane 0 sees an invalid header every 60 codewords for a while, then
+       a reset of lane 2 four codewords after an ALIGN with no packet open
      - LANE_STATUS in the first AHB cycle after release, ``eb_head_align`` while the port searches, one errored end,
-       counters kept, no lock and no SYNC_ERR on runs shorter than 64 valid headers, ALIGN_LOSS of 2 (DR-4)
+       counters kept, no lock and no SYNC_ERR on runs shorter than 64 valid headers, LANE_STATUS of lane 2 at 0 twice
+       before it relocks, ALIGN_LOSS of 3 (DR-4)
    * - ``reset_core``
      - after three CRC-24 errors on lane 3, a 300 ns core reset in mid-traffic, with a read in flight as it falls
      - no ``pkt_valid`` or ``csym_valid`` during reset, no errored end, ERROR during reset and in the first AHB cycle
@@ -959,6 +961,13 @@ of the cut packet is stored behind them and does not take the bypass. The lane r
 inside a purge that lasts only 20 to 33 lane words, and it is placed from fill times found by trying depths 16, 24 and
 28. If you change the reader's read spacing or the elastic buffer, confirm that the lane still purges when its reset
 asserts.
+
+The third reset of ``reset_lane`` shows whether a lane reset empties the write side of the buffer. If the write
+pointer kept its place, the read side would read the entries behind it again after release, hold the ALIGN written
+just before the reset and report ``eb_head_align`` while the lane is down. This shows only when the write pointer
+stands at least six codes past its reset code at the reset, 23 at the depth of 28. If you change ``EB_DEPTH`` or the
+traffic ahead of that reset, confirm that the run still fails with the write side's reset taken from the core reset
+alone.
 
 Two counter rules are not checked directly. Saturation at 0xFFFF needs more events than a run of this length brings,
 and a clear cannot be placed in the same core cycle as an event from the ports. Instead, the clear amid CRC-24 errors

@@ -262,6 +262,30 @@ class Case:
             self.op(OP_HEAD_POLL, c=self.word_of_group(self.next_align(first_lock - 1) - 3))
         return self.open_window(group, relock)
 
+    def lane_reset_after_align(self, lane, ns, after=4, reads=(20, 40)):
+        """Reset one lane a few codewords after an ALIGN has been written into its buffer, with no packet open. The
+        reset must empty both sides of the buffer, so LANE_STATUS of the lane reads 0 from release until it relocks.
+        A write side left out of the reset would leave that ALIGN readable, and the lane would hold it."""
+        align = self.next_align(self.here + 2)
+        group = align + after
+        self.link.until_group(group + 3)
+        latest = max(range(um.LANES), key=lambda index: self.lead_bits[index])
+        self.op(OP_WAIT_WORD, c=self.word_of_group(group, latest))
+        self.op(OP_RISK, a=RISK_CUT)
+        self.op(OP_LANE_RESET, a=lane, b=um.lane_register(lane, um.LANE_STATUS), c=ns, d=3, e=0)
+        self.lane_resets.append((lane, group, ns))
+        relock = self.planned(("lane_reset", lane, group), group + self.groups_in_ns(ns) + 250)
+
+        # read while the lane searches for lock, before it can write again
+        release = group + self.groups_in_ns(ns) + 4
+        first_lock = self.planned(("lane_reset_first", lane, group), release + 60)
+        for offset in reads:
+            if release + offset + self.groups_in_ns(READ_NS) >= first_lock:
+                raise SystemExit(f"{self.name}: LANE_STATUS read of lane {lane} runs into its relock")
+            self.wait_group(release + offset)
+            self.read(um.lane_register(lane, um.LANE_STATUS), 0)
+        return self.open_window(group, relock)
+
     def lane_reset_at(self, lane, word, ns, period_share):
         """Reset one lane once lane 0 reaches a word, with every lane clock at period_share millionths of its period,
         and return the planned relock. LANE_STATUS must show the lane unlocked in the first AHB cycle after release."""
@@ -1245,13 +1269,21 @@ def run_reset_lane(plan):
     case.lane_reset(0, 150, empty=True, poll=0x50, short_runs=6)
     case.close_window(traffic)
     random_traffic(case, 40, max_symbols=3, symbol_rate=0.05)
+
+    # A third loss just after an ALIGN, which the reset must take out of the buffer. A write pointer that missed the
+    # reset would show that ALIGN only when it stands at least six codes past its first, so the traffic ahead puts it
+    # 23 codes past at EB_DEPTH 28.
+    random_traffic(case, 80, max_symbols=3, symbol_rate=0.05)
+    case.lane_reset_after_align(2, 150)
+    case.close_window(traffic)
+    random_traffic(case, 40, max_symbols=3, symbol_rate=0.05)
     case.quiet_reads(9)
     case.read(um.lane_register(5, um.LANE_CRC24_ERR), 3)
     case.read(um.lane_register(5, um.LANE_SYNC_ERR), 0)
     case.read(um.lane_register(5, um.LANE_LOCK_LOSS), 0)
     case.read(um.lane_register(0, um.LANE_LOCK_LOSS), 0)
     case.read(um.lane_register(0, um.LANE_SYNC_ERR), 0)
-    case.read(um.REG_ALIGN_LOSS, 2)
+    case.read(um.REG_ALIGN_LOSS, 3)
     case.read(um.lane_register(4, um.LANE_OVERFLOW), 0)
     case.read_tally(um.REG_PKT_COUNT, TALLY_EOP)
     case.read(um.REG_CRC32_ERR, 0)
@@ -1321,7 +1353,9 @@ RUNS = [run_workload, run_throughput, run_latency, run_skew, run_lockloss, run_e
 
 def make(run):
     plan = {}
-    for _ in range(4):
+
+    # Each planned relock moves the groups of every later event, so three lane resets take up to five passes.
+    for _ in range(6):
         case = run(plan)
         case.build()
         wanted = {(case.name, key): value for key, value in case.relock.items()}
