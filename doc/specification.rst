@@ -744,12 +744,13 @@ SS with global-route parasitics (run pcs_016). With the repeaters the extracted 
 316.0 ps at SS, the four west of the centre being the late ones, so the segments' registers reach 353.0 to 448.3 ps
 on average (run pcs_017). The top's ECO stage therefore balances the taps once more on the routed database's own
 extraction (``flow/unimak_pcs/trunk_balance.tcl``). It reads each tap's mean register arrival at SS and puts delay
-buffers (BUFx2, about 20 ps each) ahead of every early tap until it meets the latest one, 24 buffers on this top.
+buffers (BUFx2, about 20 ps each) ahead of every early tap until it meets the latest one.
 The balance comes first in the ECO, ahead of any timing repair, because the port budgets count from the register
 nearest the mean clock arrival, which the constraints pick when they are read on the extraction. Measured flat by
-``scripts/flat_timing.tcl`` on the final database, the core skew is then 61.1 ps across the hierarchy at SS and 74.5
-ps at FF, 18.4 ps (SS) and 20.6 ps (FF) inside each partition, and the insertion from the pin 505.2 ps at SS and
-351.0 ps at FF (run pcs_020, whose taps were balanced from 350.2 to 445.0 ps of mean register arrival). The trunk's nets are named apart from their buffers (``<buffer>_net``), since the SPEF
+``scripts/flat_timing.tcl`` on the final database, the core skew is then 47.3 ps across the hierarchy at SS and 41.4
+ps at FF, 10.2 ps (SS) and 11.8 ps (FF) inside each partition, and the insertion from the pin 440.3 ps at SS and
+291.1 ps at FF (run pcs_030, whose taps were balanced with 10 buffers from 353.1 to 392.1 ps of mean register
+arrival). The trunk's nets are named apart from their buffers (``<buffer>_net``), since the SPEF
 reader leaves the loads of a net that shares a cell's name unannotated, and the ECO stage renames any such net before
 it extracts.
 

@@ -368,13 +368,25 @@ run with its diagnosis and fix is in the file named in the first column.
    * - pcs_029_clean_build_compaction.rst
      - both
      - f085651, 8e1c363, a2c49b4, 23420e1
-     - top final database after three ECO rounds (sign-off runs not ended when recorded); partition routed
-     - +40.7 (ECO round 3's extraction; -30.2 after round 2)
-     -
+     - clean build to GDS with three top ECO rounds; partition SIGNOFF PASS, top SIGNOFF FAIL on the die-area goal
+       alone (its pending row had the wrong key)
+     - +40.7 (sign-off; -30.2 after ECO round 2)
+     - 0
      - +5.2 (FF)
      - 0 (11 extra iterations)
      - 0
-     -
+     - 4,218.5 (top)
+   * - pcs_030_eco_mend_signoff.rst
+     - both
+     - 028ea3f
+     - ECO rounds again with the mended script (same databases), final, GDS, sign-off: partition SIGNOFF PASS, top
+       SIGNOFF OPEN on the die-area goal
+     - +40.7 (sign-off); partition +83.4
+     - 0
+     - +5.2 (FF); partition +7.4
+     - 0
+     - 0
+     - 4,218.5 (top); 1,681.7 (partition)
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the

@@ -149,20 +149,41 @@ the wires of the five nets on the two cells, no net counted as touched, so the d
 nets were left unrouted (``eco: no net to route``, then ``nets left unrouted``). The third round now repairs with
 every move and a 40 ps margin, which covers the 35 ps by which the second round's edited nets, timed as bare pins,
 read better than their extraction (commit 23420e1, a change of the round's command only, so the first two rounds
-were kept). The mend of ``flow/scripts/eco.tcl`` for a round of swaps alone is not made.
+were kept). ``flow/scripts/eco.tcl`` was mended for a round of swaps alone in commit 028ea3f (run pcs_030).
 
-Not run or not ended
---------------------
+Sign-off at 23420e1
+-------------------
 
 The third ECO round of commit 23420e1 took 1,465 s and ends at +40.7 ps setup at SS and +5.2 ps hold at FF on its
-own extraction, with 0 slew violations; the top's final database and GDS followed. When this record was committed the
-sign-off runs of both levels had just started, and their verdicts, the project's own scripts (floorplan check, four-state and scan shift simulations,
-Gray-bus report, flat timing, port budgets, lane pin table), the layout pictures and the hand-off were not yet known or
-had not run on this RTL. The lane pin table and the floorplan check fail on the released outline by its known figures (see the pending
-list). The function checks ran separately on commit e1531f8 (lock, design, bench, coverage and mutants on both
-levels): all pass, with the top at 99.3% of lines, 97.7% of branches, 27 of 30 mutants and 17 of 20 control
-mutants, and the partition at 100%, 98.7%, 26 of 30 and 19 of 20; ``first_beat_cycles`` 15 and ``cycles_per_group``
-4.016.
+own extraction, with 0 slew violations; the top's final database and GDS followed. The sign-off steps of that
+``make signoff`` were cut off when the session that started them ended, and ran again in the same clone (every
+earlier stage kept, inputs unchanged):
+
+.. code-block:: text
+
+   SIGNOFF PASS unimak_lane: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+   SIGNOFF FAIL unimak_pcs (not signed off): 27 passed; failed: goals; not applicable: lock, frozen, antenna, rebuilt,
+     faults, record
+   FAIL  goals        2 of 3 items passed
+         fail die_area_um2: 32167 (at most 31000)
+
+The top's run failed rather than stayed open because the pending list of that commit named the die-area miss under a
+key of the project's own, not under the sign-off item ``unimak_pcs:goals:die_area_um2`` (mended in commit 028ea3f).
+Every other check of the top passed: setup +40.7 ps at SS (``u_csym_queue.group_room[0]`` to a clock gate's enable),
+hold +5.2 ps at FF (``u_pkt_buffer.write_data[32]`` to a macro's data pin), 0 slew and capacitance violations, IR
+drop 1.33% (VSS), drc, lvs, equiv, gatesim, crossings, clocks and power (38.0 mW, estimate).
+
+The project's own scripts on the same databases: four-state simulation and scan shift simulation pass on both
+levels, the Gray-bus report passes (AHB request 164.6 ps and held address 213.2 ps at SS, against 600 ps), flat
+timing passes in both modes at SS and FF (func: setup +40.7 ps at SS, hold +5.2 ps at FF; core skew 47.3 ps at SS),
+the port budgets pass at SS and FF (closest: ``csym_data[57]`` setup +47.7 ps at SS). The floorplan check fails on
+the top's starting utilization (45.3%) and aspect ratio (5.71:1), and the lane pin table fails on lanes 4 to 7
+(11.520 um west), both known figures of the released outline. Run pcs_030 is the same build's ECO rounds and sign-off
+again at commit 028ea3f, with the ECO script mended for a round of swaps alone.
+
+Function checks: the sign-off runs above include design, bench, coverage and mutants on both levels; the top
+reads 99.3% of lines, 97.7% of branches, 27 of 30 mutants and 17 of 20 control mutants, the partition 100%, 98.7%,
+26 of 30 and 19 of 20; ``first_beat_cycles`` 15 and ``cycles_per_group`` 4.016.
 
 Review of the change
 --------------------
@@ -170,5 +191,5 @@ Review of the change
 Working the change through by hand and in a trial bench found the fault that aaf3a3c mends (the six-beat example at
 17 cycles). No other fault was found in the two-beat pairs (every lane kind against every packet state), the full
 rule with the new flag, refusal and skipping, the descriptor head, the CRC and counter events, or the purge at depth
-28. Not checked: the purge at depths 16 and 24 by simulation, a purge set in the cycle of a start decision, resets
+28. Not checked then: the purge at depths 16 and 24 by simulation (run afterwards, see run pcs_030), a purge set in the cycle of a start decision, resets
 during a purge, and the flag under a directed descriptor or data stall.
