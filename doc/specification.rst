@@ -99,8 +99,10 @@ has a reset synchronizer of its clock, which asserts asynchronously and releases
 flops of the same clock. The running logic resets synchronously, because the ASAP7 scan flops have no asynchronous
 reset, and the two flops keep the asynchronous assertion away from its D inputs in mid-cycle. A domain's logic is
 therefore in reset from the third rising edge of its clock after the port falls. Its first normal edge is the fifth
-rising edge after the port rises, or the sixth when the synchronizer's first stage goes metastable. ``test_mode``
-bypasses the synchronizer and the two flops.
+rising edge after the port rises, or the sixth when the synchronizer's first stage goes metastable. The lane's capture
+register has no reset, so the first word that the lane takes after ``lane_rst_n`` rises is the one that the register
+loaded at the fourth rising edge (the fifth when the first stage goes metastable). ``test_mode`` bypasses the
+synchronizer and the two flops.
 
 ``ahb_hresetn`` is released synchronously to ``ahb_clk``, as AHB requires, and is used without a synchronizer. It is
 timed with the AHB input budget, so the bridge accepts a transfer in the first cycle after release.
