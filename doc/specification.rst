@@ -288,11 +288,16 @@ is stale, because a partner within the skew limit would have arrived by then. ``
 lane pops the stale codeword four core cycles later, so that a start decision already in flight still finds it, and
 searches again.
 
-A lane whose buffer has dropped a write, whatever the port's mode, takes part in no alignment on a codeword written
-before the drop. Once the drop's overflow event reaches the core side, about six core cycles later, the lane reports
-no ``eb_head_align`` and, in search mode, pops every entry, ALIGN codewords included, until its buffer is empty. It
-then searches as usual. A buffer that is full when the port leaves lockstep therefore drops writes until the search
-has drained it, and once drained it does not fill again while the port searches.
+The stale rule counts the entries written behind a held ALIGN, so it holds only while the lane's written stream has
+no gap. A lane takes part in no alignment on a codeword written before a gap in its stream, whatever the port's mode.
+There are two such gaps: a write that the full buffer drops, and a lock loss, after which nothing is written until the
+lane relocks. Once the overflow or lock-loss event reaches the core side, about six core cycles later, the lane
+reports no ``eb_head_align`` and, in search mode, pops every entry, ALIGN codewords included, until its buffer is
+empty. It then searches as usual. Every codeword written before the event is visible to the read side by then, except
+the one that lost lock, which may arrive after the buffer has emptied; its header is invalid, so it is never an ALIGN.
+A lane reset or a core reset empties the buffer itself, and a stopped lane clock is covered by the lane reset that
+must be held while it is stopped (see `Reset synchronization`_). A buffer that is full when the port leaves lockstep
+drops writes until the search has drained it, and once drained it does not fill again while the port searches.
 
 When all eight lanes report ``lane_up`` and ``eb_head_align``, the top raises ``rd_aligned`` and starts the first
 lockstep read, which pops the eight ALIGN codewords. In lockstep mode a lane pops one entry for each ``rd_en`` and never
@@ -954,16 +959,27 @@ delivered must then be whole or end in an errored end, while a bit slip may also
      - three bursts of lane clocks at 2.5 times their rate, each timed so that every buffer overflows a few codewords
        after an ALIGN, the third with ``pkt_ready`` held low from 12 groups before that ALIGN until every
        purge has ended, then a fourth burst in which the lane that overflows first is reset for 100 ns while its
-       buffer purges, with every data codeword tagged with its group and lane in bits 31:0
+       buffer purges, then three lock losses of the leading lane, which runs at 4/3 of its rate until it leads by
+       EB_DEPTH/3 codewords less one half or less, each on the SEED just behind an ALIGN, with an idle gap chosen so
+       that the lane relocks, and a SEED placed behind the relock brings it up, while the other lanes hold a later
+       ALIGN and its held ALIGN is not yet stale; every data codeword is tagged with its group and lane in bits 31:0
      - every delivered codeword's tag in slot order, packets whole or ending in an errored end, CRC32_ERR and
-       PKT_DISCARD at 0, LANE_STATUS in the first AHB cycle after the reset, realignment after the relock, ALIGN_LOSS
-       of 4 (the reset while the port searches counts none)
+       PKT_DISCARD at 0, LANE_STATUS in the first AHB cycle after the reset, realignment after each relock, ALIGN_LOSS
+       of 7 (the reset while the port searches counts none), LOCK_LOSS of 3 on the leading lane
 
 In the third burst of ``realign`` about 40 beats wait in the packet buffer when alignment is lost, so the errored end
 of the cut packet is stored behind them and does not take the bypass. The lane reset of the fourth burst must fall
 inside a purge that lasts only 20 to 33 lane words, and it is placed from fill times found by trying depths 16, 24 and
 28. If you change the reader's read spacing or the elastic buffer, confirm that the lane still purges when its reset
 asserts.
+
+The lock losses of ``realign`` show whether a lane takes part in an alignment on an ALIGN written before its lock
+loss. The generator finds each relock from the block lock rules, with every slip taking effect from the next codeword,
+and tries idle gaps after the loss until the relock falls in place. A reader that kept the held ALIGN aligns the port
+across slots there. With the lane RTL of commit 2ce410e, which did not purge on a lock loss, the run fails with 748
+mismatches at the depth of 28 and 759 at 16 (a scratch copy with regenerated cases), the first of them codewords of
+lane 2 from slots eleven later than the rest of their group. If you change the reader, the block lock or the gearbox, confirm
+that the run still fails with the lock-loss event taken out of the purge.
 
 The third reset of ``reset_lane`` shows whether a lane reset empties the write side of the buffer. If the write
 pointer kept its place, the read side would read the entries behind it again after release, hold the ALIGN written
@@ -997,3 +1013,7 @@ latency bound and the line rate, a packet's first beat was taken with one free d
 write after the port left lockstep could align on an ALIGN written before the drop. Compaction, the packet buffer's
 full rule and the lane's search now work as the sections above describe (``first_beat_cycles`` 15,
 ``cycles_per_group`` 4.016).
+
+A third change mended one fault, which the lock losses of ``realign`` now fail on the RTL before it: a lane that lost
+lock just after writing an ALIGN held that ALIGN through its search and could align the port on it after relocking.
+The lock-loss event now starts the same purge as an overflow (see `Alignment`_). Latency and throughput are unchanged.

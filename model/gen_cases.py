@@ -2,6 +2,7 @@
 # Unimak-PCS bench case generator
 
 import argparse
+import copy
 import filecmp
 import random
 import re
@@ -134,6 +135,7 @@ class Case:
         self.dropped = []
         self.partial_aligns = []
         self.bad_headers = []
+        self.forced_headers = []
 
     # positions
     def word_of_group(self, group, lane=0):
@@ -332,9 +334,7 @@ class Case:
         link.quiet(100)
         link.close()
         self.finish_script()
-        for lane, group in self.bad_headers:
-            while link.ordered_kind(group) is not None:
-                group += 1
+        for lane, group in self.header_faults():
             link.groups[group][lane].header = 0b00
         streams = um.build_lane_codewords(link, self.seeds)
         entries, history = um.receive(link, streams)
@@ -359,6 +359,15 @@ class Case:
         self.lane_words = [words[:self.words] for words in lanes]
         self.find_relock(bits)
         self.mark()
+
+    def header_faults(self):
+        """Lane and group of each invalid header: a planned one moves past ordered codewords, a forced one does not."""
+        faults = []
+        for lane, group in self.bad_headers:
+            while self.link.ordered_kind(group) is not None:
+                group += 1
+            faults.append((lane, group))
+        return faults + self.forced_headers
 
     def find_relock(self, bits):
         """Exact relock points from the specification's lock rules, for the second pass."""
@@ -1229,12 +1238,18 @@ def run_realign(plan):
     case.pending_align = case.windows[-1][1]
     case.close_window(traffic, busy=fill_words * um.WORD_BITS // um.CODEWORD_BITS + 30)
     traffic(60)
+    overflows = len(case.windows)
 
-    case.quiet_reads(12)
+    # Three lock losses of the leading lane just after an ALIGN, each brought back up while the others hold an ALIGN.
+    losses = 3
+    lost = held_align_losses(case, traffic, losses)
+
+    case.quiet_reads(13)
     case.read(um.REG_ALIGN_LOSS, len(case.windows))
+    case.read(um.lane_register(lost, um.LANE_LOCK_LOSS), losses)
     for lane in range(um.LANES):
         case.read(um.lane_register(lane, um.LANE_OVERFLOW), 0, READ_ADD_RANGE, 0xFFFF)
-    case.op(OP_SUM_CHECK, c=len(case.windows), d=0xFFFF)
+    case.op(OP_SUM_CHECK, c=overflows, d=0xFFFF)
     case.read(um.REG_PORT_STATUS, 0x1FF)
     case.read_tally(um.REG_PKT_COUNT, TALLY_EOP)
     case.read(um.REG_CRC32_ERR, 0)
@@ -1242,6 +1257,125 @@ def run_realign(plan):
     case.read(um.REG_PKT_DISCARD, 0)
     case.end_reads()
     return case
+
+
+class LaneEncoder:
+    """The codewords of one lane, with the case's invalid headers, encoded from a kept state onwards."""
+
+    def __init__(self, case, lane, upto):
+        self.case = case
+        self.lane = lane
+        self.faults = {group for fault_lane, group in case.header_faults() if fault_lane == lane}
+        self.transmitter = um.LaneTransmitter(case.seeds[lane])
+        self.start = 0
+        self.bits = ""
+        self.bits = self.encode(upto)
+        self.start = upto
+
+    def encode(self, until):
+        transmitter = copy.deepcopy(self.transmitter) if self.start else self.transmitter
+        codewords = []
+        for group in range(self.start, min(until, len(self.case.link.groups))):
+            slot = self.case.link.groups[group][self.lane]
+            kept = slot.header
+            if group in self.faults:
+                slot.header = 0b00
+            codewords.append(transmitter.codeword(slot))
+            slot.header = kept
+        return self.bits + um.bits_of(codewords)
+
+    def relock(self, loss, until):
+        """Codeword at which the lane, having lost lock on codeword `loss`, locks again. The slip at the lock loss and
+        each one after it move the boundary one bit later from the next codeword, because the gearbox never forms two
+        codewords in consecutive lane cycles."""
+        offset, _ = um.lock_search(self.encode(until), (loss + 1) * um.CODEWORD_BITS + 1, 1)
+        if offset is None or offset % um.CODEWORD_BITS:
+            return None
+        return offset // um.CODEWORD_BITS - 1
+
+
+def held_align_losses(case, traffic, count):
+    """Lock losses of the leading lane on the codeword after an ALIGN, while the port is aligned. The lane holds that
+    ALIGN through its search, since nothing is written behind it until it relocks. The idle gap after each loss is
+    chosen so that the lane relocks, and a SEED placed just behind the relock brings it up, while the other lanes hold a
+    later ALIGN and fewer entries than the stale limit wait behind the held one. A lane that kept its held ALIGN then
+    aligns the port across slots, which the slot tags, ALIGN_LOSS and CRC32_ERR show."""
+    link = case.link
+    depth = eb_depth()
+    stale = depth // 3 + 2
+    codeword_fs = um.CODEWORD_BITS / um.WORD_BITS * NOMINAL_LANE_FS
+
+    def arrival(lane, group):
+        return case.phase_fs[lane] + (case.lead_bits[lane] + um.CODEWORD_BITS * (group + 1)) / um.WORD_BITS * case.period_fs[lane]
+
+    # The leading lane runs at 4/3 of its rate until it leads every other lane by at least two codewords and by at most
+    # half a codeword less than the skew limit of EB_DEPTH/3.
+    group = case.here
+    lane = min(range(um.LANES), key=lambda index: arrival(index, group))
+    base = [(arrival(other, group) - arrival(lane, group)) / codeword_fs for other in range(um.LANES) if other != lane]
+    gain = int(depth / 3 - 0.5 - max(base))
+    if min(base) + gain < 2:
+        raise SystemExit(f"{case.name}: lane {lane} cannot lead by two codewords within the skew limit")
+    words = 3 * gain * um.CODEWORD_BITS // um.WORD_BITS
+    case.op(OP_WAIT_WORD, c=case.word_of_group(group))
+    case.op(OP_LANE_RATE, a=1 << lane, c=750000)
+    case.op(OP_WAIT_WORD, c=case.word_of_group(group) + words)
+    case.op(OP_LANE_RATE, a=1 << lane, c=0)
+    traffic(60)
+    lag_min = min(base) + gain
+    lag_max = max(base) + gain
+
+    for _ in range(count):
+        # Fifteen invalid headers on idle codewords ahead of an ALIGN, the sixteenth on the SEED behind it.
+        align = case.next_align(case.here + 50)
+        traffic(1 << 20, until=align - 40)
+        link.until_group(align + 2)
+        free = [index for index in range(align - 38, align) if link.ordered_kind(index) is None]
+        loss = align + 1
+        case.bad_headers += [(lane, index) for index in free[:15]]
+        case.forced_headers.append((lane, loss))
+
+        # Try idle gaps until the relock falls where the other lanes will hold an ALIGN soon after. Each trial's
+        # traffic is taken back off the link.
+        encoder = LaneEncoder(case, lane, align + 2)
+        mark = (len(link.groups), len(link.packets), len(link.symbols), link.open, link.lane)
+        state = case.rng.getstate()
+        chosen = None
+        for gap in range(400):
+            case.rng.setstate(state)
+            link.until_group(align + 2 + gap)
+            tagged_traffic(case, 1 << 20, until=align + 2 + gap + 450)
+            relock = encoder.relock(loss, align + 2 + gap + 450)
+            del link.groups[mark[0]:], link.packets[mark[1]:], link.symbols[mark[2]:]
+            link.open, link.lane = mark[3], mark[4]
+            if relock is None or link.ordered_kind(relock + 1) is not None or relock <= align + 2 + gap:
+                continue
+            for partner in (case.next_align(relock - 16), case.next_align(relock - 16) + case.spacing):
+                low = partner + lag_max + 0.7 + 2 - stale
+                high = partner + lag_min + stale - 2.4
+                if low + 1 <= relock <= high - 1:
+                    chosen = (gap, relock)
+                    break
+            if chosen:
+                break
+        if chosen is None:
+            raise SystemExit(f"{case.name}: no idle gap puts the relock of lane {lane} after group {loss} in place")
+        gap, relock = chosen
+        print(f"  {case.name}: lane {lane} loses lock at {loss}, idle gap {gap}, relock at {relock}")
+        case.rng.setstate(state)
+        link.extra_seeds.add(relock + 1)
+        link.until_group(align + 2 + gap)
+
+        case.op(OP_WAIT_WORD, c=case.word_of_group(align - 12))
+        case.op(OP_RISK, a=RISK_CUT)
+        case.windows.append((align - 10, case.next_align(relock + LOCK_MARGIN)))
+        case.pending_align = case.windows[-1][1]
+        case.close_window(traffic, busy=1 << 20)
+        check = LaneEncoder(case, lane, align + 2).relock(loss, relock + 2)
+        if check != relock:
+            raise SystemExit(f"{case.name}: lane {lane} relocks at {check}, planned {relock}")
+        traffic(60)
+    return lane
 
 
 def odd_crc24(case, lane, count):

@@ -154,6 +154,7 @@ class Link:
         self.rng = rng
         self.align_spacing = align_spacing
         self.first_align = first_align
+        self.extra_seeds = set()
         self.groups = []
         self.open = None
         self.lane = 0
@@ -161,6 +162,8 @@ class Link:
         self.symbols = []
 
     def ordered_kind(self, group):
+        if group in self.extra_seeds:
+            return TYPE_SEED
         if group < self.first_align:
             return None
         phase = (group - self.first_align) % self.align_spacing

@@ -173,7 +173,7 @@ module unimak_lane
     .rd_aligned(rd_aligned),
     .wr_ptr_gray(wr_ptr_gray),
     .entries(entries),
-    .drop_seen(evt_overflow),
+    .gap_seen(evt_overflow | evt_lock_loss),
     .rd_ptr_gray(rd_ptr_gray),
     .eb_avail(eb_avail),
     .eb_head_align(eb_head_align),

@@ -9,7 +9,7 @@ module unimak_lane_eb_read
   input  logic                                    rd_aligned,
   input  logic [EB_PTR_BITS-1:0]                  wr_ptr_gray,
   input  logic [EB_DEPTH-1:0][EB_ENTRY_BITS-1:0]  entries,
-  input  logic                                    drop_seen,
+  input  logic                                    gap_seen,
   output logic [EB_PTR_BITS-1:0]                  rd_ptr_gray,
   output logic                                    eb_avail,
   output logic                                    eb_head_align,
@@ -136,14 +136,18 @@ module unimak_lane_eb_read
   assign stale_level = fill_diff[EB_PTR_BITS] ? (fill_diff[5:0] >= STALE_LIMIT_WRAPPED) : (fill_diff[5:0] >= STALE_LIMIT);
   assign stale_detect = held & ~popped & stale_level & ~stale;
 
-  // Every entry written before a dropped write is a codeword off its partners in the other
-  // lanes, so once the drop is seen the search empties the buffer, ALIGN codewords included,
-  // and reports no ALIGN until it is empty.
+  // A gap in the written stream, a dropped write or a lock loss, leaves every entry written
+  // before it off its partners in the other lanes, and the stale count blind to the gap. Once
+  // the gap's event is seen, the search empties the buffer, ALIGN codewords included, and
+  // reports no ALIGN until it is empty. Each entry written before the event is visible here
+  // before the event arrives, because the write pointer crosses in three core cycles and the
+  // event toggle in six. The one exception is the codeword that loses lock, which may arrive
+  // after the purge has ended; its header is invalid, so it is never an ALIGN.
   always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       purge <= 1'b0;
     end else begin
-      purge <= drop_seen | (purge & (aligned_port | head_ready));
+      purge <= gap_seen | (purge & (aligned_port | head_ready));
     end
   end
 
