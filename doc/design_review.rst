@@ -39,8 +39,9 @@ section "Verification".
      - serious
      - A lane drops a held ALIGN once more than ``EB_DEPTH``/3 + 2 entries queue behind it, overflow is counted only
        while aligned, and ALIGN codewords are more than 2 x ``EB_DEPTH``/3 codewords apart.
-     - ``skew`` run, with lanes locking one interval apart, and ``lockloss`` run, with a lane reset longer than a
-       buffer fill
+     - ``skew`` run, with lanes locking one interval apart, ``lockloss`` run, with a lane reset longer than a
+       buffer fill, and ``realign`` run, whose overflows and lock losses leave a gap behind a held ALIGN that the
+       stale count cannot see, so the lane purges its buffer instead (*Unimak-PCS specification*, "Alignment")
    * - DR-4
      - Lane 3 has seen an odd number of CRC-24 errors, so its event toggle is 1. ``core_rst_n`` alone clears the
        core-side synchronizer and history to 0 while the toggle stays 1, and one error is counted that never

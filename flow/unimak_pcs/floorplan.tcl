@@ -110,6 +110,16 @@ set grid_x 0.576
 set margin $::env(PARTITION_MARGIN)
 set die_width [expr { sqrt($::env(DIE_ASPECT) * $die_area) }]
 set pitch [expr { ceil($die_width / $lanes / $grid_x) * $grid_x }]
+# The partition's floorplan derives its width from the top's cell area budget. Where the top's
+# synthesized area exceeds that budget and gives a wider pitch, whose SRAM column would pass
+# SRAM_COLUMN_MAX, the pitch is the widest on the grid that keeps the column within it, and
+# the die's height, found below from the areas, takes up the difference.
+set widest [expr { floor(($lane_width + $::env(SRAM_COLUMN_MAX)) / $grid_x + 1e-6) * $grid_x }]
+if { $pitch > $widest + 1e-6 } {
+  puts "floorplan: the areas give a [format %.3f $pitch] um pitch, whose SRAM column would be\
+[format %.3f [expr { $pitch - $lane_width }]] um; pitch [format %.3f $widest] um"
+  set pitch $widest
+}
 set width [expr { $lanes * $pitch }]
 # BAND_UTILIZATION, where set, lowers the top region's starting fill for the height alone, so
 # that the band grows north while the pitch and the partitions stay as derived.
