@@ -192,8 +192,9 @@ section "Verification".
      - A pin column of only the 1.2 um pin-side keep-out holds no row, so the macro pins' hold buffers would have
        nowhere beside the macro.
      - serious
-     - The pin column keeps its row of hold buffers and the partition its 42.048 um width: in run pcs_020 the pin
-       columns held up to 140 of a macro's buffers and were 21.7% full.
+     - The pin column keeps its row of hold buffers, and the partition takes the rest of the pitch (42.048 um in run
+       pcs_020, 41.472 um in run pcs_031): in run pcs_020 the pin columns held up to 140 of a macro's buffers and were
+       21.7% full.
      - ``scripts/zone_usage.tcl`` on run pcs_020 (run pcs_021's record); the SRAM pin access check in CI
    * - DR-23
      - At 6:1 M6 offers about 1,097 tracks across every cut whatever the band's height, and rows moved into the band

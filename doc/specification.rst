@@ -582,41 +582,43 @@ figures that the stages measured on the RTL with ``EB_DEPTH`` = 28 (runs lane_00
      - Measured
    * - partition core
      - synthesized cell area / 0.58
-     - 1,336.5 / 0.58 = 2,304.3 um2
+     - 1,333.6 / 0.58 = 2,299.3 um2
    * - top region
      - (top cell area + 8 SRAMs) / 0.52
-     - (3,271.3 + 2,247.2) / 0.52 = 10,612.4 um2
+     - (3,276.4 + 2,247.2) / 0.52 = 10,622.2 um2
    * - SerDes pitch
-     - sqrt(6 x (8 partition outlines + top region)) / 8, rounded up to the 0.576 um grid
-     - 53.568 um
+     - sqrt(6 x (8 partition outlines + top region)) / 8, rounded up to the 0.576 um grid, and at most the partition
+       width plus 12.0 um, so that the SRAM column stays within its limit
+     - 52.992 um (the areas alone give 53.568 um, whose column would be 12.096 um)
    * - SRAM column
      - at most 12.0 um (DR-17): back gap 0.576 um, macro 8.36 um, pin column
      - 11.520 um (pin column 2.584 um)
    * - partition outline
      - pitch less the column, rounded up to the 0.576 um grid; height from the core area plus the 0.54 um core margin,
-       rounded up to 0.54 um rows
-     - 42.048 x 57.780 um (2,429.5 um2, starting 57.5% full)
+       rounded up to 0.54 um rows. The partition's floorplan takes the pitch from the top's cell area budget of
+       3,255 um2, since it is built before the top.
+     - 41.472 x 58.320 um (2,418.6 um2, starting 57.7% full)
    * - die
      - width 8 pitches; height the largest number of 0.54 um rows at which the top region starts at least 52% full
-     - 428.544 x 71.280 um, 6.01:1 (30,546.6 um2)
+     - 423.936 x 71.820 um, 5.90:1 (30,447.1 um2), derived from run pcs_031's areas and not built
    * - top region
      - core less the eight outlines
-     - 10,571.7 um2, starting 52.2% full
+     - 10,563.6 um2, starting 52.3% full
    * - south strip, band
      - 2.16 um for the lane input and clock buffers; the band takes the rest of the height
      - 2.16 um, 11.34 um above the partitions (9.72 um of rows above their keep-out)
 
-The default build (``TOP_PLAN=released``) keeps the outline of release 1.2, with the die grown north until the top
-region starts 45% full, 428.544 x 75.060 um (5.71:1, 32,166.5 um2, 45.3%), because the 6:1 outline does not close
-timing with this flow (see below).
+The default build (``TOP_PLAN=released``) grows the die north until the top region starts 45% full, 423.936 x
+75.600 um (5.61:1, 32,049.6 um2, 45.4% in run pcs_031), because the 6:1 outline did not close timing with this flow
+on the partition before commit 4d9dd0a (428.544 x 71.280 um, run pcs_028; see below).
 
 From south to north the die holds the strip with the lane input buffers, the partition row and the band. In the west
 half each segment holds its SRAM column at its west side and its partition east of it, and the east half mirrors
 this, so ``u_lane_3`` and ``u_lane_4`` abut at the centre and every other pair of partitions is separated by one
 column. Each macro stands at the south end of its column, on the strip, with its pins toward its own partition across
 the pin column: MY in the west half and R0 in the east half. R90 and its mirrors cannot be used (DR-14). Bank k stands in
-segment 3-k for bits 63:0 and in segment 4+k for bits 127:64, so both halves of a bank lie 48.8 um plus k pitches from
-the centre (DR-16).
+segment 3-k for bits 63:0 and in segment 4+k for bits 127:64, so both halves of a bank lie 48.2 um plus k pitches from
+the centre (DR-16; positions of run pcs_031).
 
 .. list-table::
    :header-rows: 1
@@ -627,21 +629,21 @@ the centre (DR-16).
      - bits 127:64 (segment, x)
      - distance from the centre
    * - 0
-     - 3, 161.28 to 169.64 um
-     - 4, 258.91 to 267.27 um
-     - 48.8 um
+     - 3, 159.55 to 167.91 um
+     - 4, 256.03 to 264.39 um
+     - 48.2 um
    * - 1
-     - 2, 107.71 to 116.07 um
-     - 5, 312.48 to 320.84 um
-     - 102.4 um
+     - 2, 106.56 to 114.92 um
+     - 5, 309.02 to 317.38 um
+     - 101.2 um
    * - 2
-     - 1, 54.14 to 62.50 um
-     - 6, 366.05 to 374.41 um
-     - 155.9 um
+     - 1, 53.57 to 61.93 um
+     - 6, 362.02 to 370.38 um
+     - 154.2 um
    * - 3
      - 0, 0.58 to 8.94 um
-     - 7, 419.62 to 427.98 um
-     - 209.5 um
+     - 7, 415.01 to 423.37 um
+     - 207.2 um
 
 The outline at 6:1 and 52% leaves the band 9.72 um of rows. Four placements of it did not route with the flow of
 that time (runs pcs_010 to pcs_014), and release 1.2 grew the die north. Measured cut by cut at global route (run
@@ -754,9 +756,9 @@ extraction (``flow/unimak_pcs/trunk_balance.tcl``). It reads each tap's mean reg
 buffers (BUFx2, about 20 ps each) ahead of every early tap until it meets the latest one.
 The balance comes first in the ECO, ahead of any timing repair, because the port budgets count from the register
 nearest the mean clock arrival, which the constraints pick when they are read on the extraction. Measured flat by
-``scripts/flat_timing.tcl`` on the final database, the core skew is then 47.3 ps across the hierarchy at SS and 41.4
-ps at FF, 10.2 ps (SS) and 11.8 ps (FF) inside each partition, and the insertion from the pin 440.3 ps at SS and
-291.1 ps at FF (run pcs_030, whose taps were balanced with 10 buffers from 353.1 to 392.1 ps of mean register
+``scripts/flat_timing.tcl`` on the final database, the core skew is then 49.9 ps across the hierarchy at SS and 45.5
+ps at FF, 8.5 ps (SS) and 8.4 ps (FF) inside each partition, and the insertion from the pin 449.2 ps at SS and
+298.7 ps at FF (run pcs_031, whose taps were balanced with 16 buffers from 343.0 to 408.7 ps of mean register
 arrival). The trunk's nets are named apart from their buffers (``<buffer>_net``), since the SPEF
 reader leaves the loads of a net that shares a cell's name unannotated, and the ECO stage renames any such net before
 it extracts.
@@ -813,11 +815,11 @@ from the ports in shift mode. The macros are not on the chains.
      - 9
      - ``LANE_SCAN_CHAINS`` = 10 per partition
    * - core domain of one partition
-     - 182
+     - 183
      - 1
      -
    * - core domain of the top
-     - 4,980
+     - 5,058
      - 17
      - ``TOP_SCAN_CHAINS`` = 18
    * - AHB domain of the top
@@ -826,7 +828,7 @@ from the ports in shift mode. The macros are not on the chains.
      -
 
 The port widths in ``unimak_pkg`` are the chain counts measured at the first placement (scan flops after the swap,
-reset synchronizer flops left out).
+reset synchronizer flops left out). The flop counts are those of run pcs_031's chains.
 
 
 Crossings
@@ -977,9 +979,10 @@ The lock losses of ``realign`` show whether a lane takes part in an alignment on
 loss. The generator finds each relock from the block lock rules, with every slip taking effect from the next codeword,
 and tries idle gaps after the loss until the relock falls in place. A reader that kept the held ALIGN aligns the port
 across slots there. With the lane RTL of commit 2ce410e, which did not purge on a lock loss, the run fails with 748
-mismatches at the depth of 28 and 759 at 16 (a scratch copy with regenerated cases), the first of them codewords of
-lane 2 from slots eleven later than the rest of their group. If you change the reader, the block lock or the gearbox, confirm
-that the run still fails with the lock-loss event taken out of the purge.
+mismatches at the depth of 28, 785 at 24 and 759 at 16 (scratch copies with cases generated for each depth, where the
+other eleven runs pass). At 28 the first of them are codewords of lane 2 from slots eleven later than the rest of
+their group. If you change the reader, the block lock or the gearbox, confirm that the run still fails with the
+lock-loss event taken out of the purge.
 
 The third reset of ``reset_lane`` shows whether a lane reset empties the write side of the buffer. If the write
 pointer kept its place, the read side would read the entries behind it again after release, hold the ALIGN written

@@ -1,31 +1,31 @@
 name,figure,value
 unimak_lane,bench_cycles_per_group,4.016
 unimak_lane,bench_first_beat_cycles,15
-unimak_lane,cell_area_um2,1681.72
-unimak_lane,core_area_um2,2320.84
-unimak_lane,die_area_um2,2429.53
+unimak_lane,cell_area_um2,1672.14
+unimak_lane,core_area_um2,2312.04
+unimak_lane,die_area_um2,2418.65
 unimak_lane,excepted_endpoints,376
 unimak_lane,exceptions,15
-unimak_lane,hold_slack_ns,0.007429
+unimak_lane,hold_slack_ns,0.005445
 unimak_lane,max_delays_ns,1.7
 unimak_lane,period_ns,0.94117
-unimak_lane,power_mw,1.64017
-unimak_lane,setup_slack_ns,0.083378
-unimak_lane,synth_cells,7994
+unimak_lane,power_mw,1.65102
+unimak_lane,setup_slack_ns,0.091921
+unimak_lane,synth_cells,7931
 unimak_lane,timed_endpoints,10662
-unimak_lane,wire_length_um,47810.6
+unimak_lane,wire_length_um,50342
 unimak_pcs,bench_cycles_per_group,4.016
 unimak_pcs,bench_first_beat_cycles,15
-unimak_pcs,cell_area_um2,4218.52
-unimak_pcs,core_area_um2,31623.8
-unimak_pcs,die_area_um2,32166.5
+unimak_pcs,cell_area_um2,4216.08
+unimak_pcs,core_area_um2,31508.5
+unimak_pcs,die_area_um2,32049.6
 unimak_pcs,excepted_endpoints,170
 unimak_pcs,exceptions,16
-unimak_pcs,hold_slack_ns,0.005228
+unimak_pcs,hold_slack_ns,0.005292
 unimak_pcs,max_delays_ns,2.2
 unimak_pcs,period_ns,0.94117
-unimak_pcs,power_mw,38.0014
-unimak_pcs,setup_slack_ns,0.040654
+unimak_pcs,power_mw,38.065
+unimak_pcs,setup_slack_ns,0.015622
 unimak_pcs,synth_cells,23802
-unimak_pcs,timed_endpoints,23319
-unimak_pcs,wire_length_um,375293
+unimak_pcs,timed_endpoints,23329
+unimak_pcs,wire_length_um,376713

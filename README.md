@@ -9,79 +9,81 @@ symbols to the link layer, packs packet data into 128-bit beats with a CRC-32 ch
 
 ![The routed top level: eight lane partitions in a row at the SerDes pitch with an SRAM column beside each, and the band above them](doc/images/unimak_pcs_routed.png)
 
-The routed top (run pcs_030, drawn by `scripts/layout_picture.tcl`): the eight partitions `u_lane_0` to `u_lane_7`
-at the 53.568 um SerDes pitch, each beside a column that holds one standing SRAM macro, and the band of the top's
-logic along the north edge. The die is 428.544 x 75.060 um.
+The routed top (run pcs_031, drawn by `scripts/layout_picture.tcl`): the eight partitions `u_lane_0` to `u_lane_7`
+at the 52.992 um SerDes pitch, each beside a column that holds one standing SRAM macro, and the band of the top's
+logic along the north edge. The die is 423.936 x 75.600 um.
 
 ![The routed lane partition](doc/images/unimak_lane_routed.png)
 
-The routed lane partition, 42.048 x 57.780 um (run pcs_030).
+The routed lane partition, 41.472 x 58.320 um (run pcs_031).
 
-The partition is signed off, and the top is not. Run pcs_030, the `make signoff` of commit 028ea3f, gives the
-partition SIGNOFF PASS. The top passes 27 checks and stays SIGNOFF OPEN on one item, its die-area goal (32,167 um2
-against at most 31,000 um2). The released 5.71:1 outline is the default build (`TOP_PLAN=released`), because the
-6:1 outline, which would meet the goal, misses setup by 122.4 ps after its second ECO round (run pcs_028).
-`make TOP_PLAN=6to1 ...` still builds it.
+The partition is signed off, and the top is not. Run pcs_031, the layout of commit 4d9dd0a's lane RTL (a lock loss
+now purges the lane's elastic buffer like a dropped write) on the top floorplan of commit 9d9df95, gives the
+partition SIGNOFF PASS (27 checks). The top passes 27 checks and gives SIGNOFF FAIL on one pin: `place13065/A` has a
+slew of 323.6 ps at SS against 320 ps, which the third ECO round's setup repair left after its own design repair had
+run. Its die-area goal stays open (32,050 um2 against at most 31,000 um2). The released 5.61:1 outline is the default
+build (`TOP_PLAN=released`); the 6:1 outline missed setup by 122.4 ps on the partition before this change (run
+pcs_028) and has not been built on this one. `make TOP_PLAN=6to1 ...` still builds it.
 
-The RTL changes of commits 07c2495 to aaf3a3c and the constraint change of commit 041ddc4, with the testbench
-run that fails without each of them, are listed in run pcs_029's record.
-
-Run pcs_029 built this RTL from a clean clone (commits f085651 to 23420e1), and run pcs_030 is its ECO rounds, final
-database and sign-off again in the same clone at commit 028ea3f, whose ECO script also routes the nets of a round
-that only swaps threshold voltages. Every stage ahead of the ECO kept its inputs, and the ECO rounds gave the same
-databases as in run pcs_029. The top routes with 0 overflowed edges and 0 router violations. Its third ECO round,
-which repairs with every move and a 40 ps margin, ends at +40.7 ps setup at SS and +5.2 ps hold at FF.
+The mended partition is smaller (41.472 x 58.320 um at a 52.992 um pitch, from 42.048 x 57.780 um at 53.568 um), and
+commit 9d9df95 keeps the top's SRAM columns within their 12 um limit on it: the top takes the widest pitch that does,
+where its own area would give a wider one. The band keeps its 15.120 um, and the die is 4.608 um narrower. The top
+routes with 0 overflowed edges and 0 router violations, and its third ECO round ends at +15.6 ps setup at SS and +5.3
+ps hold at FF, as sign-off reads them.
 
 ## Targets and results
 
-Figures are from run pcs_030 (commit 028ea3f) at the SS corner unless stated, except the rows that name the
+Figures are from run pcs_031 (commit 9d9df95) at the SS corner unless stated, except the rows that name the
 testbench. Runs are recorded in `runs/`. "Own" marks the project's scripts, run by the same `make signoff`. "Est."
 marks a figure that rests on the SRAM's typical-only Liberty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 941.17 ps, setup met at SS | +83.4 ps (sign-off); shift mode +129.3 ps | pcs_030 |
-| core clock, top | 941.17 ps, setup met at SS | +40.7 ps (sign-off; own flat timing +40.7 ps); shift mode +47.1 ps; control-symbol outputs +79.1 ps (sign-off); +182.4 ps at FF (own) | pcs_030 |
-| hold | no violation at any corner | partition +7.4 ps at FF (sign-off); top +5.2 ps at FF in both modes (sign-off), +5.2 ps at FF and +31.3 ps at SS (own, flat) | pcs_030 |
-| slew, capacitance | 320 ps | met at both levels and every corner; clock slew met at every corner, worst 45.0 ps against 60 ps at TT (sign-off) | pcs_030 |
-| Gray buses | 900 ps, spread 150 ps | largest 447.5 ps (AHB held read data, SS), widest spread 48.0 ps, all 16 lane buses and the AHB crossings at SS and FF (own, flat) | pcs_030 |
-| AHB crossing | request and held address within 600 ps | 164.6 ps and 213.2 ps at SS with clock latency (own, flat) | pcs_030 |
-| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | 47.3 ps across the hierarchy at SS, 41.4 ps at FF; 10.2 ps (SS) and 11.8 ps (FF) inside each partition; insertion 440.3 ps at SS, 291.1 ps at FF (own, flat) | pcs_030 |
-| lane clock skew, insertion | 80 ps, 350 ps | 18.6 ps skew, 214.6 ps insertion from the partition's pin at SS, worst partition (own, flat) | pcs_030 |
-| SLVT share | at most 25% of cells | 5.6% partition (489 of 8,807 cells); 5.9% top (1,634 of 27,815 cells without taps, fill and decaps) | pcs_030 |
-| aspect ratio | 6:1 | 5.71:1 (428.544 x 75.060 um), open; the 6:1 outline (428.544 x 71.280 um) routes but misses setup | pcs_030, pcs_028 |
-| starting utilization | 58% partition, 52% top | 57.6% partition; 45.3% top, open (same cause) | pcs_030 |
-| die area goal | at most 2,460 um2 partition, 31,000 um2 top | 2,429.5 um2 partition; 32,166.5 um2 top, open (same cause) | pcs_030 |
-| channels, SRAM columns | at most 12 um | 11.52 um between partitions, partitions 3 and 4 abut (own floorplan check) | pcs_030 |
-| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.209%; top 1.33% (9.33 mV), worst rail, VSS (sign-off) | pcs_030 |
-| scan chains | at most 300 flops | partition 10 chains, longest 269; top 98 chains, longest 298, every scan port buffered; shift simulation passes on both final netlists (own) | pcs_030 |
+| core clock, partition | 941.17 ps, setup met at SS | +91.9 ps (sign-off); shift mode +130.6 ps | pcs_031 |
+| core clock, top | 941.17 ps, setup met at SS | +15.6 ps (sign-off; own flat timing +15.6 ps); shift mode +52.5 ps; control-symbol outputs +65.1 ps (sign-off); +180.5 ps at FF (own) | pcs_031 |
+| hold | no violation at any corner | partition +5.4 ps at FF (sign-off); top +5.3 ps at FF in both modes (sign-off), +5.3 ps at FF and +17.2 ps at SS (own, flat) | pcs_031 |
+| slew, capacitance | 320 ps | partition met at every corner; top one pin over at SS, `place13065/A` 323.6 ps (sign-off: FAIL), met at TT and FF; capacitance met; clock slew met at every corner, worst 40.1 ps against 60 ps at TT (sign-off) | pcs_031 |
+| Gray buses | 900 ps, spread 150 ps | largest 462.4 ps (AHB held read data, SS), widest spread 38.0 ps, all 16 lane buses and the AHB crossings at SS and FF (own, flat) | pcs_031 |
+| AHB crossing | request and held address within 600 ps | 163.4 ps and 211.8 ps at SS with clock latency (own, flat) | pcs_031 |
+| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | 49.9 ps across the hierarchy at SS, 45.5 ps at FF; 8.5 ps (SS) and 8.4 ps (FF) inside each partition; insertion 449.2 ps at SS, 298.7 ps at FF (own, flat) | pcs_031 |
+| lane clock skew, insertion | 80 ps, 350 ps | 31.1 ps skew, 213.4 ps insertion from the partition's pin at SS, worst partition (own, flat) | pcs_031 |
+| SLVT share | at most 25% of cells | 5.6% partition (488 of 8,708 cells); 5.9% top (1,611 of 27,253 cells without taps, fill and decaps) | pcs_031 |
+| aspect ratio | 6:1 | 5.61:1 (423.936 x 75.600 um), open; the 6:1 outline (428.544 x 71.280 um on the partition before commit 4d9dd0a) routed but missed setup | pcs_031, pcs_028 |
+| starting utilization | 58% partition, 52% top | 57.7% partition; 45.4% top, open (same cause) | pcs_031 |
+| die area goal | at most 2,460 um2 partition, 31,000 um2 top | 2,418.6 um2 partition; 32,049.6 um2 top, open (same cause) | pcs_031 |
+| channels, SRAM columns | at most 12 um | 11.52 um between partitions, partitions 3 and 4 abut (own floorplan check) | pcs_031 |
+| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.120%; top 0.855% (5.99 mV), worst rail, VSS (sign-off) | pcs_031 |
+| scan chains | at most 300 flops | partition 10 chains, longest 269; top 98 chains, longest 298, every scan port buffered; shift simulation passes on both final netlists (own) | pcs_031 |
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group; 1,740 groups of `D SOP D D SOP D D SOP` at line rate with no overflow | testbench, run throughput |
 | latency | at most 16 core cycles | 15 core cycles, every beat checked | testbench, run latency |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 26 of 30 mutants and 19 of 20 control mutants; top 99.3% / 97.7%, 27 of 30 and 17 of 20 (sign-off; CI on 5db6f64 gives the same with the testbench's new cases) | pcs_030 |
-| power (workload, TT) | | partition 1.640 mW; top 38.00 mW with the eight partitions (sign-off, est.) | pcs_030 |
-| north-edge ports | budgets of the interface at SS and FF | every group meets setup and hold at SS and FF against its own registers' mean; worst `csym_*` +47.7 ps and `pkt_*` +55.7 ps at SS (own, `doc/port_budgets.rst`); sign-off's port checks pass | pcs_030 |
-| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (26 checks, 27 with `--release`); top SIGNOFF OPEN: 27 checks pass (among them slack, electrical, drc, lvs, ir, clocks, levels, routing, equiv, gatesim, crossings, macros and power), the die-area goal is open (`--release`: FAIL on that goal alone, 28 checks pass) | pcs_030 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 26 of 30 mutants and 19 of 20 control mutants; top 99.3% / 97.7%, 27 of 30 and 18 of 20 (sign-off, and CI on 9d9df95) | pcs_031 |
+| power (workload, TT) | | partition 1.651 mW; top 38.07 mW with the eight partitions (sign-off, est.) | pcs_031 |
+| north-edge ports | budgets of the interface at SS and FF | every group meets setup and hold at SS and FF against its own registers' mean; worst `csym_*` +41.2 ps and `pkt_*` +91.0 ps at SS (own, `doc/port_budgets.rst`); sign-off's port checks pass | pcs_031 |
+| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL: 27 checks pass (among them slack, drc, lvs, ir, clocks, levels, routing, equiv, gatesim, crossings, macros and power), electrical fails on the one slew pin above, and the die-area goal is open | pcs_031 |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of both levels with `EB_DEPTH` = 28 (frozen
 at commit 7675657, with the changes that the specification's "RTL freeze" names), the self-checking testbench with
 twelve runs (coverage and mutants in CI), constraints of both levels in both modes, the partition from RTL to GDS and
-views (SIGNOFF PASS in run pcs_030), the top from RTL to GDS on the SRAM-column floorplan with the scripted core clock
-trunk, the ECO stage at both levels, the hand-off (`make handoff`, built from run pcs_030), and the project's own
-checks. Every ECO of the layout is a stage of `make`. No script or patch of an earlier ECO or metal change stands
-outside the flow. CI (`make ci`) passes on a clean clone of commit 5db6f64 (10 passed, 0 failed, started
-with an empty HOME); the later commits change only documents and records.
+views (SIGNOFF PASS in run pcs_031), the top from RTL to GDS on the SRAM-column floorplan with the scripted core clock
+trunk, the ECO stage at both levels, and the project's own checks. Every ECO of the layout is a stage of `make`. No
+script or patch of an earlier ECO or metal change stands outside the flow. CI (`make ci`) passes on a clean clone of
+commit 9d9df95 (10 passed, 0 failed, started with an empty HOME); the later commits change only documents and
+records. The hand-off (`make handoff`) was last built from run pcs_030 and has not been built from run pcs_031.
 
-Open, each listed in `signoff/pending` with its figure and cause:
+Open, each listed in `signoff/pending` with its figure and cause, except the first:
 
-* The released outline misses the die-area goal (32,166.5 um2 against 31,000 um2), its starting utilization
-  (45.3%) and aspect ratio (5.71:1), which the floorplan check fails, and the lane pin table fails on it (lanes 4 to
+* The top's electrical check fails on one pin, `place13065/A`, 3.6 ps of slew over the 320 ps limit at SS
+  (run pcs_031). It is not in the pending list: it is a miss of this layout, to be mended by an ECO.
+* The released outline misses the die-area goal (32,049.6 um2 against 31,000 um2), its starting utilization
+  (45.4%) and aspect ratio (5.61:1), which the floorplan check fails, and the lane pin table fails on it (lanes 4 to
   7 stand 11.520 um west of lanes 0 to 3 in their segments). `make handoff` packs the views with the table and lists
   its failures in the pack's README.txt, and then fails.
-* The 6:1 outline misses setup by 122.4 ps after its second ECO round (run pcs_028), so it is not the default build.
-* The ECO rounds reroute nets that their edits did not touch, by the detailed router's own rip-up (105 and 16 of them
-  in the first and second rounds of runs pcs_029 and pcs_030).
+* The 6:1 outline missed setup by 122.4 ps after its second ECO round on the partition before commit 4d9dd0a (run
+  pcs_028), so it is not the default build; it has not been built on the current partition.
+* The ECO rounds reroute nets that their edits did not touch, by the detailed router's own rip-up (75, 108 and 100 of
+  them in the three rounds of run pcs_031).
 
 Weaknesses: the `realign` run cannot see from the ports that a lane dropped a write after the port left lockstep,
 so a change of read timing could let it pass without that case (on the RTL before the mend it failed at overflow
@@ -89,12 +91,15 @@ positions 68 to 72 of depth 28, and at depths 16 and 24 in trial copies). Its fo
 buffer purges, and that reset must fall inside a purge of only 20 to 33 lane words, placed from fill times found at
 depths 16, 24 and 28. No mutant of the purge alone fails that burst: the purge clears itself once the reset has
 emptied the buffer, and each of its two halves covers the other. The purge's margin (a codeword written before a drop
-needs 13 or more pops to reach the head unstale) was derived at depth 28 only; the twelve runs, the new bursts
-included, also pass with `EB_DEPTH` 16 and 24 in scratch copies with cases generated for each depth. The top's
-`cw_csym_err` port is wired from the partitions and read by nothing, which leaves lane mutant 6 uncatchable from the
-ports. Mutant survivors of sign-off's list: top 13, 16, 29, 106, 109, 110; partition 5, 6, 24, 26, 105.
-A lane whose write side missed the lane reset fails `reset_lane` only while its write pointer stands six or more
-codes past its start at the reset (an ALIGN held with nothing behind it), which was confirmed at depth 28 only.
+needs 13 or more pops to reach the head unstale) was derived at depth 28 only; the twelve runs also pass with
+`EB_DEPTH` 16 and 24 in scratch copies with cases generated for each depth. The lock losses of `realign` are placed
+by the generator's own block lock search, which takes every slip to apply from the next codeword; a change of the
+gearbox's timing or of the lock rules can move the relocks off their places, so the run must be seen to fail again
+with the lock-loss event taken out of the purge (it fails at depths 16, 24 and 28 on the lane RTL of 2ce410e). The
+top's `cw_csym_err` port is wired from the partitions and read by nothing, which leaves lane mutant 6 uncatchable from
+the ports. Mutant survivors of sign-off's list: top 13, 16, 29, 107, 110; partition 5, 6, 24, 26, 105. A lane whose
+write side missed the lane reset fails `reset_lane` only while its write pointer stands six or more codes past its
+start at the reset (an ALIGN held with nothing behind it), which was confirmed at depth 28 only.
 
 ## Release 1.2
 
