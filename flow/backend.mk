@@ -6,7 +6,7 @@ BACKEND_CORNERS = slow fast
 VIEW_CORNERS = slow fast typical
 LANE_VIEWS = $(LANE)/views
 
-.PHONY: lane-cts lane-route lane-eco lane-final lane-views pcs-cts pcs-route pcs-eco pcs-eco2 pcs-eco3 pcs-restored pcs-final
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views pcs-cts pcs-route pcs-eco pcs-eco2 pcs-eco3 pcs-eco4 pcs-restored pcs-final
 
 # clock trees, then setup and hold repair
 
@@ -103,11 +103,19 @@ pcs-eco3: pcs-eco2
 	  $(PCS_ECO) ECO_SETUP_MARGIN=40 ECO_INPUT=5_eco2.odb ECO_OUTPUT=5_eco3.odb \
 	  ECO_TRUNK_BALANCE=0
 
+# The third round's setup repair can leave a slew miss that its own design repair came too early
+# to see (run pcs_031: place13065/A at 323.6 ps against 320 ps at SS), so a fourth round repairs
+# slew and capacitance alone, with no setup or hold repair, on the third round's extraction.
+pcs-eco4: pcs-eco3
+	$(STAGE) $(PCS)/5_eco4.hash $(PCS)/5_eco4.odb -- $(PCS)/5_eco3.odb $(PCS_ECO_INPUTS) -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco4) FLOW_CORNERS='$(BACKEND_CORNERS)' \
+	  $(PCS_ECO) ECO_HOLD=0 ECO_INPUT=5_eco3.odb ECO_OUTPUT=5_eco4.odb ECO_TRUNK_BALANCE=0
+
 # the partition's abstract with its M5 obstruction back, once routing is done
-pcs-restored: pcs-eco3
-	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_eco3.odb $(PCS_VIEW_FILES) \
+pcs-restored: pcs-eco4
+	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_eco4.odb $(PCS_VIEW_FILES) \
 	  flow/unimak_pcs/restore_abstract.tcl flow/unimak_pcs/config.mk $(STAGE_TCL) -- \
-	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored) RESTORE_INPUT=5_eco3.odb
+	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored) RESTORE_INPUT=5_eco4.odb
 
 pcs-final: pcs-restored
 	$(STAGE) $(PCS)/6_final.hash $(PCS)/6_final.odb -- $(PCS)/5_restored.odb $(PCS_VIEW_FILES) \
