@@ -9,7 +9,7 @@ symbols to the link layer, packs packet data into 128-bit beats with a CRC-32 ch
 
 ![The routed top level: eight lane partitions in a row at the SerDes pitch with an SRAM column beside each, and the band above them](doc/images/unimak_pcs_routed.png)
 
-The routed top (run pcs_031, drawn by `scripts/layout_picture.tcl`): the eight partitions `u_lane_0` to `u_lane_7`
+The routed top (run pcs_032, drawn by `scripts/layout_picture.tcl`): the eight partitions `u_lane_0` to `u_lane_7`
 at the 52.992 um SerDes pitch, each beside a column that holds one standing SRAM macro, and the band of the top's
 logic along the north edge. The die is 423.936 x 75.600 um.
 
@@ -19,30 +19,31 @@ The routed lane partition, 41.472 x 58.320 um (run pcs_031).
 
 The partition is signed off, and the top is not. Run pcs_031, the layout of commit 4d9dd0a's lane RTL (a lock loss
 now purges the lane's elastic buffer like a dropped write) on the top floorplan of commit 9d9df95, gives the
-partition SIGNOFF PASS (27 checks). The top passes 27 checks and gives SIGNOFF FAIL on one pin: `place13065/A` has a
-slew of 323.6 ps at SS against 320 ps, which the third ECO round's setup repair left after its own design repair had
-run. Its die-area goal stays open (32,050 um2 against at most 31,000 um2). The released 5.61:1 outline is the default
-build (`TOP_PLAN=released`); the 6:1 outline missed setup by 122.4 ps on the partition before this change (run
-pcs_028) and has not been built on this one. `make TOP_PLAN=6to1 ...` still builds it.
+partition SIGNOFF PASS (27 checks). Its top failed sign-off on one slew pin, which run pcs_032 (commit 85818f5)
+mends with a fourth ECO round: the top is then SIGNOFF OPEN, with 28 checks passing and one open item, its die-area
+goal (32,050 um2 against at most 31,000 um2). The released 5.61:1 outline is the default build
+(`TOP_PLAN=released`); the 6:1 outline missed setup by 122.4 ps on the partition before this change (run pcs_028)
+and has not been built on this one. `make TOP_PLAN=6to1 ...` still builds it.
 
 The mended partition is smaller (41.472 x 58.320 um at a 52.992 um pitch, from 42.048 x 57.780 um at 53.568 um), and
 commit 9d9df95 keeps the top's SRAM columns within their 12 um limit on it: the top takes the widest pitch that does,
 where its own area would give a wider one. The band keeps its 15.120 um, and the die is 4.608 um narrower. The top
-routes with 0 overflowed edges and 0 router violations, and its third ECO round ends at +15.6 ps setup at SS and +5.3
-ps hold at FF, as sign-off reads them.
+routes with 0 overflowed edges and 0 router violations and ends at +15.7 ps setup at SS and +5.3 ps hold at FF, as
+sign-off reads them.
 
 ## Targets and results
 
-Figures are from run pcs_031 (commit 9d9df95) at the SS corner unless stated, except the rows that name the
-testbench. Runs are recorded in `runs/`. "Own" marks the project's scripts, run by the same `make signoff`. "Est."
+Figures are from run pcs_032 (commit 85818f5) at the SS corner unless stated, except the rows that name the
+testbench and those marked pcs_031, whose databases differ from run pcs_032's by one buffer and its two nets; the
+project's own scripts have not yet run on run pcs_032's databases. Runs are recorded in `runs/`. "Own" marks the project's scripts, run by the same `make signoff`. "Est."
 marks a figure that rests on the SRAM's typical-only Liberty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.17 ps, setup met at SS | +91.9 ps (sign-off); shift mode +130.6 ps | pcs_031 |
-| core clock, top | 941.17 ps, setup met at SS | +15.6 ps (sign-off; own flat timing +15.6 ps); shift mode +52.5 ps; control-symbol outputs +65.1 ps (sign-off); +180.5 ps at FF (own) | pcs_031 |
-| hold | no violation at any corner | partition +5.4 ps at FF (sign-off); top +5.3 ps at FF in both modes (sign-off), +5.3 ps at FF and +17.2 ps at SS (own, flat) | pcs_031 |
-| slew, capacitance | 320 ps | partition met at every corner; top one pin over at SS, `place13065/A` 323.6 ps (sign-off: FAIL), met at TT and FF; capacitance met; clock slew met at every corner, worst 40.1 ps against 60 ps at TT (sign-off) | pcs_031 |
+| core clock, top | 941.17 ps, setup met at SS | +15.7 ps (sign-off; own flat timing +15.6 ps in run pcs_031); shift mode +52.5 ps; control-symbol outputs +65.1 ps (sign-off); +180.5 ps at FF (own, run pcs_031) | pcs_032 |
+| hold | no violation at any corner | partition +5.4 ps at FF (sign-off, pcs_031); top +5.3 ps at FF in both modes (sign-off), +5.3 ps at FF and +17.2 ps at SS (own, flat, pcs_031) | pcs_032 |
+| slew, capacitance | 320 ps | met at both levels and every corner, worst 303.4 ps at SS in the top (run pcs_031's one pin over, 323.6 ps, mended by the fourth ECO round); clock slew met at every corner, worst 40.1 ps against 60 ps at TT (sign-off) | pcs_032 |
 | Gray buses | 900 ps, spread 150 ps | largest 462.4 ps (AHB held read data, SS), widest spread 38.0 ps, all 16 lane buses and the AHB crossings at SS and FF (own, flat) | pcs_031 |
 | AHB crossing | request and held address within 600 ps | 163.4 ps and 211.8 ps at SS with clock latency (own, flat) | pcs_031 |
 | core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | 49.9 ps across the hierarchy at SS, 45.5 ps at FF; 8.5 ps (SS) and 8.4 ps (FF) inside each partition; insertion 449.2 ps at SS, 298.7 ps at FF (own, flat) | pcs_031 |
@@ -52,14 +53,14 @@ marks a figure that rests on the SRAM's typical-only Liberty.
 | starting utilization | 58% partition, 52% top | 57.7% partition; 45.4% top, open (same cause) | pcs_031 |
 | die area goal | at most 2,460 um2 partition, 31,000 um2 top | 2,418.6 um2 partition; 32,049.6 um2 top, open (same cause) | pcs_031 |
 | channels, SRAM columns | at most 12 um | 11.52 um between partitions, partitions 3 and 4 abut (own floorplan check) | pcs_031 |
-| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.120%; top 0.855% (5.99 mV), worst rail, VSS (sign-off) | pcs_031 |
+| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.120% (pcs_031); top 0.855% (5.99 mV), worst rail, VSS (sign-off) | pcs_032 |
 | scan chains | at most 300 flops | partition 10 chains, longest 269; top 98 chains, longest 298, every scan port buffered; shift simulation passes on both final netlists (own) | pcs_031 |
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group; 1,740 groups of `D SOP D D SOP D D SOP` at line rate with no overflow | testbench, run throughput |
 | latency | at most 16 core cycles | 15 core cycles, every beat checked | testbench, run latency |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 26 of 30 mutants and 19 of 20 control mutants; top 99.3% / 97.7%, 27 of 30 and 18 of 20 (sign-off, and CI on 9d9df95) | pcs_031 |
-| power (workload, TT) | | partition 1.651 mW; top 38.07 mW with the eight partitions (sign-off, est.) | pcs_031 |
-| north-edge ports | budgets of the interface at SS and FF | every group meets setup and hold at SS and FF against its own registers' mean; worst `csym_*` +41.2 ps and `pkt_*` +91.0 ps at SS (own, `doc/port_budgets.rst`); sign-off's port checks pass | pcs_031 |
-| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF FAIL: 27 checks pass (among them slack, drc, lvs, ir, clocks, levels, routing, equiv, gatesim, crossings, macros and power), electrical fails on the one slew pin above, and the die-area goal is open | pcs_031 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 26 of 30 mutants and 19 of 20 control mutants (pcs_031); top 99.3% / 97.7%, 27 of 30 and 18 of 20 (sign-off, and CI on 9d9df95) | pcs_032 |
+| power (workload, TT) | | partition 1.651 mW (pcs_031); top 38.07 mW with the eight partitions (sign-off, est.) | pcs_032 |
+| north-edge ports | budgets of the interface at SS and FF | every group meets setup and hold at SS and FF against its own registers' mean (own, `make port-budgets`, `doc/port_budgets.rst`); sign-off's port checks pass | pcs_032 |
+| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (27 checks, pcs_031); top SIGNOFF OPEN: 28 checks pass (among them slack, electrical, drc, lvs, ir, clocks, levels, routing, equiv, gatesim, crossings, macros and power), the die-area goal is open (pcs_032; run pcs_031's top failed electrical on one slew pin) | pcs_032, pcs_031 |
 
 ## Status
 
@@ -70,12 +71,12 @@ views (SIGNOFF PASS in run pcs_031), the top from RTL to GDS on the SRAM-column 
 trunk, the ECO stage at both levels, and the project's own checks. Every ECO of the layout is a stage of `make`. No
 script or patch of an earlier ECO or metal change stands outside the flow. CI (`make ci`) passes on a clean clone of
 commit 9d9df95 (10 passed, 0 failed, started with an empty HOME); the later commits change only documents and
-records. The hand-off (`make handoff`) was last built from run pcs_030 and has not been built from run pcs_031.
+records. The hand-off (`make handoff`) is built from run pcs_032 and lists the lane pin table's failures.
 
-Open, each listed in `signoff/pending` with its figure and cause, except the first:
+Open (all but the first are listed in `signoff/pending` with their figures and causes):
 
-* The top's electrical check fails on one pin, `place13065/A`, 3.6 ps of slew over the 320 ps limit at SS
-  (run pcs_031). It is not in the pending list: it is a miss of this layout, to be mended by an ECO.
+* The project's own scripts have not yet run on run pcs_032's databases (their run stopped after the floorplan
+  check); their figures here are run pcs_031's.
 * The released outline misses the die-area goal (32,049.6 um2 against 31,000 um2), its starting utilization
   (45.4%) and aspect ratio (5.61:1), which the floorplan check fails, and the lane pin table fails on it (lanes 4 to
   7 stand 11.520 um west of lanes 0 to 3 in their segments). `make handoff` packs the views with the table and lists
