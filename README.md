@@ -70,8 +70,8 @@ twelve runs (coverage and mutants in CI), constraints of both levels in both mod
 views (SIGNOFF PASS in run pcs_031), the top from RTL to GDS on the SRAM-column floorplan with the scripted core clock
 trunk, the ECO stage at both levels, and the project's own checks. Every ECO of the layout is a stage of `make`. No
 script or patch of an earlier ECO or metal change stands outside the flow. CI (`make ci`) passes on a clean clone of
-commit 9d9df95 (10 passed, 0 failed, started with an empty HOME); the later commits change only documents and
-records. The hand-off (`make handoff`) is built from run pcs_032 and lists the lane pin table's failures.
+commit 9d9df95 (10 passed, 0 failed, started with an empty HOME); the later commits change documents,
+records and the top's fourth ECO round (commit 85818f5), a back-end stage that CI does not run. The hand-off (`make handoff`) is built from run pcs_032 and lists the lane pin table's failures.
 
 Open (all but the first are listed in `signoff/pending` with their figures and causes):
 
