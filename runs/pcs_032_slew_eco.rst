@@ -49,6 +49,11 @@ packed them with the lane pin table, whose four failures its README.txt lists; t
 this outline.
 
 The project's own scripts (``make signoff-own``) were started beside the sign-off, but that run stopped after its
-floorplan check (the same two failures as run pcs_031) and did not run the four-state and scan shift simulations,
-the Gray-bus report or flat timing on these databases. Those figures in the README are run pcs_031's, on databases
-that differ by the one buffer and its two nets.
+floorplan check. They ran again on their own afterwards, on the same databases: the four-state and scan shift
+simulations of both levels, the Gray-bus report (largest 462.4 ps, widest spread 38.0 ps; AHB request 163.4 ps and
+held address and write 211.8 ps at SS), flat timing in both modes at SS and FF (func setup +15.7 ps at SS and +180.1
+ps at FF, hold +5.3 ps at FF and +17.2 ps at SS; shift setup +52.5 ps at SS; core skew 49.8 ps at SS and 45.6 ps at
+FF, insertion 449.2 ps and 298.8 ps; lane clock skew 31.1 ps and insertion at most 213.4 ps at SS) and the port
+budgets (closest ``csym_*`` +41.3 ps at SS, ``pkt_*`` +90.9 ps) pass. The floorplan check fails the top's starting
+utilization (45.4%) and aspect ratio (5.608:1), and the lane pin table fails lanes 4 to 7 (11.520 um west), as in
+run pcs_031 (pending list).

@@ -34,20 +34,19 @@ sign-off reads them.
 ## Targets and results
 
 Figures are from run pcs_032 (commit 85818f5) at the SS corner unless stated, except the rows that name the
-testbench and those marked pcs_031, whose databases differ from run pcs_032's by one buffer and its two nets; the
-project's own scripts have not yet run on run pcs_032's databases. Runs are recorded in `runs/`. "Own" marks the project's scripts, run by the same `make signoff`. "Est."
+testbench and those marked pcs_031, whose databases differ from run pcs_032's by one buffer and its two nets. Runs are recorded in `runs/`. "Own" marks the project's scripts, run by the same `make signoff`. "Est."
 marks a figure that rests on the SRAM's typical-only Liberty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
 | core clock, partition | 941.17 ps, setup met at SS | +91.9 ps (sign-off); shift mode +130.6 ps | pcs_031 |
-| core clock, top | 941.17 ps, setup met at SS | +15.7 ps (sign-off; own flat timing +15.6 ps in run pcs_031); shift mode +52.5 ps; control-symbol outputs +65.1 ps (sign-off); +180.5 ps at FF (own, run pcs_031) | pcs_032 |
-| hold | no violation at any corner | partition +5.4 ps at FF (sign-off, pcs_031); top +5.3 ps at FF in both modes (sign-off), +5.3 ps at FF and +17.2 ps at SS (own, flat, pcs_031) | pcs_032 |
+| core clock, top | 941.17 ps, setup met at SS | +15.7 ps (sign-off; own flat timing +15.7 ps); shift mode +52.5 ps; control-symbol outputs +65.1 ps (sign-off); +180.1 ps at FF (own) | pcs_032 |
+| hold | no violation at any corner | partition +5.4 ps at FF (sign-off, pcs_031); top +5.3 ps at FF in both modes (sign-off), +5.3 ps at FF and +17.2 ps at SS (own, flat) | pcs_032 |
 | slew, capacitance | 320 ps | met at both levels and every corner, worst 303.4 ps at SS in the top (run pcs_031's one pin over, 323.6 ps, mended by the fourth ECO round); clock slew met at every corner, worst 40.1 ps against 60 ps at TT (sign-off) | pcs_032 |
-| Gray buses | 900 ps, spread 150 ps | largest 462.4 ps (AHB held read data, SS), widest spread 38.0 ps, all 16 lane buses and the AHB crossings at SS and FF (own, flat) | pcs_031 |
-| AHB crossing | request and held address within 600 ps | 163.4 ps and 211.8 ps at SS with clock latency (own, flat) | pcs_031 |
-| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | 49.9 ps across the hierarchy at SS, 45.5 ps at FF; 8.5 ps (SS) and 8.4 ps (FF) inside each partition; insertion 449.2 ps at SS, 298.7 ps at FF (own, flat) | pcs_031 |
-| lane clock skew, insertion | 80 ps, 350 ps | 31.1 ps skew, 213.4 ps insertion from the partition's pin at SS, worst partition (own, flat) | pcs_031 |
+| Gray buses | 900 ps, spread 150 ps | largest 462.4 ps (AHB held read data, SS), widest spread 38.0 ps, all 16 lane buses and the AHB crossings at SS and FF (own, flat) | pcs_032 |
+| AHB crossing | request and held address within 600 ps | 163.4 ps and 211.8 ps at SS with clock latency (own, flat) | pcs_032 |
+| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | 49.8 ps across the hierarchy at SS, 45.6 ps at FF; 8.5 ps (SS) and 8.4 ps (FF) inside each partition (pcs_031); insertion 449.2 ps at SS, 298.8 ps at FF (own, flat) | pcs_032 |
+| lane clock skew, insertion | 80 ps, 350 ps | 31.1 ps skew, 213.4 ps insertion from the partition's pin at SS, worst partition (own, flat) | pcs_032 |
 | SLVT share | at most 25% of cells | 5.6% partition (488 of 8,708 cells); 5.9% top (1,611 of 27,253 cells without taps, fill and decaps) | pcs_031 |
 | aspect ratio | 6:1 | 5.61:1 (423.936 x 75.600 um), open; the 6:1 outline (428.544 x 71.280 um on the partition before commit 4d9dd0a) routed but missed setup | pcs_031, pcs_028 |
 | starting utilization | 58% partition, 52% top | 57.7% partition; 45.4% top, open (same cause) | pcs_031 |
@@ -59,7 +58,7 @@ marks a figure that rests on the SRAM's typical-only Liberty.
 | latency | at most 16 core cycles | 15 core cycles, every beat checked | testbench, run latency |
 | coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 26 of 30 mutants and 19 of 20 control mutants (pcs_031); top 99.3% / 97.7%, 27 of 30 and 18 of 20 (sign-off, and CI on 9d9df95) | pcs_032 |
 | power (workload, TT) | | partition 1.651 mW (pcs_031); top 38.07 mW with the eight partitions (sign-off, est.) | pcs_032 |
-| north-edge ports | budgets of the interface at SS and FF | every group meets setup and hold at SS and FF against its own registers' mean (own, `make port-budgets`, `doc/port_budgets.rst`); sign-off's port checks pass | pcs_032 |
+| north-edge ports | budgets of the interface at SS and FF | every group meets setup and hold at SS and FF against its own registers' mean; worst `csym_*` +41.3 ps and `pkt_*` +90.9 ps at SS (own, `doc/port_budgets.rst`); sign-off's port checks pass | pcs_032 |
 | sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (27 checks, pcs_031); top SIGNOFF OPEN: 28 checks pass (among them slack, electrical, drc, lvs, ir, clocks, levels, routing, equiv, gatesim, crossings, macros and power), the die-area goal is open (pcs_032; run pcs_031's top failed electrical on one slew pin) | pcs_032, pcs_031 |
 
 ## Status
@@ -73,10 +72,8 @@ script or patch of an earlier ECO or metal change stands outside the flow. CI (`
 commit 9d9df95 (10 passed, 0 failed, started with an empty HOME); the later commits change documents,
 records and the top's fourth ECO round (commit 85818f5), a back-end stage that CI does not run. The hand-off (`make handoff`) is built from run pcs_032 and lists the lane pin table's failures.
 
-Open (all but the first are listed in `signoff/pending` with their figures and causes):
+Open, each listed in `signoff/pending` with its figure and cause:
 
-* The project's own scripts have not yet run on run pcs_032's databases (their run stopped after the floorplan
-  check); their figures here are run pcs_031's.
 * The released outline misses the die-area goal (32,049.6 um2 against 31,000 um2), its starting utilization
   (45.4%) and aspect ratio (5.61:1), which the floorplan check fails, and the lane pin table fails on it (lanes 4 to
   7 stand 11.520 um west of lanes 0 to 3 in their segments). `make handoff` packs the views with the table and lists
