@@ -49,9 +49,10 @@ export TOP_UTILIZATION = 0.52
 export SRAM_COLUMN_MAX = 12.0
 
 # The partition's width follows the pitch, and so the die, which holds the top's own cells too.
-# This is the top's synthesized standard cell area. The top's floorplan reports its own measure
-# against it.
-export TOP_CELL_AREA_BUDGET = 3255
+# The partition is built first, so it takes this budget for the top's standard cell area. It
+# must cover the top's synthesized area (3,276.4 um2 at commit 4d9dd0a): the top's floorplan
+# stops where it does not, since the levels would then derive different pitches.
+export TOP_CELL_AREA_BUDGET = 3300
 export SRAM_MASTER = fakeregfile_128x64
 export SRAM_COUNT = 8
 

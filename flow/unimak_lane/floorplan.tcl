@@ -25,26 +25,12 @@ close $sram_lef
 set sram_area [expr { $::env(SRAM_COUNT) * $sram_width * $sram_height }]
 set top_region_area [expr { ($::env(TOP_CELL_AREA_BUDGET) + $sram_area) / $::env(TOP_UTILIZATION) }]
 
-# The die holds eight partition outlines and the top's region at DIE_ASPECT:1. Each pitch
-# segment holds one partition and one SRAM column of at most SRAM_COLUMN_MAX um, so the
-# partition takes the rest of the pitch, rounded up to the 0.576 um grid (M3, M5 and M7
-# pitches) so that the column stays within its limit. The pitch itself is snapped up to that
-# grid, as the top's floorplan does. The outline area depends on the width through the margins,
-# so the width is found by iteration.
+# The pitch and the outline come from serdes_pitch (stage_common.tcl), which the top's
+# floorplan checks its own areas against. The partition is built before the top, so it takes
+# the top's cell area budget, which must cover the top's synthesized area.
 set margin $::env(PARTITION_MARGIN)
-set lanes $::env(LANE_COUNT)
-set grid_x 0.576
-set grid_y 0.54
-set outline_area $lane_core_area
-for { set i 0 } { $i < 20 } { incr i } {
-  set die_area [expr { $lanes * $outline_area + $top_region_area }]
-  set die_width [expr { sqrt($::env(DIE_ASPECT) * $die_area) }]
-  set pitch [expr { ceil($die_width / $lanes / $grid_x) * $grid_x }]
-  set width [expr { ceil(($pitch - $::env(SRAM_COLUMN_MAX)) / $grid_x - 1e-6) * $grid_x }]
-  set core_width [expr { $width - 2 * $margin }]
-  set height [expr { ceil(($lane_core_area / $core_width + 2 * $margin) / $grid_y) * $grid_y }]
-  set outline_area [expr { $width * $height }]
-}
+lassign [serdes_pitch $lane_core_area $::env(TOP_CELL_AREA_BUDGET) $sram_area] pitch width height die_area
+set die_width [expr { $::env(LANE_COUNT) * $pitch }]
 set column [expr { $pitch - $width }]
 set core_box [list $margin $margin [format %.3f [expr { $width - $margin }]] \
   [format %.3f [expr { $height - $margin }]]]
@@ -53,7 +39,7 @@ puts "floorplan: synthesized cell area [format %.1f $cell_area] um2"
 puts "floorplan: partition core at $::env(LANE_UTILIZATION) [format %.1f $lane_core_area] um2"
 puts "floorplan: SRAMs $::env(SRAM_COUNT) x [format %.2f $sram_width] x [format %.2f $sram_height] um = [format %.1f $sram_area] um2"
 puts "floorplan: top region ($::env(TOP_CELL_AREA_BUDGET) + [format %.1f $sram_area]) / $::env(TOP_UTILIZATION) = [format %.1f $top_region_area] um2"
-puts "floorplan: die [format %.1f $die_area] um2, [format %.2f $die_width] x [format %.2f [expr { $die_width / $::env(DIE_ASPECT) }]] um before snapping"
+puts "floorplan: die [format %.1f $die_area] um2, whose $::env(DIE_ASPECT):1 strip is [format %.3f [expr { sqrt($::env(DIE_ASPECT) * $die_area) }]] um wide; eight pitches [format %.3f $die_width] um"
 puts "floorplan: SerDes pitch [format %.3f $pitch] um, SRAM column [format %.3f $column] um"
 puts "floorplan: partition outline [format %.3f $width] x [format %.3f $height] um, core $core_box"
 

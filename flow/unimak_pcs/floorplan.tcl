@@ -102,23 +102,29 @@ set sram_area [expr { $::env(SRAM_COUNT) * $sram_width * $sram_height }]
 set top_region_area [expr { ($cell_area + $sram_area) / $::env(TOP_UTILIZATION) }]
 set die_area [expr { $lanes * $lane_width * $lane_height + $top_region_area }]
 
-# Derive the die. Its width is eight SerDes pitches, each holding a partition and one SRAM
-# column, with the pitch snapped up to the partition's 0.576 um grid. Its height is the largest
-# whole number of rows at which the top's region, the core less the partition outlines, still
-# starts TOP_UTILIZATION full.
+# The pitch is the partition's. Its floorplan derived the pitch and its own outline from the
+# top's cell area budget (serdes_pitch in stage_common.tcl), taking the rest of the pitch
+# rounded up to the 0.576 um grid, so the pitch is the partition's width plus the widest column
+# on the grid within SRAM_COLUMN_MAX. The levels agree only if the budget covers the top's
+# synthesized area; then the pitch also holds a DIE_ASPECT:1 strip of the top's own areas.
+# Where either fails the stage stops: the budget is raised and the partition laid out again,
+# since a pitch narrower than the areas give would lower the aspect ratio.
 set grid_x 0.576
 set margin $::env(PARTITION_MARGIN)
-set die_width [expr { sqrt($::env(DIE_ASPECT) * $die_area) }]
-set pitch [expr { ceil($die_width / $lanes / $grid_x) * $grid_x }]
-# The partition's floorplan derives its width from the top's cell area budget. Where the top's
-# synthesized area exceeds that budget and gives a wider pitch, whose SRAM column would pass
-# SRAM_COLUMN_MAX, the pitch is the widest on the grid that keeps the column within it, and
-# the die's height, found below from the areas, takes up the difference.
-set widest [expr { floor(($lane_width + $::env(SRAM_COLUMN_MAX)) / $grid_x + 1e-6) * $grid_x }]
-if { $pitch > $widest + 1e-6 } {
-  puts "floorplan: the areas give a [format %.3f $pitch] um pitch, whose SRAM column would be\
-[format %.3f [expr { $pitch - $lane_width }]] um; pitch [format %.3f $widest] um"
-  set pitch $widest
+set pitch [expr { $lane_width + floor($::env(SRAM_COLUMN_MAX) / $grid_x + 1e-6) * $grid_x }]
+set strip_width [expr { sqrt($::env(DIE_ASPECT) * $die_area) }]
+puts "floorplan: top cell area [format %.1f $cell_area] um2 against the partition's budget of\
+$::env(TOP_CELL_AREA_BUDGET) um2"
+puts "floorplan: die [format %.1f $die_area] um2 on the top's areas, whose $::env(DIE_ASPECT):1 strip is\
+[format %.3f $strip_width] um wide; the partition's pitch [format %.3f $pitch] um gives\
+[format %.3f [expr { $lanes * $pitch }]] um"
+if { $cell_area > $::env(TOP_CELL_AREA_BUDGET) } {
+  error "floorplan: the top's synthesized cell area [format %.1f $cell_area] um2 exceeds\
+TOP_CELL_AREA_BUDGET ($::env(TOP_CELL_AREA_BUDGET) um2), from which the partition's outline was derived"
+}
+if { $lanes * $pitch < $strip_width - 1e-6 } {
+  error "floorplan: the partition's pitch [format %.3f $pitch] um is narrower than the\
+[format %.3f [expr { $strip_width / $lanes }]] um that the top's areas give"
 }
 set width [expr { $lanes * $pitch }]
 # BAND_UTILIZATION, where set, lowers the top region's starting fill for the height alone, so
@@ -135,7 +141,6 @@ set column [expr { $pitch - $lane_width }]
 set strip $::env(SOUTH_STRIP)
 set band [expr { $height - $strip - $lane_height }]
 
-puts "floorplan: top cell area [format %.1f $cell_area] um2 (partition budget $::env(TOP_CELL_AREA_BUDGET) um2)"
 puts "floorplan: SRAMs [llength $srams] x [format %.2f $sram_width] x [format %.2f $sram_height] um = [format %.1f $sram_area] um2"
 puts "floorplan: top region ([format %.1f $cell_area] + [format %.1f $sram_area]) / $::env(TOP_UTILIZATION) = [format %.1f $top_region_area] um2"
 puts "floorplan: partitions $lanes x [format %.3f $lane_width] x [format %.3f $lane_height] um"
@@ -145,7 +150,7 @@ puts "floorplan: top region [format %.1f $region_area] um2, starting [format %.2
 puts "floorplan: SerDes pitch [format %.3f $pitch] um, SRAM column [format %.3f $column] um"
 puts "floorplan: south strip $strip um, top band [format %.3f $band] um"
 if { $column < $sram_across || $column > $::env(SRAM_COLUMN_MAX) } {
-  puts "floorplan: CONFLICT the SRAM column of [format %.3f $column] um is outside\
+  error "floorplan: the SRAM column of [format %.3f $column] um is outside\
 [format %.2f $sram_across] to $::env(SRAM_COLUMN_MAX) um"
 }
 if { abs($width / $height / $::env(DIE_ASPECT) - 1.0) > 0.02 } {
