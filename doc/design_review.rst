@@ -22,8 +22,11 @@ section "Verification".
        fix it.
      - serious
      - The outline is derived from the areas at 58%, 52% and 6:1, and the SerDes pitch is one eighth of the width. A
-       conflict that the measured areas leave is recorded with its figures.
-     - floorplan check in CI (utilization of each level, aspect ratio, channel widths), from the first placed run
+       conflict that the measured areas leave is recorded with its figures. Both levels take the pitch from one
+       derivation: the partition, which is built first, from the top's cell area budget, and the top from the
+       partition, its floorplan stopping where the top's synthesized area exceeds the budget or needs a wider pitch.
+     - floorplan check in CI (utilization of each level, aspect ratio, channel widths), from the first placed run;
+       the top floorplan stage's stop, seen on run pcs_031's partition and netlist (run pcs_033's record)
    * - DR-2
      - After an idle gap, a group brings control codewords on lanes 0 to 5, an SOP on lane 6 and the first data
        codeword on lane 7. That codeword waits 6.6 to 9.9 core cycles for its partner, and with a 12-cycle path the
@@ -192,8 +195,8 @@ section "Verification".
      - A pin column of only the 1.2 um pin-side keep-out holds no row, so the macro pins' hold buffers would have
        nowhere beside the macro.
      - serious
-     - The pin column keeps its row of hold buffers, and the partition takes the rest of the pitch (42.048 um in run
-       pcs_020, 41.472 um in run pcs_031): in run pcs_020 the pin columns held up to 140 of a macro's buffers and were
+     - The pin column keeps its row of hold buffers, and the partition takes the rest of the pitch (42.048 um in runs
+       pcs_020 and pcs_033): in run pcs_020 the pin columns held up to 140 of a macro's buffers and were
        21.7% full.
      - ``scripts/zone_usage.tcl`` on run pcs_020 (run pcs_021's record); the SRAM pin access check in CI
    * - DR-23

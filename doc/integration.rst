@@ -2,21 +2,21 @@
 Unimak-PCS integration notes
 ============================
 
-Unimak-PCS is delivered as one hardened block for each x8 port, a strip of 423.936 x 75.600 um (5.61:1) that sits
+Unimak-PCS is delivered as one hardened block for each x8 port, a strip of 428.544 x 74.520 um (5.75:1) that sits
 between the SerDes row on the south and the switch fabric on the north. You place it 18 times, in R0, with lane 0 at
 the west end of its SerDes group, and the neighbouring ports abut it at both short ends. These notes give what you need
 to build it into the chip. The ports, budgets and registers are specified in *Unimak-PCS interface*, and the design in
 *Unimak-PCS specification*. Positions are in um from the block's south-west corner. The positions of the pins,
-macros and supply straps were measured on the floorplan database of the build at commit 9d9df95 (run pcs_031), with
-the north edge at y = 75.600 um. Figures that need the routed database are marked "to be measured on the final
+macros and supply straps were measured on the placed database of the build at commit fe5674a (run pcs_033), with
+the north edge at y = 74.520 um. Figures that need the routed database are marked "to be measured on the final
 database".
 
 
 Outline and abutment
 ====================
 
-The die is 423.936 x 75.600 um. Its core area lies 0.54 um inside it on the west, south and north sides and 0.576 um
-inside it on the east side, where the rows end on a whole site (x = 0.540 to 423.360 um, y = 0.540 to 75.060 um). The
+The die is 428.544 x 74.520 um. Its core area lies 0.54 um inside it on every side (x = 0.540 to 428.004 um,
+y = 0.540 to 73.980 um). The
 block is built for R0 only, because a mirror would reverse the lane order against the SerDes row.
 
 Both short ends abut the neighbouring ports directly, without a channel. They carry no signal pin and no supply pin,
@@ -26,19 +26,19 @@ edge, ``u_pkt_buffer.u_bank_3_west.u_macro`` 0.576 um from the west edge and ``u
 nearest routed shape to each short end is to be measured on the final database.
 
 From south to north the block holds a 2.16 um strip with the lane port buffers, the row of eight lane partitions
-(41.472 x 58.320 um each, y = 2.16 to 60.48 um) with one macro column in each pitch segment, and the top's band of
+(42.048 x 57.240 um each, y = 2.16 to 59.40 um) with one macro column in each pitch segment, and the top's band of
 rows above them.
 
 
 SerDes pitch and lane pins
 ==========================
 
-The SerDes pitch is one eighth of the block's width, 52.992 um, and lane k owns the segment from 52.992k to
-52.992(k+1) um. Every lane pin is on M5 on the south edge and lies wholly inside its lane's segment. Within a lane the
+The SerDes pitch is one eighth of the block's width, 53.568 um, and lane k owns the segment from 53.568k to
+53.568(k+1) um. Every lane pin is on M5 on the south edge and lies wholly inside its lane's segment. Within a lane the
 ``lane_rxd`` bits run in order from west to east, bits 0 to 15 west of ``lane_clk[k]`` and bits 16 to 31 east of
 it, with ``lane_rst_n[k]`` beside the clock. The macro column stands west of partitions 0 to 3 and east of partitions
-4 to 7, so the pins of lanes 0 to 3 sit 28.332 to 36.204 um into their segments, and those of lanes 4 to 7 16.812 to
-24.684 um.
+4 to 7, so the pins of lanes 0 to 3 sit 28.620 to 37.020 um into their segments, and those of lanes 4 to 7 17.100 to
+25.500 um.
 
 .. list-table::
    :header-rows: 1
@@ -50,45 +50,45 @@ it, with ``lane_rst_n[k]`` beside the clock. The macro column stands west of par
      - ``lane_clk[k]`` (um)
      - ``lane_rst_n[k]`` (um)
    * - 0
-     - 0.000 to 52.992
-     - 28.332 to 36.204
-     - 32.268
-     - 32.220
+     - 0.000 to 53.568
+     - 28.620 to 37.020
+     - 32.556
+     - 32.508
    * - 1
-     - 52.992 to 105.984
-     - 81.324 to 89.196
-     - 85.260
-     - 85.212
+     - 53.568 to 107.136
+     - 82.188 to 90.588
+     - 86.124
+     - 86.076
    * - 2
-     - 105.984 to 158.976
-     - 134.316 to 142.188
-     - 138.252
-     - 138.204
+     - 107.136 to 160.704
+     - 135.756 to 144.156
+     - 139.692
+     - 139.644
    * - 3
-     - 158.976 to 211.968
-     - 187.308 to 195.180
-     - 191.244
-     - 191.196
+     - 160.704 to 214.272
+     - 189.324 to 197.724
+     - 193.260
+     - 193.212
    * - 4
-     - 211.968 to 264.960
-     - 228.780 to 236.652
-     - 232.716
-     - 232.668
+     - 214.272 to 267.840
+     - 231.372 to 239.772
+     - 235.308
+     - 235.260
    * - 5
-     - 264.960 to 317.952
-     - 281.772 to 289.644
-     - 285.708
-     - 285.660
+     - 267.840 to 321.408
+     - 284.940 to 293.340
+     - 288.876
+     - 288.828
    * - 6
-     - 317.952 to 370.944
-     - 334.764 to 342.636
-     - 338.700
-     - 338.652
+     - 321.408 to 374.976
+     - 338.508 to 346.908
+     - 342.444
+     - 342.396
    * - 7
-     - 370.944 to 423.936
-     - 387.756 to 395.628
-     - 391.692
-     - 391.644
+     - 374.976 to 428.544
+     - 392.076 to 400.476
+     - 396.012
+     - 395.964
 
 ``make lane-pins`` measures every lane pin on the final layout against the pitch. It fails on a pin outside its
 lane's segment, on a missing pin, and on any pin whose offset in its segment differs from that of the same port of
@@ -112,23 +112,23 @@ Pin sides
    * - south
      - ``lane_rxd[255:0]``, ``lane_clk[7:0]``, ``lane_rst_n[7:0]``
      - M5
-     - 28.332 to 395.628
+     - 28.620 to 400.476
    * - north, centre
      - ``pkt_*``, ``pkt_ready``, ``csym_*``
      - M5
-     - 197.628 to 217.980
+     - 199.932 to 220.284
    * - north, centre
      - ``core_clk``
      - M7
-     - 211.984
+     - 214.416
    * - north, east of centre
      - ``core_rst_n``
      - M5
-     - 235.932
+     - 238.236
    * - north, east end
      - ``ahb_clk`` and every ``ahb_h*`` port
      - M5
-     - 413.724 to 423.132
+     - 418.332 to 427.740
    * - north, west end
      - ``scan_en``, ``test_mode``
      - M5
@@ -136,7 +136,7 @@ Pin sides
    * - north, above the region that each chain serves
      - ``scan_in[97:0]``, ``scan_out[97:0]`` (see `Scan`_)
      - M5
-     - 13.596 to 410.268
+     - 13.788 to 414.876
    * - west, east
      - none
      -
@@ -303,11 +303,11 @@ Scan
    * - ``scan_in[80]`` to ``scan_in[96]``
      - ``core_clk``
      - 297 or 298
-     - the band, x 13.596 to 386.844 um
+     - the band, x 13.788 to 391.164 um
    * - ``scan_in[97]``
      - ``ahb_clk``
      - 53
-     - the east end, x 410.172 um
+     - the east end, x 414.780 um
 
 Chain i runs from ``scan_in[i]`` to ``scan_out[i]``, 98 chains in all. ``scan_en`` and ``test_mode`` are 0 in
 ``func`` and 1 in ``shift``. A chain holds at most 300 flops of one clock domain, so no lockup latch is needed inside

@@ -569,9 +569,14 @@ The outline is derived from area. Each partition is its cell area over 58% utili
 the core less the eight partition outlines, is its cell area plus the macros over 52%. The die has an aspect ratio of
 6:1, and the SerDes pitch is one eighth of its width. Each pitch segment holds one partition and one SRAM column, so
 the macros stand in the partition row and the top's region is a comb: a thin band above the partitions with a tooth
-above each macro. The floorplan stage of each level computes the outline from the synthesized cell area
-(``flow/unimak_lane/floorplan.tcl`` and ``flow/unimak_pcs/floorplan.tcl``). The table gives the derivation with the
-figures that the stages measured on the RTL with ``EB_DEPTH`` = 28 (runs lane_003 and pcs_015 in ``runs/``).
+above each macro. The partition is built before the top, so its floorplan stage (``flow/unimak_lane/floorplan.tcl``)
+derives the pitch and its own outline from its synthesized cell area and the top's cell area budget
+(``TOP_CELL_AREA_BUDGET``, 3,300 um2), with the procedure ``serdes_pitch`` that both levels share. The top's floorplan
+stage (``flow/unimak_pcs/floorplan.tcl``) takes the partition's pitch and derives the die's height from its own
+synthesized area. It stops where that area exceeds the budget, where the partition's pitch is narrower than a 6:1
+strip of the top's own areas, or where the SRAM column leaves its limits, so the two levels cannot build on different
+pitches. The table gives the derivation with the figures that the stages measured on the RTL with ``EB_DEPTH`` = 28
+(run pcs_033 in ``runs/``).
 
 .. list-table::
    :header-rows: 1
@@ -583,33 +588,35 @@ figures that the stages measured on the RTL with ``EB_DEPTH`` = 28 (runs lane_00
    * - partition core
      - synthesized cell area / 0.58
      - 1,333.6 / 0.58 = 2,299.3 um2
-   * - top region
-     - (top cell area + 8 SRAMs) / 0.52
-     - (3,276.4 + 2,247.2) / 0.52 = 10,622.2 um2
+   * - top region for the pitch
+     - (top cell area budget + 8 SRAMs) / 0.52; the budget covers the top's synthesized cell area
+     - (3,300 + 2,247.2) / 0.52 = 10,667.6 um2; synthesized 3,276.4 um2
    * - SerDes pitch
-     - sqrt(6 x (8 partition outlines + top region)) / 8, rounded up to the 0.576 um grid, and at most the partition
-       width plus 12.0 um, so that the SRAM column stays within its limit
-     - 52.992 um (the areas alone give 53.568 um, whose column would be 12.096 um)
+     - the smallest pitch on the 0.576 um grid at which eight pitches are at least sqrt(6 x (8 partition outlines at
+       that pitch + top region)) wide. A wider partition is shorter in whole rows, so the outline's area, and with it
+       the die's, depends on the pitch itself.
+     - 53.568 um (29,922.3 um2, whose 6:1 strip is 423.714 um wide; at 52.992 um the outlines give 30,016.7 um2 and
+       424.382 um, wider than 423.936 um)
    * - SRAM column
      - at most 12.0 um (DR-17): back gap 0.576 um, macro 8.36 um, pin column
      - 11.520 um (pin column 2.584 um)
    * - partition outline
      - pitch less the column, rounded up to the 0.576 um grid; height from the core area plus the 0.54 um core margin,
-       rounded up to 0.54 um rows. The partition's floorplan takes the pitch from the top's cell area budget of
-       3,255 um2, since it is built before the top.
-     - 41.472 x 58.320 um (2,418.6 um2, starting 57.7% full)
+       rounded up to 0.54 um rows
+     - 42.048 x 57.240 um (2,406.8 um2)
    * - die
-     - width 8 pitches; height the largest number of 0.54 um rows at which the top region starts at least 52% full
-     - 423.936 x 71.820 um, 5.90:1 (30,447.1 um2), derived from run pcs_031's areas and not built
+     - width 8 pitches; height the largest number of 0.54 um rows at which the top region, on the top's synthesized
+       area, starts at least 52% full
+     - 428.544 x 70.740 um, 6.06:1 (30,315.2 um2), derived from run pcs_033's areas and not built
    * - top region
      - core less the eight outlines
-     - 10,563.6 um2, starting 52.3% full
+     - 10,522.5 um2, starting 52.5% full
    * - south strip, band
      - 2.16 um for the lane input and clock buffers; the band takes the rest of the height
      - 2.16 um, 11.34 um above the partitions (9.72 um of rows above their keep-out)
 
-The default build (``TOP_PLAN=released``) grows the die north until the top region starts 45% full, 423.936 x
-75.600 um (5.61:1, 32,049.6 um2, 45.4% in run pcs_031), because the 6:1 outline did not close timing with this flow
+The default build (``TOP_PLAN=released``) grows the die north until the top region starts 45% full, 428.544 x
+74.520 um (5.75:1, 31,935.1 um2, 45.5% in run pcs_033), because the 6:1 outline did not close timing with this flow
 on the partition before commit 4d9dd0a (428.544 x 71.280 um, run pcs_028; see below).
 
 From south to north the die holds the strip with the lane input buffers, the partition row and the band. In the west
@@ -617,8 +624,8 @@ half each segment holds its SRAM column at its west side and its partition east 
 this, so ``u_lane_3`` and ``u_lane_4`` abut at the centre and every other pair of partitions is separated by one
 column. Each macro stands at the south end of its column, on the strip, with its pins toward its own partition across
 the pin column: MY in the west half and R0 in the east half. R90 and its mirrors cannot be used (DR-14). Bank k stands in
-segment 3-k for bits 63:0 and in segment 4+k for bits 127:64, so both halves of a bank lie 48.2 um plus k pitches from
-the centre (DR-16; positions of run pcs_031).
+segment 3-k for bits 63:0 and in segment 4+k for bits 127:64, so both halves of a bank lie 48.8 um plus k pitches from
+the centre (DR-16; positions of run pcs_033).
 
 .. list-table::
    :header-rows: 1
@@ -629,21 +636,21 @@ the centre (DR-16; positions of run pcs_031).
      - bits 127:64 (segment, x)
      - distance from the centre
    * - 0
-     - 3, 159.55 to 167.91 um
-     - 4, 256.03 to 264.39 um
-     - 48.2 um
+     - 3, 161.28 to 169.64 um
+     - 4, 258.91 to 267.27 um
+     - 48.8 um
    * - 1
-     - 2, 106.56 to 114.92 um
-     - 5, 309.02 to 317.38 um
-     - 101.2 um
+     - 2, 107.71 to 116.07 um
+     - 5, 312.48 to 320.84 um
+     - 102.4 um
    * - 2
-     - 1, 53.57 to 61.93 um
-     - 6, 362.02 to 370.38 um
-     - 154.2 um
+     - 1, 54.14 to 62.50 um
+     - 6, 366.05 to 374.41 um
+     - 155.9 um
    * - 3
      - 0, 0.58 to 8.94 um
-     - 7, 415.01 to 423.37 um
-     - 207.2 um
+     - 7, 419.62 to 427.98 um
+     - 209.5 um
 
 The outline at 6:1 and 52% leaves the band 9.72 um of rows. Four placements of it did not route with the flow of
 that time (runs pcs_010 to pcs_014), and release 1.2 grew the die north. Measured cut by cut at global route (run
@@ -697,7 +704,7 @@ between the lane and core regions.
 
 Partitions route on M1 to M5 and the top on M1 to M7. In ASAP7, M2, M4 and M6 run east-west and M3, M5 and M7
 north-south, so the only east-west layer over the partitions is M6, about 900 tracks at its 64 nm pitch over the
-57.78 um row. The band adds M2, M4 and M6 over its 9.72 um of rows. East-west wiring is budgeted cut by cut (DR-6), and
+57.24 um row. The band adds M2, M4 and M6 over its 9.72 um of rows. East-west wiring is budgeted cut by cut (DR-6), and
 the global route stage (``flow/unimak_pcs/global_route.tcl``) counts the nets across each cut on every horizontal
 layer. M6 over the partition row keeps a routing reserve of 10% of its tracks and the band's layers 12%, where the
 platform keeps 25%: no pin or via of the top lies on M6 over the partitions, and at 25% the global route of the

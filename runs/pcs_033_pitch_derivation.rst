@@ -1,0 +1,96 @@
+SerDes pitch from one derivation: partition and top to GDS and sign-off at fe5674a
+==================================================================================
+
+This is the layout and sign-off of the floorplan change of commit fe5674a, with the RTL of run pcs_031 (commit
+4d9dd0a) unchanged. It ran in the project's checkout on the build of run pcs_032 (``NUM_CORES=8``): ``make
+lane-views`` and ``make pcs-final``, which redid every stage from synthesis on because ``flow/common.mk`` and
+``flow/scripts/stage_common.tcl`` are inputs of every stage, then the partition's and the top's sign-off as ``make
+signoff`` runs them, and ``make signoff-own``.
+
+The fault
+---------
+
+Run pcs_031's partition took the SerDes pitch from the top's cell area budget, ``TOP_CELL_AREA_BUDGET`` = 3,255 um2,
+while the synthesized top has 3,276.4 um2 of cells. On the budget the partition derived 52.992 um and a 41.472 um
+outline. The top derived its own pitch from its own area and that outline, 53.008 um before rounding, so 53.568 um,
+whose SRAM column would have been 12.096 um. Commit 9d9df95 then narrowed the top's pitch to 52.992 um, and the
+released plan, which grows the die north until the top region starts 45% full, made the narrower die taller:
+423.936 x 75.600 um, 5.608:1, where runs pcs_020, pcs_029 and pcs_030 had 5.71:1.
+
+The budget was not the only disagreement. The partition found its pitch by a fixed-point iteration of 20 steps over
+its outline's area. A wider partition is shorter in whole rows, so its area falls as the pitch grows: on the top's
+real area the iteration alternates between 52.992 um (41.472 x 58.320 um, which asks for 53.008 um) and 53.568 um
+(42.048 x 57.240 um, which asks for 52.924 um), and its result depended on the step count.
+
+The mend
+--------
+
+* ``serdes_pitch`` (``flow/scripts/stage_common.tcl``), shared by both levels, searches upward on the 0.576 um grid
+  for the smallest pitch whose eight segments are at least as wide as a 6:1 strip of the die area that the pitch
+  itself implies (the partition at that pitch plus the top region). The partition's floorplan uses it in place of the
+  iteration.
+* ``TOP_CELL_AREA_BUDGET`` is 3,300 um2, which covers the top's synthesized area.
+* The top's floorplan no longer derives or narrows the pitch. It takes the partition's (the partition's width plus
+  the widest column on the grid within 12 um) and stops with an error where its synthesized area exceeds the budget,
+  where that pitch is narrower than a 6:1 strip of the top's own areas, or where the SRAM column leaves its limits.
+  The aspect-ratio conflict of the released outline stays a printed note, as before.
+
+The stop was run on run pcs_031's partition views (41.472 x 58.320 um) and the top's synthesized netlist, in a
+scratch copy of the checkout at fe5674a:
+
+.. code-block:: text
+
+   TOP_CELL_AREA_BUDGET=3255 (the old budget)
+   floorplan: top cell area 3276.4 um2 against the partition's budget of 3255 um2
+   Error: floorplan.tcl, 124 floorplan: the top's synthesized cell area 3276.4 um2 exceeds TOP_CELL_AREA_BUDGET
+     (3255 um2), from which the partition's outline was derived
+
+   TOP_CELL_AREA_BUDGET=3300, the same partition
+   floorplan: die 29971.4 um2 on the top's areas, whose 6:1 strip is 424.062 um wide; the partition's pitch
+     52.992 um gives 423.936 um
+   Error: floorplan.tcl, 128 floorplan: the partition's pitch 52.992 um is narrower than the 53.008 um that the
+     top's areas give
+
+Floorplan, before and after
+---------------------------
+
+Before, run pcs_031's top floorplan stage (commit 9d9df95) and the floorplan check on run pcs_032's final database:
+
+.. code-block:: text
+
+   floorplan: the areas give a 53.568 um pitch, whose SRAM column would be 12.096 um; pitch 52.992 um
+   floorplan: partitions 8 x 41.472 x 58.320 um
+   floorplan: die 423.936 x 75.600 um (32049.6 um2), 5.608:1
+   floorplan: top region 12162.1 um2, starting 45.42% full
+
+   FAIL starting utilization 45.4% (synthesized cells and macros 5523.6 um2 over 12159.4 um2 of core less the
+     partition outlines), target 52% +/- 2
+   FAIL die aspect ratio 5.608:1 (423.936 x 75.600 um), target 6:1 +/- 2%
+
+After, this run's partition and top floorplan stages, and the floorplan check on this run's placed top:
+
+.. code-block:: text
+
+   floorplan: top region (3300 + 2247.2) / 0.52 = 10667.6 um2
+   floorplan: die 29922.3 um2, whose 6:1 strip is 423.714 um wide; eight pitches 428.544 um
+   floorplan: SerDes pitch 53.568 um, SRAM column 11.520 um
+   floorplan: partition outline 42.048 x 57.240 um, core 0.54 0.54 41.508 56.700
+
+   floorplan: top cell area 3276.4 um2 against the partition's budget of 3300 um2
+   floorplan: die 29876.8 um2 on the top's areas, whose 6:1 strip is 423.392 um wide; the partition's pitch
+     53.568 um gives 428.544 um
+   floorplan: partitions 8 x 42.048 x 57.240 um
+   floorplan: die 428.544 x 74.520 um (31935.1 um2), 5.751:1
+   floorplan: top region 12138.3 um2, starting 45.51% full
+   floorplan: SerDes pitch 53.568 um, SRAM column 11.520 um
+   floorplan: south strip 2.16 um, top band 15.120 um
+
+   FAIL starting utilization 45.5% (synthesized cells and macros 5523.6 um2 over 12138.3 um2 of core less the
+     partition outlines), target 52% +/- 2
+   FAIL die aspect ratio 5.751:1 (428.544 x 74.520 um), target 6:1 +/- 2%
+
+The released outline is 5.751:1 against the listed 5.71:1, 31,935.1 um2 against 32,166.5 um2, and its top region
+starts 45.5% full against 45.3%; every SRAM column is 11.520 um. It still misses the floorplan check's 52% and 6:1
+targets, as the released outline always has. On the same areas the 6:1 outline would be 428.544 x 70.740 um
+(6.06:1, 30,315.2 um2, 52.5%); it was not built.
+
