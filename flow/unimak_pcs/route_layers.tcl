@@ -44,9 +44,12 @@ set ::env(ROUTE_ALLOW_CONGESTION) 1
 set ::env(ROUTE_REPAIR_UNLOCKED) 1
 
 # One M3 spacing violation stood from the detailed router's 21st iteration to its 60th, at up
-# to an hour an iteration (run pcs_026): end at 30 and route its nets again
-# (flow/scripts/detail_route.tcl).
-set ::env(ROUTE_END_ITERATION) 30
+# to an hour an iteration (run pcs_026), and in run pcs_033 one stood from the 15th to the 30th:
+# end at 20 and repair what is left (flow/scripts/detail_route.tcl). A repair round that
+# reroutes a few nets ends at 10: in run pcs_033 each of two rounds ran all 30 iterations at 1 to
+# 2.5 minutes each on the same violation.
+set ::env(ROUTE_END_ITERATION) 20
+set ::env(ROUTE_REPAIR_END_ITERATION) 10
 set ::env(ROUTE_VIOLATION_REPAIRS) 2
 
 # Slew repair again after setup repair (flow/scripts/route.tcl): the routed database of run
