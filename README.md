@@ -17,19 +17,14 @@ logic along the north edge. The die is 423.936 x 75.600 um.
 
 The routed lane partition, 41.472 x 58.320 um (run pcs_031).
 
-The partition is signed off, and the top is not. Run pcs_031, the layout of commit 4d9dd0a's lane RTL (a lock loss
-now purges the lane's elastic buffer like a dropped write) on the top floorplan of commit 9d9df95, gives the
-partition SIGNOFF PASS (27 checks). Its top failed sign-off on one slew pin, which run pcs_032 (commit 85818f5)
-mends with a fourth ECO round: the top is then SIGNOFF OPEN, with 28 checks passing and one open item, its die-area
-goal (32,050 um2 against at most 31,000 um2). The released 5.61:1 outline is the default build
-(`TOP_PLAN=released`); the 6:1 outline missed setup by 122.4 ps on the partition before this change (run pcs_028)
-and has not been built on this one. `make TOP_PLAN=6to1 ...` still builds it.
-
-The mended partition is smaller (41.472 x 58.320 um at a 52.992 um pitch, from 42.048 x 57.780 um at 53.568 um), and
-commit 9d9df95 keeps the top's SRAM columns within their 12 um limit on it: the top takes the widest pitch that does,
-where its own area would give a wider one. The band keeps its 15.120 um, and the die is 4.608 um narrower. The top
-routes with 0 overflowed edges and 0 router violations and ends at +15.7 ps setup at SS and +5.3 ps hold at FF, as
-sign-off reads them.
+Run pcs_033 is in progress. Commit fe5674a makes both levels take the SerDes pitch from one derivation (the
+partition from the top's cell area budget, now 3,300 um2, which covers the top's synthesized 3,276.4 um2), and the
+top's floorplan stops where its own areas disagree with the partition's. The partition is 42.048 x 57.240 um at a
+53.568 um pitch again, and the released outline is 428.544 x 74.520 um (5.751:1, 31,935.1 um2, starting 45.5% full),
+where run pcs_031's was 423.936 x 75.600 um (5.608:1). In run pcs_033 the partition is SIGNOFF PASS (27 checks) and
+the top routes with 0 violations after commit 1cd5d48's route repair; the top's ECO rounds and sign-off had not
+finished when this was written. The top figures in the table below are still run pcs_032's, on the previous
+outline.
 
 ## Targets and results
 
