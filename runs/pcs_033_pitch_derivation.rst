@@ -94,3 +94,37 @@ starts 45.5% full against 45.3%; every SRAM column is 11.520 um. It still misses
 targets, as the released outline always has. On the same areas the 6:1 outline would be 428.544 x 70.740 um
 (6.06:1, 30,315.2 um2, 52.5%); it was not built.
 
+Partition
+---------
+
+``make lane-views`` (``NUM_CORES=8``) took about 17 minutes: route 569 s with 0 violations, an ECO round with 0
+edits, +87.4 ps setup at SS and +6.4 ps hold at FF on the round's extraction. Sign-off ran with ``-j 4`` beside the
+top's back end:
+
+.. code-block:: text
+
+   SIGNOFF PASS unimak_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults, record
+
+Setup +87.3 ps at SS (shift +111.4 ps), hold +6.4 ps at FF, IR drop 0.202% (1.42 mV), 1.644 mW on the workload
+at TT, 2,406.8 um2 (placed cells 73.2% of the core), clock skew 22.6 ps and clock slew 20.3 ps, coverage 100% and
+98.7%, mutants 26 of 30 and 19 of 20 (survivors 5, 6, 24, 26, 105, as before). The scan chains are those of run
+pcs_031: nine lane chains of 268 or 269 flops and one core chain of 183.
+
+Top back end
+------------
+
+Placement (``NUM_CORES=8``) read +12.6 ps at SS on its estimate (run pcs_031: -0.5 ps), and the tree's report
++21.3 ps. The first route stage ended at the router's 30th iteration with one M3 spacing violation between
+``net15048`` and a VDD via stack where an M5 strap meets a rail (x 189.42 um, y 66.69 um), which stood from the 15th
+iteration on. Its rip-up round and its four-site nudge round (which moved the register 0.162 um east and the hold
+buffer 0.216 um west, both still on either side of the strap) each ran 30 more iterations and left it, and the stage
+failed after 94 minutes (``5_route_failed.odb``).
+
+Commit 1cd5d48 moves the cells of such a violation's signal net to one side of it, to the nearest free sites of
+their own rows, inside an incremental global route, and ends the top's route at 20 iterations and a repair round at
+10. Tried first on a scratch copy of the failed route's unrepaired database, it moved the register 2.862 um and the
+hold buffer 8.748 um east and reached 0 violations at the router's 10th iteration. The route stage then ran again
+from the tree with ``NUM_CORES=14`` (4,674 s): its global route had 0 overflowed edges and read +24.7 ps setup at SS
+and -17.3 ps hold at FF (a scan input) on the estimate; detailed routing reached iteration 0 with 19,590 violations,
+as at 8 threads, and ended at its 20th with the same one violation, which the repair round cleared (0 violations).
+
