@@ -78,8 +78,10 @@ pcs-route: pcs-cts
 # repair made before the balance put a 122 ps delay cell on pkt_ready that its setup then missed
 # by 13.3 ps. The second round repairs setup and hold on the balanced tree, and the third round
 # again on the second's extraction, and gives repeaters to the long wires that the second
-# round's buffers made. The nets that a round edits are timed as bare pins, so the third round
-# keeps 40 ps: in run pcs_029 the second round's repair ended at +5 ps on its own timing and its
+# round's buffers made. The second round repairs by sizing only: with buffering, run pcs_033's
+# second round stopped in its setup repair on a routed net whose global route reached 1 of its
+# 17 pins (RSZ-0074, net13132), at -18.2 ps after 13 resizes and 2 pin swaps from -68.2 ps.
+# The nets that a round edits are timed as bare pins, so the third round keeps 40 ps: in run pcs_029 the second round's repair ended at +5 ps on its own timing and its
 # extraction read -30.2 ps (u_output.head_ptr to pkt_data, through a select tree whose last
 # buffers had 186 and 223 ps of slew), where sizing alone changed two cells.
 PCS_ECO = $(filter-out ECO_REROUTE_LIMIT=%,$(ECO_SETTINGS)) ECO_REROUTE_LIMIT=3000 ECO_PARTITION_HOLD_MARGIN=15
@@ -95,7 +97,8 @@ pcs-eco: pcs-route
 pcs-eco2: pcs-eco
 	$(STAGE) $(PCS)/5_eco2.hash $(PCS)/5_eco2.odb -- $(PCS)/5_eco.odb $(PCS_ECO_INPUTS) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco2) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(PCS_ECO) ECO_SETUP_MARGIN=5 ECO_INPUT=5_eco.odb ECO_OUTPUT=5_eco2.odb ECO_TRUNK_BALANCE=0
+	  $(PCS_ECO) ECO_SETUP_MARGIN=5 ECO_SETUP_MOVES=sizing ECO_INPUT=5_eco.odb ECO_OUTPUT=5_eco2.odb \
+	  ECO_TRUNK_BALANCE=0
 
 pcs-eco3: pcs-eco2
 	$(STAGE) $(PCS)/5_eco3.hash $(PCS)/5_eco3.odb -- $(PCS)/5_eco2.odb $(PCS_ECO_INPUTS) -- \

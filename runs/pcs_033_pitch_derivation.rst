@@ -128,3 +128,14 @@ from the tree with ``NUM_CORES=14`` (4,674 s): its global route had 0 overflowed
 and -17.3 ps hold at FF (a scan input) on the estimate; detailed routing reached iteration 0 with 19,590 violations,
 as at 8 threads, and ended at its 20th with the same one violation, which the repair round cleared (0 violations).
 
+Top ECO
+-------
+
+Round 1 (946 s) balanced the trunk with 11 delay buffers (taps 345.9 to 401.0 ps of mean register arrival at SS)
+and repaired slew: 138 nets rerouted (43 touched, 95 moved by the router), -68.2 ps setup at SS and -7.4 ps hold at
+FF on its extraction (run pcs_031: -46.5 ps and -3.6 ps). Round 2 stopped in its setup repair with RSZ-0074: the
+resizer could not build ``net13132`` (driven by ``place13140/Y``, 17 pins) from its global route, which reached one
+pin. It had reached -18.2 ps by 13 resizes and 2 pin swaps, with no buffer yet. The second round now repairs by
+sizing only (``flow/backend.mk``), and ``make pcs-final`` went on from round 2 with ``NUM_CORES=14``; its outcome
+is not in this record at the commit that adds this paragraph.
+

@@ -22,8 +22,9 @@ partition from the top's cell area budget, now 3,300 um2, which covers the top's
 top's floorplan stops where its own areas disagree with the partition's. The partition is 42.048 x 57.240 um at a
 53.568 um pitch again, and the released outline is 428.544 x 74.520 um (5.751:1, 31,935.1 um2, starting 45.5% full),
 where run pcs_031's was 423.936 x 75.600 um (5.608:1). In run pcs_033 the partition is SIGNOFF PASS (27 checks) and
-the top routes with 0 violations after commit 1cd5d48's route repair; the top's ECO rounds and sign-off had not
-finished when this was written. The top figures in the table below are still run pcs_032's, on the previous
+the top routes with 0 violations after commit 1cd5d48's route repair. The top's second ECO round stopped on a
+net that the resizer could not rebuild from its global route (RSZ-0074), so that round now repairs by sizing only;
+the top's remaining ECO rounds and its sign-off are not done (`runs/pcs_033_pitch_derivation.rst`). The top figures in the table below are still run pcs_032's, on the previous
 outline.
 
 ## Targets and results
@@ -122,7 +123,7 @@ project's sign-off: its checks are not repeated here.
 | `make pcs-final` | the top through clock tree, routing, GDS, on the partition's views |
 | `make sram-pin-access`, `make pictures` | the SRAM pin access check; the layout pictures in `doc/images` |
 | `make handoff`, `make port-budgets`, `make lane-pins` | from the routed build as it stands (`BUILD=` may name a kept one): the hand-off views and the Gray-bus report in `build/handoff`, the north-edge port budget table and the lane pin table in `doc/` |
-| `make TOP_PLAN=6to1 ...` | the 6:1 outline at 52% in place of the default released 5.71:1 outline (`flow/unimak_pcs/config.mk` lists the plans) |
+| `make TOP_PLAN=6to1 ...` | the 6:1 outline at 52% in place of the default released 5.75:1 outline (`flow/unimak_pcs/config.mk` lists the plans) |
 | `make signoff` | every level from a clean checkout to GDS, then `signoff run` on the partition and then on the top, beside the project's own scripts on the routed databases |
 
 Build products go to `build/`, which you may link to a cache folder. The layout:
