@@ -81,6 +81,8 @@ pcs-route: pcs-cts
 # round's buffers made. The second round repairs by sizing only: with buffering, run pcs_033's
 # second round stopped in its setup repair on a routed net whose global route reached 1 of its
 # 17 pins (RSZ-0074, net13132), at -18.2 ps after 13 resizes and 2 pin swaps from -68.2 ps.
+# The third round sizes only as well: with buffering, its setup repair crashed in the resizer's
+# buffer removal (stitchTrees, signal 11) on run pcs_033's second round.
 # The nets that a round edits are timed as bare pins, so the third round keeps 40 ps: in run pcs_029 the second round's repair ended at +5 ps on its own timing and its
 # extraction read -30.2 ps (u_output.head_ptr to pkt_data, through a select tree whose last
 # buffers had 186 and 223 ps of slew), where sizing alone changed two cells.
@@ -103,7 +105,7 @@ pcs-eco2: pcs-eco
 pcs-eco3: pcs-eco2
 	$(STAGE) $(PCS)/5_eco3.hash $(PCS)/5_eco3.odb -- $(PCS)/5_eco2.odb $(PCS_ECO_INPUTS) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco3) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(PCS_ECO) ECO_SETUP_MARGIN=40 ECO_INPUT=5_eco2.odb ECO_OUTPUT=5_eco3.odb \
+	  $(PCS_ECO) ECO_SETUP_MARGIN=40 ECO_SETUP_MOVES=sizing ECO_INPUT=5_eco2.odb ECO_OUTPUT=5_eco3.odb \
 	  ECO_TRUNK_BALANCE=0
 
 # The third round's setup repair can leave a slew miss that its own design repair came too early
