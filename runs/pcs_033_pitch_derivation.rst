@@ -136,6 +136,9 @@ and repaired slew: 138 nets rerouted (43 touched, 95 moved by the router), -68.2
 FF on its extraction (run pcs_031: -46.5 ps and -3.6 ps). Round 2 stopped in its setup repair with RSZ-0074: the
 resizer could not build ``net13132`` (driven by ``place13140/Y``, 17 pins) from its global route, which reached one
 pin. It had reached -18.2 ps by 13 resizes and 2 pin swaps, with no buffer yet. The second round now repairs by
-sizing only (``flow/backend.mk``), and ``make pcs-final`` went on from round 2 with ``NUM_CORES=14``; its outcome
-is not in this record at the commit that adds this paragraph.
+sizing only (commit 7658496), and ``make pcs-final`` went on from round 2 with ``NUM_CORES=14``. Round 2 (1,368 s)
+resized 36 cells for setup (+5.2 ps on its own timing) and added 18 hold buffers: 337 nets rerouted (134 touched,
+208 moved by the router), 0 router violations, -6.8 ps setup at SS and +5.4 ps hold at FF on its extraction. Round
+3, which still repaired with buffering, crashed in its setup repair, in the resizer's buffer removal (signal 11 in
+``stitchTrees``). Commit 495700d makes round 3 size only as well, and ``make pcs-final`` went on from round 3.
 
