@@ -142,3 +142,31 @@ resized 36 cells for setup (+5.2 ps on its own timing) and added 18 hold buffers
 3, which still repaired with buffering, crashed in its setup repair, in the resizer's buffer removal (signal 11 in
 ``stitchTrees``). Commit 495700d makes round 3 size only as well, and ``make pcs-final`` went on from round 3.
 
+Round 3 by sizing (1,415 s) resized 110 cells: 511 nets rerouted (306 touched, 226 moved by the router, 224 of
+them nets left without wires by the incremental global route), +25.8 ps setup at SS and +5.5 ps hold at FF on its
+extraction. Round 4 (955 s) added 2 buffers for 2 slew misses: 35 nets rerouted (4 touched, 31 moved), +36.1 ps and
++5.5 ps. The restore, final database and GDS followed.
+
+Top sign-off
+------------
+
+``signoff run signoff/unimak_pcs.toml --out build/signoff/unimak_pcs -j 12 --record``, beside ``make
+signoff-own``. Only the checks below had reported when this was written; the rest (among them drc, gatesim,
+mutants and goals) had not, and their outcome is not recorded here.
+
+.. code-block:: text
+
+   PASS  slack        39 of 39 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  corners, parasitics, constrained, sdc, exceptions, crossings, macros, equiv, bench, coverage,
+         design, structure, grid, power, ir
+   FAIL  clocks       14 of 16 items passed
+         fail slew/func/TT: 60.339 ps (at most 60), u_pkt_buffer.write_data[52]$_DFF_P_/CLK; 1 of 5119 pins over
+         fail slew/shift/TT: 60.339 ps (at most 60), u_pkt_buffer.write_data[52]$_DFF_P_/CLK; 1 of 5119 pins over
+
+So the top is not signed off: one clock pin is 0.34 ps over the clock slew limit at TT. No ECO for it was run.
+The own flat timing passes at SS and FF: func setup +33.5 ps at SS and +173.8 ps at FF, hold +5.5 ps at FF and
++33.3 ps at SS; core skew 51.4 ps (SS) and 59.2 ps (FF), insertion 456.0 ps and 308.5 ps; lane clock skew 17.9 ps
+and insertion at most 217.3 ps at SS. The four-state and scan shift simulations and the Gray-bus report pass on
+both levels. The rest of the own scripts, the lane pin table, the port budgets and ``make handoff`` had not run
+or had not reported.

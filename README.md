@@ -22,10 +22,12 @@ partition from the top's cell area budget, now 3,300 um2, which covers the top's
 top's floorplan stops where its own areas disagree with the partition's. The partition is 42.048 x 57.240 um at a
 53.568 um pitch again, and the released outline is 428.544 x 74.520 um (5.751:1, 31,935.1 um2, starting 45.5% full),
 where run pcs_031's was 423.936 x 75.600 um (5.608:1). In run pcs_033 the partition is SIGNOFF PASS (27 checks) and
-the top routes with 0 violations after commit 1cd5d48's route repair. The top's second ECO round stopped on a
-net that the resizer could not rebuild from its global route (RSZ-0074), and the third crashed in the resizer's
-buffer removal, so both now repair by sizing only; after the second, setup reads -6.8 ps at SS. The top's last ECO
-rounds and its sign-off are not done (`runs/pcs_033_pitch_derivation.rst`). The top figures in the table below are still run pcs_032's, on the previous
+the top routes with 0 violations after commit 1cd5d48's route repair. The top's ECO rounds 2 and 3 now repair by sizing only (the
+resizer stopped on a net without a full global route and crashed in buffer removal). The top's sign-off of run
+pcs_033 fails its clock check on one pin, 60.339 ps of clock slew at TT against 60 ps
+(`u_pkt_buffer.write_data[52]`), with slack and electrical passing (flat setup +33.5 ps at SS, hold +5.5 ps at FF);
+the rest of that sign-off, the hand-off and the tables had not reported at this commit
+(`runs/pcs_033_pitch_derivation.rst`). The top figures in the table below are still run pcs_032's, on the previous
 outline.
 
 ## Targets and results
