@@ -151,8 +151,14 @@ Top sign-off
 ------------
 
 ``signoff run signoff/unimak_pcs.toml --out build/signoff/unimak_pcs -j 12 --record``, beside ``make
-signoff-own``. Only the checks below had reported when this was written; the rest (among them drc, gatesim,
-mutants and goals) had not, and their outcome is not recorded here.
+signoff-own``. The verdict:
+
+.. code-block:: text
+
+   SIGNOFF FAIL unimak_pcs (not signed off): 27 passed; failed: clocks; open: goals; not applicable: frozen,
+     antenna, rebuilt, faults, record
+
+The open goal is the die area (31,935 um2 against at most 31,000 um2, pending list).
 
 .. code-block:: text
 

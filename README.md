@@ -26,7 +26,8 @@ the top routes with 0 violations after commit 1cd5d48's route repair. The top's 
 resizer stopped on a net without a full global route and crashed in buffer removal). The top's sign-off of run
 pcs_033 fails its clock check on one pin, 60.339 ps of clock slew at TT against 60 ps
 (`u_pkt_buffer.write_data[52]`), with slack and electrical passing (flat setup +33.5 ps at SS, hold +5.5 ps at FF);
-the rest of that sign-off, the hand-off and the tables had not reported at this commit
+the verdict is SIGNOFF FAIL with 27 checks passing, clocks failing and the die-area goal open (31,935 um2
+against 31,000). The own scripts beyond flat timing, the hand-off and the tables had not reported at this commit
 (`runs/pcs_033_pitch_derivation.rst`). The top figures in the table below are still run pcs_032's, on the previous
 outline.
 
