@@ -111,10 +111,16 @@ pcs-eco3: pcs-eco2
 # The third round's setup repair can leave a slew miss that its own design repair came too early
 # to see (run pcs_031: place13065/A at 323.6 ps against 320 ps at SS), so a fourth round repairs
 # slew and capacitance alone, with no setup or hold repair, on the third round's extraction.
+# It also holds the clock pins' slew at the typical corner to ECO_CLOCK_SLEW, 6 ps inside
+# sign-off's 60 ps, by sizing up their drivers (clock_slew.tcl): the tree is built and balanced
+# at the slow corner, and no earlier round repairs clock nets.
+PCS_CLOCK_SLEW_TARGET = 54
 pcs-eco4: pcs-eco3
-	$(STAGE) $(PCS)/5_eco4.hash $(PCS)/5_eco4.odb -- $(PCS)/5_eco3.odb $(PCS_ECO_INPUTS) -- \
+	$(STAGE) $(PCS)/5_eco4.hash $(PCS)/5_eco4.odb -- $(PCS)/5_eco3.odb $(PCS_ECO_INPUTS) \
+	  flow/scripts/clock_slew.tcl flow/scripts/clock_slew_eco.tcl -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco4) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(PCS_ECO) ECO_HOLD=0 ECO_INPUT=5_eco3.odb ECO_OUTPUT=5_eco4.odb ECO_TRUNK_BALANCE=0
+	  $(PCS_ECO) ECO_HOLD=0 ECO_INPUT=5_eco3.odb ECO_OUTPUT=5_eco4.odb ECO_TRUNK_BALANCE=0 \
+	  ECO_CLOCK_SLEW=$(PCS_CLOCK_SLEW_TARGET)
 
 # the partition's abstract with its M5 obstruction back, once routing is done
 pcs-restored: pcs-eco4

@@ -258,6 +258,12 @@ proc insert_repeaters { } {
 }
 insert_repeaters
 
+# A round with a clock slew target (ECO_CLOCK_SLEW) sizes up clock drivers (clock_slew_eco.tcl).
+if { [info exists ::env(ECO_CLOCK_SLEW)] } {
+  source [file join [file dirname [info script]] clock_slew_eco.tcl]
+  clock_slew_repair
+}
+
 # The route stage repairs setup on global-route parasitics. Paths whose margin came from the
 # trunk's skew there lose it once the taps are balanced. The buffers that the setup repair
 # inserts are timed as bare pins, so a later round may repair by sizing only (ECO_SETUP_MOVES).
@@ -510,5 +516,8 @@ save_stage $eco_output
 # time the result on its own extraction
 read_extraction $eco_output ${eco_name}_after.spef
 report_state after
+if { [info exists ::env(ECO_CLOCK_SLEW)] } {
+  clock_slew_session $eco_output ${eco_name}_after.spef
+}
 report_design_area
 puts "eco: done in [expr { [clock seconds] - $start }] s"
