@@ -6,7 +6,7 @@ BACKEND_CORNERS = slow fast
 VIEW_CORNERS = slow fast typical
 LANE_VIEWS = $(LANE)/views
 
-.PHONY: lane-cts lane-route lane-eco lane-final lane-views pcs-cts pcs-route pcs-eco pcs-eco2 pcs-eco3 pcs-eco4 pcs-restored pcs-final
+.PHONY: lane-cts lane-route lane-eco lane-final lane-views pcs-cts pcs-route pcs-eco pcs-eco2 pcs-eco3 pcs-eco4 pcs-eco5 pcs-restored pcs-final
 
 # clock trees, then setup and hold repair
 
@@ -69,7 +69,7 @@ pcs-route: pcs-cts
 	  flow/scripts/route.tcl flow/scripts/detail_route.tcl flow/scripts/route_repair.tcl flow/unimak_pcs/route_layers.tcl flow/unimak_pcs/config.mk $(PCS_SDC) $(STAGE_TCL) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/route.tcl,5_route) FLOW_CORNERS='$(BACKEND_CORNERS)'
 
-# The top's ECO runs in three rounds, each on the extraction of the one before. The ECO routes
+# The top's ECO runs in five rounds, each on the extraction of the one before. The ECO routes
 # under the route stage's own obstructions, so it comes before the restore. The partition's views
 # of run lane_002 read hold on its outputs up to 9.4 ps better than flat timing, so paths that a
 # partition launches keep a wider margin. The first round balances the clock trunk's taps on the
@@ -111,22 +111,30 @@ pcs-eco3: pcs-eco2
 # The third round's setup repair can leave a slew miss that its own design repair came too early
 # to see (run pcs_031: place13065/A at 323.6 ps against 320 ps at SS), so a fourth round repairs
 # slew and capacitance alone, with no setup or hold repair, on the third round's extraction.
-# It also holds the clock pins' slew at the typical corner to ECO_CLOCK_SLEW, 6 ps inside
-# sign-off's 60 ps, by sizing up their drivers (clock_slew.tcl): the tree is built and balanced
-# at the slow corner, and no earlier round repairs clock nets.
-PCS_CLOCK_SLEW_TARGET = 54
 pcs-eco4: pcs-eco3
-	$(STAGE) $(PCS)/5_eco4.hash $(PCS)/5_eco4.odb -- $(PCS)/5_eco3.odb $(PCS_ECO_INPUTS) \
-	  flow/scripts/clock_slew.tcl flow/scripts/clock_slew_eco.tcl -- \
+	$(STAGE) $(PCS)/5_eco4.hash $(PCS)/5_eco4.odb -- $(PCS)/5_eco3.odb $(PCS_ECO_INPUTS) -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco4) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(PCS_ECO) ECO_HOLD=0 ECO_INPUT=5_eco3.odb ECO_OUTPUT=5_eco4.odb ECO_TRUNK_BALANCE=0 \
+	  $(PCS_ECO) ECO_HOLD=0 ECO_INPUT=5_eco3.odb ECO_OUTPUT=5_eco4.odb ECO_TRUNK_BALANCE=0
+
+# Sign-off limits clock pin slew at the typical corner, and no round before repairs clock nets or
+# times that corner: run pcs_033's top read 60.339 ps at TT at one register clock pin against 60 ps.
+# A fifth round, on the fourth round's extraction, sizes up the drivers of the clock pins over
+# ECO_CLOCK_SLEW at TT, 6 ps inside the limit (clock_slew.tcl), and repairs slew and capacitance as
+# the fourth does. It comes last, because every round's router also moves wires of nets that
+# the round did not touch, clock nets among them.
+PCS_CLOCK_SLEW_TARGET = 54
+pcs-eco5: pcs-eco4
+	$(STAGE) $(PCS)/5_eco5.hash $(PCS)/5_eco5.odb -- $(PCS)/5_eco4.odb $(PCS_ECO_INPUTS) \
+	  flow/scripts/clock_slew.tcl flow/scripts/clock_slew_eco.tcl -- \
+	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco5) FLOW_CORNERS='$(BACKEND_CORNERS)' \
+	  $(PCS_ECO) ECO_HOLD=0 ECO_INPUT=5_eco4.odb ECO_OUTPUT=5_eco5.odb ECO_TRUNK_BALANCE=0 \
 	  ECO_CLOCK_SLEW=$(PCS_CLOCK_SLEW_TARGET)
 
 # the partition's abstract with its M5 obstruction back, once routing is done
-pcs-restored: pcs-eco4
-	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_eco4.odb $(PCS_VIEW_FILES) \
+pcs-restored: pcs-eco5
+	$(STAGE) $(PCS)/5_restored.hash $(PCS)/5_restored.odb -- $(PCS)/5_eco5.odb $(PCS_VIEW_FILES) \
 	  flow/unimak_pcs/restore_abstract.tcl flow/unimak_pcs/config.mk $(STAGE_TCL) -- \
-	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored) RESTORE_INPUT=5_eco4.odb
+	  $(call openroad_stage,unimak_pcs,flow/unimak_pcs/restore_abstract.tcl,5_restored) RESTORE_INPUT=5_eco5.odb
 
 pcs-final: pcs-restored
 	$(STAGE) $(PCS)/6_final.hash $(PCS)/6_final.odb -- $(PCS)/5_restored.odb $(PCS_VIEW_FILES) \
