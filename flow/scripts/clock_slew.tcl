@@ -158,21 +158,89 @@ proc resize_drivers { target } {
       break
     }
   }
-  report_worst "after resizing"
+  set slews [report_worst "after resizing"]
   dict for {name reason} $stuck {
-    puts "clock slew: $name stays over $target ps: $reason"
+    puts "clock slew: $name: $reason"
   }
+
+  # A pin that sizing leaves over the target sits at the end of a long wire. Its driver, if a
+  # buffer or an inverter, is split: a second cell of the driver's own size, fed from the
+  # driver's input net and placed amid its loads that lie nearer to those pins than to the
+  # driver, takes those loads over, so that the tree keeps its depth. The driver goes back to
+  # its own size. The new wires are not timed here: the round's extraction times them.
+  set block [ord::get_db_block]
+  set splits [dict create]
+  foreach item $slews {
+    lassign $item name slew
+    if { $slew <= $target } {
+      break
+    }
+    set iterm [sta::sta_to_db_pin [dict get $::clock_pins $name]]
+    set driver [[$iterm getNet] getFirstOutput]
+    if { $driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"
+         || ![regexp {^(BUF|INV)x} [[[$driver getInst] getMaster] getName]] } {
+      puts [format "clock slew: %s stays over %s ps at %.3f ps: its driver is no buffer or inverter" \
+        $name $target $slew]
+      continue
+    }
+    dict lappend splits [[$driver getInst] getName] $iterm
+  }
+  set plans {}
+  dict for {instance far} $splits {
+    set inst [$block findInst $instance]
+    if { [dict exists $resized $instance] } {
+      $inst swapMaster [[ord::get_db] findMaster [dict get $resized $instance]]
+    }
+    set output [$inst findITerm Y]
+    lassign [$output getAvgXY] found driver_x driver_y
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $far {
+      lassign [$iterm getAvgXY] found x y
+      set sum_x [expr { $sum_x + $x }]
+      set sum_y [expr { $sum_y + $y }]
+    }
+    set far_x [expr { $sum_x / [llength $far] }]
+    set far_y [expr { $sum_y / [llength $far] }]
+    set moved {}
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm [[$output getNet] getITerms] {
+      if { $iterm eq $output || ![$iterm isInputSignal] } {
+        continue
+      }
+      lassign [$iterm getAvgXY] found x y
+      if { abs($x - $far_x) + abs($y - $far_y) < abs($x - $driver_x) + abs($y - $driver_y) } {
+        lappend moved "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set sum_x [expr { $sum_x + $x }]
+        set sum_y [expr { $sum_y + $y }]
+      }
+    }
+    if { [llength $moved] == 0 } {
+      puts "clock slew: $instance is not split: no load lies nearer to its far pins than to it"
+      continue
+    }
+    set x [expr { round($sum_x / [llength $moved]) }]
+    set y [expr { round($sum_y / [llength $moved]) }]
+    lappend plans "split $instance $x $y [join $moved { }]"
+    puts [format "clock slew: split %s (%s): %d of its loads go to a second cell at (%.3f, %.3f) um" \
+      $instance [[$inst getMaster] getName] [llength $moved] [expr { $x / 1000.0 }] [expr { $y / 1000.0 }]]
+  }
+
   set output [open $::env(CLOCK_SLEW_OUTPUT) w]
   set count 0
   dict for {instance old} $resized {
-    set new [[[[ord::get_db_block] findInst $instance] getMaster] getName]
+    set new [[[$block findInst $instance] getMaster] getName]
     if { $new ne $old } {
-      puts $output "$instance $old $new"
+      puts $output "size $instance $old $new"
       incr count
     }
   }
+  foreach plan $plans {
+    puts $output $plan
+  }
   close $output
-  puts "clock slew: $count drivers resized for a target of $target ps"
+  puts "clock slew: $count drivers resized and [llength $plans] split for a target of $target ps"
 }
 
 report_worst "as routed"

@@ -1,11 +1,12 @@
 # Clock slew repair inside an ECO round (eco.tcl sources this where ECO_CLOCK_SLEW is set)
 #
 # Sign-off limits the slew at every clock pin at the typical corner, timed with that corner
-# alone, and the round's own repairs leave clock nets alone. The round sizes up the drivers of
-# the clock pins over ECO_CLOCK_SLEW (in ps). The sizes come from a session of its own with only
-# the typical corner loaded (clock_slew.tcl), on the round's input and its extraction. The
-# resized drivers are then legalized, and their nets routed again, with the round's other
-# edits. After the route the same session reports the clock slew on the round's extraction.
+# alone, and the round's own repairs leave clock nets alone. The round sizes up, or splits, the
+# drivers of the clock pins over ECO_CLOCK_SLEW (in ps). The edits come from a session of its
+# own with only the typical corner loaded (clock_slew.tcl), on the round's input and its
+# extraction. The new and resized cells are then legalized, and their nets routed again, with
+# the round's other edits. After the route the same session reports the clock slew on the
+# round's extraction.
 
 set ::clock_slew_script [file join [file dirname [info script]] clock_slew.tcl]
 
@@ -29,29 +30,82 @@ proc clock_slew_session { odb spef args } {
   }
 }
 
-# Size the drivers as the session found, on the round's input database.
+# a cell pin by its database name, INSTANCE/PIN
+proc clock_slew_iterm { name } {
+  set slash [string last / $name]
+  set inst [[ord::get_db_block] findInst [string range $name 0 [expr { $slash - 1 }]]]
+  if { $slash < 0 || $inst eq "NULL" } {
+    error "eco: clock slew names no cell pin: $name"
+  }
+  set iterm [$inst findITerm [string range $name [expr { $slash + 1 }] end]]
+  if { $iterm eq "NULL" } {
+    error "eco: clock slew names no cell pin: $name"
+  }
+  return $iterm
+}
+
+# Apply the session's edits to the round's input database: "size INSTANCE OLD NEW" and
+# "split INSTANCE X Y PIN...", which gives the pins a second cell of the driver's master, fed
+# from the driver's input net and placed at X Y (database units) for legalization.
 proc clock_slew_repair { } {
-  set sizes $::reports/${::eco_name}_clock_slew.txt
-  file delete $sizes
+  set block [ord::get_db_block]
+  set edits $::reports/${::eco_name}_clock_slew.txt
+  file delete $edits
   clock_slew_session ${::eco_name}_input.odb ${::eco_name}_before.spef \
-    CLOCK_SLEW_TARGET $::env(ECO_CLOCK_SLEW) CLOCK_SLEW_OUTPUT $sizes
-  set file [open $sizes]
+    CLOCK_SLEW_TARGET $::env(ECO_CLOCK_SLEW) CLOCK_SLEW_OUTPUT $edits
+  set file [open $edits]
   set lines [split [string trim [read $file]] \n]
   close $file
-  set count 0
+  set sized 0
+  set splits 0
   foreach line $lines {
-    if { [string trim $line] eq "" } {
+    set fields [split [string trim $line] " "]
+    if { [llength $fields] == 0 || [lindex $fields 0] eq "" } {
       continue
     }
-    lassign [split [string trim $line] " "] name old new
-    set inst [[ord::get_db_block] findInst $name]
-    set master [[ord::get_db] findMaster $new]
-    if { $inst eq "NULL" || $master eq "NULL" || [[$inst getMaster] getName] ne $old } {
-      error "eco: clock slew size '$line' does not match the database"
+    lassign $fields kind name
+    set inst [$block findInst $name]
+    if { $inst eq "NULL" } {
+      error "eco: clock slew edit '$line' names no cell of the database"
     }
-    $inst swapMaster $master
-    incr count
-    puts "eco: clock driver $name $old -> $new"
+    if { $kind eq "size" && [llength $fields] == 4 } {
+      lassign $fields kind name old new
+      set master [[ord::get_db] findMaster $new]
+      if { $master eq "NULL" || [[$inst getMaster] getName] ne $old } {
+        error "eco: clock slew edit '$line' does not match the database"
+      }
+      $inst swapMaster $master
+      incr sized
+      puts "eco: clock driver $name $old -> $new"
+    } elseif { $kind eq "split" && [llength $fields] >= 5 } {
+      lassign $fields kind name x y
+      set input [$inst findITerm A]
+      set output [$inst findITerm Y]
+      if { $input eq "NULL" || $output eq "NULL" } {
+        error "eco: clock slew edit '$line' names a cell without the pins A and Y"
+      }
+      set clone_name "[regsub {^\d+_} $::eco_name {}]_clock_split_$splits"
+      set clone [odb::dbInst_create $block [$inst getMaster] $clone_name]
+      set net [odb::dbNet_create $block ${clone_name}_net]
+      $net setSigType CLOCK
+      [$clone findITerm A] connect [$input getNet]
+      [$clone findITerm Y] connect $net
+      foreach pin [lrange $fields 4 end] {
+        set iterm [clock_slew_iterm $pin]
+        if { [$iterm getNet] ne [$output getNet] } {
+          error "eco: clock slew edit '$line': $pin is not on the net of $name"
+        }
+        $iterm disconnect
+        $iterm connect $net
+      }
+      $clone setLocation $x $y
+      $clone setPlacementStatus PLACED
+      incr splits
+      puts "eco: clock driver $name split: $clone_name ([[$inst getMaster] getName]) takes\
+[expr { [llength $fields] - 4 }] of its loads"
+    } else {
+      error "eco: clock slew edit '$line' is not understood"
+    }
   }
-  puts "eco: $count clock drivers resized for clock slew"
+  puts "eco: $sized clock drivers resized and $splits split for clock slew"
 }
