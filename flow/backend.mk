@@ -120,16 +120,16 @@ pcs-eco4: pcs-eco3
 # times that corner: run pcs_033's top read 60.339 ps at TT at one register clock pin against 60 ps,
 # at the far end of a leaf net 37 um long that the router took up to M7. A fifth round, on the
 # fourth round's extraction, sizes up the drivers of the clock pins over ECO_CLOCK_SLEW at TT, 6 ps
-# inside the limit, and splits a buffer that sizing cannot bring there (clock_slew.tcl). The
-# split moves the clock arrival of the registers that it takes over, so this round repairs hold
-# as well as slew and capacitance. It comes last, because every round's router also moves wires
-# of nets that the round did not touch, clock nets among them.
+# inside the limit, and splits a buffer that sizing cannot bring there (clock_slew.tcl), and
+# repairs slew and capacitance as the fourth does, with no setup or hold repair. It comes last,
+# because every round's router also moves wires of nets that the round did not touch, clock nets
+# among them.
 PCS_CLOCK_SLEW_TARGET = 54
 pcs-eco5: pcs-eco4
 	$(STAGE) $(PCS)/5_eco5.hash $(PCS)/5_eco5.odb -- $(PCS)/5_eco4.odb $(PCS_ECO_INPUTS) \
 	  flow/scripts/clock_slew.tcl flow/scripts/clock_slew_eco.tcl -- \
 	  $(call openroad_stage,unimak_pcs,flow/scripts/eco.tcl,5_eco5) FLOW_CORNERS='$(BACKEND_CORNERS)' \
-	  $(PCS_ECO) ECO_INPUT=5_eco4.odb ECO_OUTPUT=5_eco5.odb ECO_TRUNK_BALANCE=0 \
+	  $(PCS_ECO) ECO_HOLD=0 ECO_INPUT=5_eco4.odb ECO_OUTPUT=5_eco5.odb ECO_TRUNK_BALANCE=0 \
 	  ECO_CLOCK_SLEW=$(PCS_CLOCK_SLEW_TARGET)
 
 # the partition's abstract with its M5 obstruction back, once routing is done
