@@ -259,8 +259,8 @@ Each input is taken as driven by a ``BUFx2_ASAP7_75t_R`` and each output as load
 Sign-off times every port path in both modes at SS, TT and FF. ``make port-budgets`` writes the table *North-edge port
 budgets* (``doc/port_budgets.rst``), which gives, for each group of north-edge ports, the worst setup and hold slack at
 SS and FF in the ``func`` mode, timed flat on both levels against the mean arrival at the group's own port registers.
-On the routed top of run pcs_032 every group meets its budget, setup and hold, at SS and FF. The closest are the
-control symbol outputs, 41.3 ps inside their 420 ps at SS.
+On the routed top of run pcs_034 every group meets its budget, setup and hold, at SS and FF. The closest are the
+control symbol outputs, 37.9 ps inside their 420 ps at SS.
 
 
 Power
@@ -277,8 +277,8 @@ are on M4, and the top joins them with its M5, M6 and M7 straps.
 The static IR-drop limit is 2.5% of 0.70 V per rail (17.5 mV), counted from the block's M7 pins to any cell: 1.0%
 inside a partition and 1.5% in the top. It assumes ideal supplies at the M7 pins and adds 1.5 mW to each of the eight
 macros beyond their Liberty power. The drop in your grid down to the M7 pins is not part of it. If your supply budget
-counts from the bump, your grid may use that budget less 2.5%. On the routed top of run pcs_032 the worst drop is
-0.855% (5.99 mV, VSS), within the 1.5% share of the top.
+counts from the bump, your grid may use that budget less 2.5%. On the routed top of run pcs_034 the worst drop is
+0.468% (3.28 mV, VSS), within the 1.5% share of the top.
 
 
 Scan

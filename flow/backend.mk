@@ -117,13 +117,12 @@ pcs-eco4: pcs-eco3
 	  $(PCS_ECO) ECO_HOLD=0 ECO_INPUT=5_eco3.odb ECO_OUTPUT=5_eco4.odb ECO_TRUNK_BALANCE=0
 
 # Sign-off limits clock pin slew at the typical corner, and no round before repairs clock nets or
-# times that corner: run pcs_033's top read 60.339 ps at TT at one register clock pin against 60 ps,
-# at the far end of a leaf net 37 um long that the router took up to M7. A fifth round, on the
-# fourth round's extraction, sizes up the drivers of the clock pins over ECO_CLOCK_SLEW at TT, 6 ps
-# inside the limit, and splits a buffer that sizing cannot bring there (clock_slew.tcl), and
-# repairs slew and capacitance as the fourth does, with no setup or hold repair. It comes last,
-# because every round's router also moves wires of nets that the round did not touch, clock nets
-# among them.
+# times that corner. A leaf net that the router takes up to M7 can leave its far register over the
+# limit. A fifth round, on the fourth round's extraction, sizes up the drivers of the clock pins
+# over ECO_CLOCK_SLEW at TT, 6 ps inside the limit, and splits a buffer that sizing cannot bring
+# there (clock_slew.tcl), and repairs slew and capacitance as the fourth does, with no setup or
+# hold repair. It comes last, because every round's router also moves wires of nets that the
+# round did not touch, clock nets among them.
 PCS_CLOCK_SLEW_TARGET = 54
 pcs-eco5: pcs-eco4
 	$(STAGE) $(PCS)/5_eco5.hash $(PCS)/5_eco5.odb -- $(PCS)/5_eco4.odb $(PCS_ECO_INPUTS) \

@@ -387,6 +387,17 @@ run with its diagnosis and fix is in the file named in the first column.
      - 0
      - 0
      - 4,218.5 (top); 1,681.7 (partition)
+   * - pcs_034_clock_slew_split.rst
+     - both
+     - 928903a, a424dd3
+     - clean build to GDS with a fifth top ECO round for clock slew at TT (one leaf buffer split); partition SIGNOFF
+       PASS, top SIGNOFF OPEN on the die-area goal
+     - +37.1 (sign-off); partition +87.3
+     - 0
+     - +5.5 (FF); partition +6.4
+     - 0
+     - 0
+     - 4,221.2 (top); 1,667.5 (partition)
 
 Empty cells were not measured in that run. The partition's global route and tree figures come from its stage reports
 (``reports/4_cts_clocks.rpt``, ``reports/5_1_grt_slack.rpt``). The top's runs pcs_002 and pcs_003 were made on the

@@ -9,79 +9,75 @@ symbols to the link layer, packs packet data into 128-bit beats with a CRC-32 ch
 
 ![The routed top level: eight lane partitions in a row at the SerDes pitch with an SRAM column beside each, and the band above them](doc/images/unimak_pcs_routed.png)
 
-The routed top (run pcs_032, drawn by `scripts/layout_picture.tcl`): the eight partitions `u_lane_0` to `u_lane_7`
-at the 52.992 um SerDes pitch, each beside a column that holds one standing SRAM macro, and the band of the top's
-logic along the north edge. The die is 423.936 x 75.600 um.
+The routed top (run pcs_034, drawn by `scripts/layout_picture.tcl`): the eight partitions `u_lane_0` to `u_lane_7`
+at the 53.568 um SerDes pitch, each beside a column that holds one standing SRAM macro, and the band of the top's
+logic along the north edge. The die is 428.544 x 74.520 um.
 
 ![The routed lane partition](doc/images/unimak_lane_routed.png)
 
-The routed lane partition, 41.472 x 58.320 um (run pcs_031).
+The routed lane partition, 42.048 x 57.240 um (run pcs_034).
 
-Run pcs_033 is in progress. Commit fe5674a makes both levels take the SerDes pitch from one derivation (the
-partition from the top's cell area budget, now 3,300 um2, which covers the top's synthesized 3,276.4 um2), and the
-top's floorplan stops where its own areas disagree with the partition's. The partition is 42.048 x 57.240 um at a
-53.568 um pitch again, and the released outline is 428.544 x 74.520 um (5.751:1, 31,935.1 um2, starting 45.5% full),
-where run pcs_031's was 423.936 x 75.600 um (5.608:1). In run pcs_033 the partition is SIGNOFF PASS (27 checks) and
-the top routes with 0 violations after commit 1cd5d48's route repair. The top's ECO rounds 2 and 3 now repair by sizing only (the
-resizer stopped on a net without a full global route and crashed in buffer removal). The top's sign-off of run
-pcs_033 fails its clock check on one pin, 60.339 ps of clock slew at TT against 60 ps
-(`u_pkt_buffer.write_data[52]`), with slack and electrical passing (flat setup +33.5 ps at SS, hold +5.5 ps at FF);
-the verdict is SIGNOFF FAIL with 27 checks passing, clocks failing and the die-area goal open (31,935 um2
-against 31,000). The own scripts beyond flat timing, the hand-off and the tables had not reported at this commit
-(`runs/pcs_033_pitch_derivation.rst`). The top figures in the table below are still run pcs_032's, on the previous
-outline.
+Run pcs_034 (commit a424dd3) is the current build of both levels, from synthesis in an empty build folder. Both levels
+take the SerDes pitch from one derivation (commit fe5674a): the partition is 42.048 x 57.240 um at a 53.568 um
+pitch, and the released outline is 428.544 x 74.520 um (5.751:1, 31,935.1 um2, starting 45.5% full). The partition
+is SIGNOFF PASS (27 checks). The top is SIGNOFF OPEN: 28 checks pass, among them slack, electrical and clocks, and
+the only item open is the die-area goal (31,935 um2 against 31,000 um2), which the pending list gives. The top's
+fifth ECO round sizes up or splits the drivers of clock pins over 54 ps at TT (`flow/scripts/clock_slew.tcl`), and
+the worst clock pin reads 48.566 ps at TT in sign-off against 60 ps. `runs/pcs_034_clock_slew_split.rst` records the run.
 
 ## Targets and results
 
-Figures are from run pcs_032 (commit 85818f5) at the SS corner unless stated, except the rows that name the
-testbench and those marked pcs_031, whose databases differ from run pcs_032's by one buffer and its two nets. Runs are recorded in `runs/`. "Own" marks the project's scripts, run by the same `make signoff`. "Est."
-marks a figure that rests on the SRAM's typical-only Liberty.
+Figures are from run pcs_034 (commit a424dd3) at the SS corner unless stated, except the rows that name the
+testbench or another run. Runs are recorded in `runs/`. "Own" marks the project's scripts, run by the same `make
+signoff`. "Est." marks a figure that rests on the SRAM's typical-only Liberty.
 
 | target | requirement | measured | run |
 |---|---|---|---|
-| core clock, partition | 941.17 ps, setup met at SS | +91.9 ps (sign-off); shift mode +130.6 ps | pcs_031 |
-| core clock, top | 941.17 ps, setup met at SS | +15.7 ps (sign-off; own flat timing +15.7 ps); shift mode +52.5 ps; control-symbol outputs +65.1 ps (sign-off); +180.1 ps at FF (own) | pcs_032 |
-| hold | no violation at any corner | partition +5.4 ps at FF (sign-off, pcs_031); top +5.3 ps at FF in both modes (sign-off), +5.3 ps at FF and +17.2 ps at SS (own, flat) | pcs_032 |
-| slew, capacitance | 320 ps | met at both levels and every corner, worst 303.4 ps at SS in the top (run pcs_031's one pin over, 323.6 ps, mended by the fourth ECO round); clock slew met at every corner, worst 40.1 ps against 60 ps at TT (sign-off) | pcs_032 |
-| Gray buses | 900 ps, spread 150 ps | largest 462.4 ps (AHB held read data, SS), widest spread 38.0 ps, all 16 lane buses and the AHB crossings at SS and FF (own, flat) | pcs_032 |
-| AHB crossing | request and held address within 600 ps | 163.4 ps and 211.8 ps at SS with clock latency (own, flat) | pcs_032 |
-| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | 49.8 ps across the hierarchy at SS, 45.6 ps at FF; 8.5 ps (SS) and 8.4 ps (FF) inside each partition (pcs_031); insertion 449.2 ps at SS, 298.8 ps at FF (own, flat) | pcs_032 |
-| lane clock skew, insertion | 80 ps, 350 ps | 31.1 ps skew, 213.4 ps insertion from the partition's pin at SS, worst partition (own, flat) | pcs_032 |
+| core clock, partition | 941.17 ps, setup met at SS | +87.3 ps (sign-off); shift mode +111.4 ps | pcs_034 |
+| core clock, top | 941.17 ps, setup met at SS | +37.1 ps (sign-off; own flat timing +34.2 ps); shift mode +54.0 ps; control-symbol outputs +65.4 ps (sign-off); +173.6 ps at FF (own) | pcs_034 |
+| hold | no violation at any corner | partition +6.4 ps at FF (sign-off); top +5.5 ps at FF in both modes (sign-off), +5.5 ps at FF and +33.3 ps at SS (own, flat) | pcs_034 |
+| slew, capacitance | 320 ps | met at both levels and every corner, worst 303.1 ps at SS in the top (sign-off); clock slew met, worst 48.566 ps against 60 ps at TT in the top and 20.319 ps in the partition (sign-off) | pcs_034 |
+| Gray buses | 900 ps, spread 150 ps | largest 461.8 ps (AHB held read data, SS), widest spread 38.1 ps (partition write pointer, SS), all 16 lane buses and the AHB crossings at SS and FF (own, flat) | pcs_034 |
+| AHB crossing | request and held address within 600 ps | 163.4 ps and 211.8 ps at SS with clock latency (own, flat) | pcs_034 |
+| core clock skew, insertion | 80 ps in a partition, 100 ps across, 600 ps from the block pin | 51.4 ps across the hierarchy at SS, 59.2 ps at FF; 25.4 ps (SS) and 28.0 ps (FF) inside each partition; insertion 456.0 ps at SS, 308.5 ps at FF (own, flat) | pcs_034 |
+| lane clock skew, insertion | 80 ps, 350 ps | 17.9 ps skew, 217.3 ps insertion from the partition's pin at SS, worst partition (own, flat) | pcs_034 |
 | SLVT share | at most 25% of cells | 5.6% partition (488 of 8,708 cells); 5.9% top (1,611 of 27,253 cells without taps, fill and decaps) | pcs_031 |
-| aspect ratio | 6:1 | 5.61:1 (423.936 x 75.600 um), open; the 6:1 outline (428.544 x 71.280 um on the partition before commit 4d9dd0a) routed but missed setup | pcs_031, pcs_028 |
-| starting utilization | 58% partition, 52% top | 57.7% partition; 45.4% top, open (same cause) | pcs_031 |
-| die area goal | at most 2,460 um2 partition, 31,000 um2 top | 2,418.6 um2 partition; 32,049.6 um2 top, open (same cause) | pcs_031 |
-| channels, SRAM columns | at most 12 um | 11.52 um between partitions, partitions 3 and 4 abut (own floorplan check) | pcs_031 |
-| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.120% (pcs_031); top 0.855% (5.99 mV), worst rail, VSS (sign-off) | pcs_032 |
-| scan chains | at most 300 flops | partition 10 chains, longest 269; top 98 chains, longest 298, every scan port buffered; shift simulation passes on both final netlists (own) | pcs_031 |
+| aspect ratio | 6:1 | 5.751:1 (428.544 x 74.520 um), open; the 6:1 outline (428.544 x 71.280 um on the partition before commit 4d9dd0a) routed but missed setup | pcs_034, pcs_028 |
+| starting utilization | 58% partition, 52% top | 58.0% partition; 45.5% top, open (same cause) | pcs_034 |
+| die area goal | at most 2,460 um2 partition, 31,000 um2 top | 2,406.8 um2 partition; 31,935.1 um2 top, open (same cause) | pcs_034 |
+| channels, SRAM columns | at most 12 um | 11.52 um between partitions and every SRAM column 11.52 um wide, partitions 3 and 4 abut (own floorplan check) | pcs_034 |
+| static IR drop | 2.5% per rail (1.0% partition, 1.5% top) | partition 0.202% (1.42 mV); top 0.468% (3.28 mV), worst rail, VSS (sign-off) | pcs_034 |
+| scan chains | at most 300 flops | partition 10 chains, longest 269; top 98 chains, longest 298; the shift simulation passes on both final netlists (own); every port has a buffer (sign-off) | pcs_034 |
 | throughput | one group per 6.9 core cycles | 4.016 core cycles per group; 1,740 groups of `D SOP D D SOP D D SOP` at line rate with no overflow | testbench, run throughput |
 | latency | at most 16 core cycles | 15 core cycles, every beat checked | testbench, run latency |
-| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 26 of 30 mutants and 19 of 20 control mutants (pcs_031); top 99.3% / 97.7%, 27 of 30 and 18 of 20 (sign-off, and CI on 9d9df95) | pcs_032 |
-| power (workload, TT) | | partition 1.651 mW (pcs_031); top 38.07 mW with the eight partitions (sign-off, est.) | pcs_032 |
-| north-edge ports | budgets of the interface at SS and FF | every group meets setup and hold at SS and FF against its own registers' mean; worst `csym_*` +41.3 ps and `pkt_*` +90.9 ps at SS (own, `doc/port_budgets.rst`); sign-off's port checks pass | pcs_032 |
-| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (27 checks, pcs_031); top SIGNOFF OPEN: 28 checks pass (among them slack, electrical, drc, lvs, ir, clocks, levels, routing, equiv, gatesim, crossings, macros and power), the die-area goal is open (pcs_032; run pcs_031's top failed electrical on one slew pin) | pcs_032, pcs_031 |
+| coverage, mutants | 90% lines and branches; 26 of 30, 14 of 20 | partition 100% / 98.7%, 26 of 30 mutants and 19 of 20 control mutants; top 99.3% / 97.7%, 27 of 30 and 18 of 20 (sign-off) | pcs_034 |
+| power (workload, TT) | | partition 1.644 mW; top 38.09 mW with the eight partitions (sign-off, est.) | pcs_034 |
+| north-edge ports | budgets of the interface at SS and FF | every group meets setup and hold at SS and FF against its own registers' mean; worst `csym_*` +37.9 ps and `pkt_*` +42.5 ps at SS (own, `doc/port_budgets.rst`); sign-off's port checks pass | pcs_034 |
+| sign-off | SIGNOFF PASS on both levels | partition SIGNOFF PASS (27 checks); top SIGNOFF OPEN: 28 checks pass (among them slack, electrical, clocks, drc, lvs, ir, levels, routing, equiv, gatesim, crossings, macros and power), the die-area goal is open | pcs_034 |
 
 ## Status
 
 Closed: the specification and interface, the reference model, the RTL of both levels with `EB_DEPTH` = 28 (frozen
 at commit 7675657, with the changes that the specification's "RTL freeze" names), the self-checking testbench with
 twelve runs (coverage and mutants in CI), constraints of both levels in both modes, the partition from RTL to GDS and
-views (SIGNOFF PASS in run pcs_031), the top from RTL to GDS on the SRAM-column floorplan with the scripted core clock
-trunk, the ECO stage at both levels, and the project's own checks. Every ECO of the layout is a stage of `make`. No
-script or patch of an earlier ECO or metal change stands outside the flow. CI (`make ci`) passes on a clean clone of
-commit 9d9df95 (10 passed, 0 failed, started with an empty HOME); the later commits change documents,
-records and the top's fourth ECO round (commit 85818f5), a back-end stage that CI does not run. The hand-off (`make handoff`) is built from run pcs_032 and lists the lane pin table's failures.
+views (SIGNOFF PASS in run pcs_034), the top from RTL to GDS on the SRAM-column floorplan with the scripted core clock
+trunk (every sign-off check of the top passes in run pcs_034; the die-area goal is open), the ECO stage at both
+levels with the top's fifth round for clock slew at TT, and the project's own checks. Every ECO of the layout is a
+stage of `make`. No script or patch of an earlier ECO or metal change stands outside the flow. CI (`make ci`) passes
+on a clean clone of commit a424dd3 (10 passed, 0 failed, started with an empty HOME); it runs no back-end stage.
+The hand-off (`make handoff`) was last built from run pcs_032 and lists the lane pin table's failures; it has not
+been built from run pcs_034.
 
 Open, each listed in `signoff/pending` with its figure and cause:
 
-* The released outline misses the die-area goal (32,049.6 um2 against 31,000 um2), its starting utilization
-  (45.4%) and aspect ratio (5.61:1), which the floorplan check fails, and the lane pin table fails on it (lanes 4 to
+* The released outline misses the die-area goal (31,935.1 um2 against 31,000 um2), its starting utilization
+  (45.5%) and aspect ratio (5.751:1), which the floorplan check fails (run pcs_034), and the lane pin table fails on it (lanes 4 to
   7 stand 11.520 um west of lanes 0 to 3 in their segments). `make handoff` packs the views with the table and lists
   its failures in the pack's README.txt, and then fails.
 * The 6:1 outline missed setup by 122.4 ps after its second ECO round on the partition before commit 4d9dd0a (run
   pcs_028), so it is not the default build; it has not been built on the current partition.
-* The ECO rounds reroute nets that their edits did not touch, by the detailed router's own rip-up (75, 108 and 100 of
-  them in the three rounds of run pcs_031).
+* The ECO rounds reroute nets that their edits did not touch, by the detailed router's own rip-up (95, 208, 226, 31
+  and 33 of them in the five rounds of run pcs_034).
 
 Weaknesses: the `realign` run cannot see from the ports that a lane dropped a write after the port left lockstep,
 so a change of read timing could let it pass without that case (on the RTL before the mend it failed at overflow
